@@ -1,0 +1,31 @@
+SHELL := /bin/bash
+BUILD := build
+THREADS ?= 8
+SIGNOFF := signoff run signoff/lsu.toml
+
+.PHONY: all ci ci-bench ci-model-tests ci-early ci-floorplan signoff model clean
+
+all: place
+
+-include mk/*.mk
+
+# CI
+
+ci: ci-bench ci-model-tests ci-flow ci-early ci-floorplan
+
+ci-bench:
+	$(SIGNOFF) --only lock,design,bench
+
+ci-model-tests:
+	python3 -m pytest -q tests/model
+
+ci-early: $(BUILD)/flow/3_place.odb
+	$(SIGNOFF) --early $(BUILD)/flow/3_place.odb
+
+# SIGN-OFF
+
+signoff: final
+	$(SIGNOFF)
+
+clean:
+	rm -rf $(BUILD)/*
