@@ -1,7 +1,31 @@
 {
  "top": "lsu",
  "files": [
-  "rtl/lsu_pkg.sv"
+  "rtl/lsu_pkg.sv",
+  "rtl/lsu_agu.sv",
+  "rtl/lsu_apb.sv",
+  "rtl/lsu_bank_arb.sv",
+  "rtl/lsu_bist.sv",
+  "rtl/lsu_clock_gate.sv",
+  "rtl/lsu_clock_mux.sv",
+  "rtl/lsu_ctrl_regs.sv",
+  "rtl/lsu_issue.sv",
+  "rtl/lsu_l2_if.sv",
+  "rtl/lsu_ldq.sv",
+  "rtl/lsu_miss_ctrl.sv",
+  "rtl/lsu_pipe.sv",
+  "rtl/lsu_reset_sync.sv",
+  "rtl/lsu_result.sv",
+  "rtl/lsu_sram_data.sv",
+  "rtl/lsu_sram_tag.sv",
+  "rtl/lsu_stq_prefix_or.sv",
+  "rtl/lsu_stq.sv",
+  "rtl/lsu_sync.sv",
+  "rtl/lsu_tag_ctrl.sv",
+  "rtl/lsu_test_clock.sv",
+  "rtl/lsu_tlb.sv",
+  "rtl/lsu_cross_check.sv",
+  "rtl/lsu.sv"
  ],
  "inc": [],
  "clocks": [
@@ -22,7 +46,7 @@
   },
   {
    "port": "test_clk",
-   "period_ns": null,
+   "period_ns": 2.5,
    "target_ns": 2.5
   }
  ],
@@ -48,9 +72,7 @@
  "flow": {
   "config": null,
   "sdc": [
-   "constraints/lsu_func.sdc",
-   "constraints/lsu_capture.sdc",
-   "constraints/lsu_shift.sdc"
+   "constraints/lsu_func.sdc"
   ]
  },
  "goal": {
@@ -64,5 +86,30 @@
    "Loongson-3 development history"
   ]
  },
- "bench": null
+ "bench": {
+  "top": "lsu_tb",
+  "files": [
+   "tb/lsu_tb_pkg.sv",
+   "tb/lsu_tb_core.sv",
+   "tb/lsu_tb_l2.sv",
+   "tb/lsu_tb_apb.sv",
+   "tb/lsu_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 14,
+  "plusargs": [
+   "+test=workload",
+   "+test=bist",
+   "+test=resets",
+   "+test=probes",
+   "+test=misaligned",
+   "+test=store_merge",
+   "+test=eviction",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=maintenance",
+   "+test=tlb"
+  ]
+ }
 }

@@ -21,6 +21,168 @@ sdc = ["constraints/lsu_capture.sdc"]
 name = "shift"
 sdc = ["constraints/lsu_shift.sdc"]
 
+# CLOCKS AND PORTS BEYOND THE SPECIFICATION'S LIMITS
+# func: the stopped test clock generator still needs a clock (test_clk, and its phases at test_clk's rate), and
+# signoff fails a clock or a port driver that no entry covers. shift and capture: the functional pins and both
+# resets are timed against test_clk (inputs within 100 ps after its falling edge, outputs 100 ps before its
+# rising edge), which the limits leave to the project.
+
+[[timing.clock]]
+name = "test_clk"
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = "shift_clk_phase*"
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.port]]
+name = "clk*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "iss_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cmt_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "tlb_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "l2_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "psel"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "penable"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "pwrite"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "paddr*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "pwdata*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "prdata*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "pready"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "pslverr"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "presetn"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "pclk"
+modes = ["shift", "capture"]
+driver = "BUFx4_ASAP7_75t_R"
+
 # MACROS
 
 [[macro]]

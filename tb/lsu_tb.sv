@@ -1,0 +1,1239 @@
+// Self-checking top-level testbench of the load-store unit.
+module lsu_tb;
+  import lsu_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic clk = 0;
+  logic clk_l2 = 0;
+  logic pclk = 0;
+  logic test_clk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+  real  period_ns = 1.111;
+
+  initial begin
+    realtime high;
+    realtime low;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    low = period_ns - high;
+    #1;
+    // clk_l2 toggles on every clk rising edge, so its rising edges land on every second one
+    forever begin
+      cycle++;
+      clk = 1;
+      clk_l2 = ~clk_l2;
+      #(high);
+      clk = 0;
+      #(low);
+    end
+  end
+
+  initial begin
+    #3.7;
+    forever #5 pclk = ~pclk;
+  end
+
+  initial begin
+    #0.9;
+    forever #1.25 test_clk = ~test_clk;
+  end
+
+  // DESIGN
+  logic [1:0]    iss_valid;
+  logic          iss_ready;
+  logic [1:0]    iss_store;
+  logic [3:0]    iss_size;
+  logic [1:0]    iss_signed;
+  logic [95:0]   iss_base;
+  logic [23:0]   iss_offset;
+  logic [9:0]    iss_lq_id;
+  logic [11:0]   iss_sq_id;
+  logic [127:0]  iss_data;
+  logic [1:0]    res_valid;
+  logic [1:0]    res_store;
+  logic [9:0]    res_lq_id;
+  logic [11:0]   res_sq_id;
+  logic [5:0]    res_status;
+  logic [1:0]    res_fill_id;
+  logic [127:0]  res_data;
+  logic          res_fill_done;
+  logic          res_fill_done_id;
+  logic [1:0]    res_drain_valid;
+  logic [9:0]    res_drain_sq_index;
+  logic          res_violation;
+  logic [4:0]    res_violation_lq_id;
+  logic          res_reissue;
+  logic [5:0]    res_reissue_sq_id;
+  logic [1:0]    cmt_valid;
+  logic          cmt_ready;
+  logic [1:0]    cmt_store;
+  logic [9:0]    cmt_lq_id;
+  logic [11:0]   cmt_sq_id;
+  logic          cmt_flush;
+  logic [4:0]    cmt_flush_lq_id;
+  logic [5:0]    cmt_flush_sq_id;
+  logic          tlb_valid;
+  logic          tlb_ready;
+  logic          tlb_invalidate;
+  logic [35:0]   tlb_vpn;
+  logic [27:0]   tlb_ppn;
+  logic          tlb_read_ok;
+  logic          tlb_write_ok;
+  logic          l2_req_valid;
+  logic          l2_req_ready;
+  logic [2:0]    l2_req_type;
+  logic [1:0]    l2_req_id;
+  logic [33:0]   l2_req_addr;
+  logic          l2_req_last;
+  logic [255:0]  l2_req_data;
+  logic          l2_rsp_valid;
+  logic          l2_rsp_ready;
+  logic [1:0]    l2_rsp_type;
+  logic [1:0]    l2_rsp_id;
+  logic [33:0]   l2_rsp_addr;
+  logic          l2_rsp_last;
+  logic [255:0]  l2_rsp_data;
+  logic          psel;
+  logic          penable;
+  logic          pwrite;
+  logic [11:0]   paddr;
+  logic [31:0]   pwdata;
+  logic [31:0]   prdata;
+  logic          pready;
+  logic          pslverr;
+  logic [7:0]    scan_in = '0;
+  logic [7:0]    scan_out;
+  logic          scan_en = 0;
+  logic          test_mode = 0;
+
+  lsu dut (
+    .clk                 (clk),
+    .clk_l2              (clk_l2),
+    .pclk                (pclk),
+    .test_clk            (test_clk),
+    .rst_n               (rst_n),
+    .presetn             (presetn),
+    .iss_valid           (iss_valid),
+    .iss_ready           (iss_ready),
+    .iss_store           (iss_store),
+    .iss_size            (iss_size),
+    .iss_signed          (iss_signed),
+    .iss_base            (iss_base),
+    .iss_offset          (iss_offset),
+    .iss_lq_id           (iss_lq_id),
+    .iss_sq_id           (iss_sq_id),
+    .iss_data            (iss_data),
+    .res_valid           (res_valid),
+    .res_store           (res_store),
+    .res_lq_id           (res_lq_id),
+    .res_sq_id           (res_sq_id),
+    .res_status          (res_status),
+    .res_fill_id         (res_fill_id),
+    .res_data            (res_data),
+    .res_fill_done       (res_fill_done),
+    .res_fill_done_id    (res_fill_done_id),
+    .res_drain_valid     (res_drain_valid),
+    .res_drain_sq_index  (res_drain_sq_index),
+    .res_violation       (res_violation),
+    .res_violation_lq_id (res_violation_lq_id),
+    .res_reissue         (res_reissue),
+    .res_reissue_sq_id   (res_reissue_sq_id),
+    .cmt_valid           (cmt_valid),
+    .cmt_ready           (cmt_ready),
+    .cmt_store           (cmt_store),
+    .cmt_lq_id           (cmt_lq_id),
+    .cmt_sq_id           (cmt_sq_id),
+    .cmt_flush           (cmt_flush),
+    .cmt_flush_lq_id     (cmt_flush_lq_id),
+    .cmt_flush_sq_id     (cmt_flush_sq_id),
+    .tlb_valid           (tlb_valid),
+    .tlb_ready           (tlb_ready),
+    .tlb_invalidate      (tlb_invalidate),
+    .tlb_vpn             (tlb_vpn),
+    .tlb_ppn             (tlb_ppn),
+    .tlb_read_ok         (tlb_read_ok),
+    .tlb_write_ok        (tlb_write_ok),
+    .l2_req_valid        (l2_req_valid),
+    .l2_req_ready        (l2_req_ready),
+    .l2_req_type         (l2_req_type),
+    .l2_req_id           (l2_req_id),
+    .l2_req_addr         (l2_req_addr),
+    .l2_req_last         (l2_req_last),
+    .l2_req_data         (l2_req_data),
+    .l2_rsp_valid        (l2_rsp_valid),
+    .l2_rsp_ready        (l2_rsp_ready),
+    .l2_rsp_type         (l2_rsp_type),
+    .l2_rsp_id           (l2_rsp_id),
+    .l2_rsp_addr         (l2_rsp_addr),
+    .l2_rsp_last         (l2_rsp_last),
+    .l2_rsp_data         (l2_rsp_data),
+    .psel                (psel),
+    .penable             (penable),
+    .pwrite              (pwrite),
+    .paddr               (paddr),
+    .pwdata              (pwdata),
+    .prdata              (prdata),
+    .pready              (pready),
+    .pslverr             (pslverr),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out),
+    .scan_en             (scan_en),
+    .test_mode           (test_mode)
+  );
+
+  // BENCH MODELS
+  lsu_tb_core core (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .iss_valid           (iss_valid),
+    .iss_ready           (iss_ready),
+    .iss_store           (iss_store),
+    .iss_size            (iss_size),
+    .iss_signed          (iss_signed),
+    .iss_base            (iss_base),
+    .iss_offset          (iss_offset),
+    .iss_lq_id           (iss_lq_id),
+    .iss_sq_id           (iss_sq_id),
+    .iss_data            (iss_data),
+    .res_valid           (res_valid),
+    .res_store           (res_store),
+    .res_lq_id           (res_lq_id),
+    .res_sq_id           (res_sq_id),
+    .res_status          (res_status),
+    .res_fill_id         (res_fill_id),
+    .res_data            (res_data),
+    .res_fill_done       (res_fill_done),
+    .res_fill_done_id    (res_fill_done_id),
+    .res_drain_valid     (res_drain_valid),
+    .res_drain_sq_index  (res_drain_sq_index),
+    .res_violation       (res_violation),
+    .res_violation_lq_id (res_violation_lq_id),
+    .res_reissue         (res_reissue),
+    .res_reissue_sq_id   (res_reissue_sq_id),
+    .cmt_valid           (cmt_valid),
+    .cmt_ready           (cmt_ready),
+    .cmt_store           (cmt_store),
+    .cmt_lq_id           (cmt_lq_id),
+    .cmt_sq_id           (cmt_sq_id),
+    .cmt_flush           (cmt_flush),
+    .cmt_flush_lq_id     (cmt_flush_lq_id),
+    .cmt_flush_sq_id     (cmt_flush_sq_id),
+    .tlb_valid           (tlb_valid),
+    .tlb_ready           (tlb_ready),
+    .tlb_invalidate      (tlb_invalidate),
+    .tlb_vpn             (tlb_vpn),
+    .tlb_ppn             (tlb_ppn),
+    .tlb_read_ok         (tlb_read_ok),
+    .tlb_write_ok        (tlb_write_ok)
+  );
+
+  lsu_tb_l2 l2 (
+    .clk_l2        (clk_l2),
+    .rst_n         (rst_n),
+    .l2_req_valid  (l2_req_valid),
+    .l2_req_ready  (l2_req_ready),
+    .l2_req_type   (l2_req_type),
+    .l2_req_id     (l2_req_id),
+    .l2_req_addr   (l2_req_addr),
+    .l2_req_last   (l2_req_last),
+    .l2_req_data   (l2_req_data),
+    .l2_rsp_valid  (l2_rsp_valid),
+    .l2_rsp_ready  (l2_rsp_ready),
+    .l2_rsp_type   (l2_rsp_type),
+    .l2_rsp_id     (l2_rsp_id),
+    .l2_rsp_addr   (l2_rsp_addr),
+    .l2_rsp_last   (l2_rsp_last),
+    .l2_rsp_data   (l2_rsp_data)
+  );
+
+  lsu_tb_apb apb (
+    .pclk     (pclk),
+    .psel     (psel),
+    .penable  (penable),
+    .pwrite   (pwrite),
+    .paddr    (paddr),
+    .pwdata   (pwdata),
+    .prdata   (prdata),
+    .pready   (pready),
+    .pslverr  (pslverr)
+  );
+
+  // ADDRESS MAP
+  // Virtual pages sit high in the 48-bit space and physical pages high in the 40-bit one, so
+  // every address bit is exercised.
+  localparam logic [35:0] VPN_BASE = 36'hF_ACE0_0000;
+  localparam logic [27:0] PPN_BASE = 28'h8A0_0000;
+  localparam int PAGES = 24;
+
+  function automatic logic [47:0] va_of(int page, int offset);
+    return {VPN_BASE + 36'(page), 12'h0} + 48'(offset);
+  endfunction
+
+  function automatic logic [33:0] line_of(int page, int offset);
+    logic [39:0] pa = translate(va_of(page, offset));
+    return pa[39:6];
+  endfunction
+
+  // One page more than the tests use, for loads that cross the end of the last one
+  function automatic void map_pages();
+    for (int page = 0; page <= PAGES; page++)
+      map_page(VPN_BASE + 36'(page), PPN_BASE + 28'(page * 3));
+  endfunction
+
+  function automatic logic [63:0] random64();
+    return {$urandom, $urandom};
+  endfunction
+
+  // COMMON STEPS
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_walk();
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      apb.read_ok(REG_STATUS, status);
+      polls++;
+    end while (!status[1] && polls < 50);
+    if (!status[1]) fail("STATUS[1] tag reset walk done never rose");
+  endtask
+
+  task automatic start_up();
+    map_pages();
+    rst_n = 0;
+    presetn = 0;
+    #23.3;
+    presetn = 1;
+    #7.1;
+    rst_n = 1;
+    cycles(4);
+    check_id();
+    wait_walk();
+  endtask
+
+  task automatic check_id();
+    logic [31:0] value;
+    logic error;
+    apb.read(REG_ID, value, error);
+    if (error || value != ID_VALUE)
+      fail($sformatf("ID reads %h with pslverr %0d", value, error));
+    if (apb.last_waits != 0)
+      fail($sformatf("ID read took %0d wait cycles", apb.last_waits));
+  endtask
+
+  task automatic maintenance(int operation);
+    logic [31:0] status;
+    int polls = 0;
+    apb.write_ok(REG_MAINT, 32'(operation));
+    do begin
+      apb.read_ok(REG_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 400);
+    if (status[0]) begin
+      fail($sformatf("maintenance %0d still busy after %0d polls", operation, polls));
+      abort_run();
+    end
+    while (!l2.quiet()) @(posedge clk_l2);
+  endtask
+
+  // Every byte the L2 holds or the model has written must agree.
+  task automatic compare_image(string label);
+    int mismatches = 0;
+    foreach (program_memory[pa]) begin
+      logic [511:0] line = l2.line_data(pa[39:6]);
+      if (line[8*pa[5:0] +: 8] !== program_memory[pa]) begin
+        mismatches++;
+        if (mismatches <= 5)
+          fail($sformatf("%s: memory byte %h is %h, program order gives %h", label, pa,
+                         line[8*pa[5:0] +: 8], program_memory[pa]));
+      end
+    end
+    foreach (l2.memory[line])
+      for (int b = 0; b < 64; b++)
+        if (l2.memory[line][8*b +: 8] !== model_byte({line, 6'(b)})) begin
+          mismatches++;
+          if (mismatches <= 5)
+            fail($sformatf("%s: memory byte %h is %h, program order gives %h", label, {line, 6'(b)},
+                           l2.memory[line][8*b +: 8], model_byte({line, 6'(b)})));
+        end
+    $display("%s: memory image compared, %0d bytes written, %0d mismatches", label, program_memory.size(), mismatches);
+  endtask
+
+  task automatic drain_and_compare(string label);
+    core.wait_idle();
+    maintenance(2);
+    compare_image(label);
+  endtask
+
+  task automatic finish_run();
+    core.report();
+    l2.report();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
+      $error("%s", first_error);
+    end
+    $finish;
+  endtask
+
+  // Random operations over a range of pages, naturally aligned unless unaligned is set.
+  task automatic random_traffic(int count, int first_page, int pages, int store_pct, int phase = 0,
+                                logic unaligned = 0);
+    for (int i = 0; i < count; i++) begin
+      int page = first_page + $urandom_range(pages - 1);
+      logic [1:0] size = 2'($urandom_range(3));
+      int offset = $urandom_range(4095);
+      if (!unaligned) offset = offset & ~(size_bytes(size) - 1);
+      else if ($urandom_range(99) < 50) offset = offset & ~(size_bytes(size) - 1);
+      if ($urandom_range(99) < store_pct) begin
+        // stores stay inside their doubleword
+        if (crosses_doubleword(va_of(page, offset), size)) offset = offset & ~7;
+        void'(core.store(va_of(page, offset), size, random64(), phase));
+      end else begin
+        void'(core.load(va_of(page, offset), size, 1'($urandom), phase));
+      end
+    end
+  endtask
+
+  // TESTS
+  task automatic wait_probes();
+    int waited = 0;
+    while ((l2.probe_requests.size() != 0 || l2.probe_busy) && waited < 5000) begin
+      @(posedge clk_l2);
+      waited++;
+    end
+    if (waited == 5000) begin
+      fail("a probe got no acknowledge within 5000 cycles");
+      abort_run();
+    end
+  endtask
+
+  function automatic void count_reads(logic [33:0] lines[$], ref int counts[$]);
+    counts.delete();
+    foreach (lines[i]) counts.push_back(l2.reads_of(lines[i]));
+  endfunction
+
+  // Loads of whole lines must each cause a read at the L2, since the cache was emptied. The read
+  // counts are taken when the cache was emptied, or now when none are given.
+  task automatic reload_must_miss(logic [33:0] lines[$], string label, int counts[$] = {});
+    int earlier[$];
+    if (counts.size() == lines.size()) earlier = counts;
+    else count_reads(lines, earlier);
+    foreach (lines[i]) begin
+      logic [47:0] va = '0;
+      for (int page = 0; page < PAGES; page++)
+        if (line_of(page, 0) == {lines[i][33:6], 6'h0}) va = va_of(page, int'(lines[i][5:0]) * 64);
+      for (int dw = 0; dw < 8; dw++) void'(core.load(va + 48'(dw * 8), 3));
+    end
+    core.wait_idle();
+    foreach (lines[i])
+      if (l2.reads_of(lines[i]) == earlier[i])
+        fail($sformatf("%s: line %h hit without a read at the L2", label, lines[i]));
+  endtask
+
+  function automatic void pick_lines(ref logic [33:0] lines[$], input int first_page, input int pages, input int count);
+    for (int i = 0; i < count; i++)
+      lines.push_back(line_of(first_page + $urandom_range(pages - 1), $urandom_range(63) * 64));
+  endfunction
+
+  function automatic logic [47:0] dw_va(int page, int dw, int half);
+    return va_of(page, (dw * 2 + half) * 8);
+  endfunction
+
+  // Dual loads that keep both halves busy, on lines away from the set under test.
+  function automatic void busy_loads(int pairs, int page, int phase = 0);
+    for (int pair = 0; pair < pairs; pair++) begin
+      int half = $urandom_range(1);
+      operation op;
+      op = core.load(dw_va(page, 128 + $urandom_range(127), half), 3, 0, phase);
+      op.pipe = 0;
+      op = core.load(dw_va(page, 128 + $urandom_range(127), 1 - half), 3, 0, phase);
+      op.pipe = 1;
+    end
+  endfunction
+
+  task automatic test_workload();
+    real dual_load;
+    real load_store;
+    start_up();
+    l2.fill_latency_min = 2;
+    l2.fill_latency_max = 6;
+
+    // warm up: pages 0 and 1 shared, pages 2 and 3 modified, 16 KB in all
+    for (int line = 0; line < 64; line++) begin
+      void'(core.load(va_of(0, line * 64), 3));
+      void'(core.load(va_of(1, line * 64), 3));
+      void'(core.store(va_of(2, line * 64), 3, random64()));
+      void'(core.store(va_of(3, line * 64), 3, random64()));
+    end
+    core.wait_idle(40000);
+
+    // two loads a cycle, halves drawn at random for each pair
+    for (int pair = 0; pair < 1500; pair++) begin
+      int half = $urandom_range(1);
+      for (int pipe = 0; pipe < 2; pipe++) begin
+        logic [1:0] size = $urandom_range(99) < 70 ? 2'd3 : 2'($urandom_range(2));
+        int offset = (($urandom_range(255) * 2 + (pipe == 0 ? half : 1 - half)) * 8)
+                     + ($urandom_range(7) & ~(size_bytes(size) - 1));
+        operation op = core.load(va_of($urandom_range(3), offset), size, 1'($urandom), 1);
+        op.pipe = pipe;
+      end
+    end
+    core.wait_idle();
+
+    // one load and one whole-doubleword store a cycle, in random halves and order
+    for (int pair = 0; pair < 1500; pair++) begin
+      int half = $urandom_range(1);
+      logic load_slot = 1'($urandom);
+      for (int slot = 0; slot < 2; slot++) begin
+        operation op;
+        if (logic'(slot) == load_slot)
+          op = core.load(dw_va($urandom_range(3), $urandom_range(255), half), 3, 0, 2);
+        else
+          op = core.store(dw_va(2 + $urandom_range(1), $urandom_range(255), 1 - half), 3, random64(), 2);
+        op.pipe = slot;
+      end
+    end
+    core.wait_idle();
+
+    // store drain and refills over more lines than the cache holds
+    l2.request_ready_pct = 80;
+    l2.fill_latency_min = 3;
+    l2.fill_latency_max = 12;
+    l2.grant_modified_pct = 30;
+    random_traffic(1500, 0, 20, 40, 3);
+    core.wait_idle(60000);
+
+    dual_load = 100.0 * core.results_done[1] / (2.0 * (core.last_result[1] - core.first_result[1] + 1));
+    load_store = 100.0 * core.results_done[2] / (2.0 * (core.last_result[2] - core.first_result[2] + 1));
+    $display("workload: dual loads %0d results in %0d cycles, load and store %0d results in %0d cycles",
+             core.results_done[1], core.last_result[1] - core.first_result[1] + 1,
+             core.results_done[2], core.last_result[2] - core.first_result[2] + 1);
+    for (int phase = 1; phase < 4; phase++)
+      $display("workload phase %0d: %0d cycles iss_ready low, %0d cycles waiting for a queue index, %0d waiting otherwise",
+               phase, core.cycles_not_ready[phase], core.cycles_starved[phase], core.cycles_replaying[phase]);
+    $display("FIGURE dual_load_pct %0.1f", dual_load);
+    $display("FIGURE load_store_pct %0.1f", load_store);
+    $display("FIGURE hit_latency_cycles %0d", core.max_hit_latency[1]);
+    if (core.max_hit_latency[1] < 5)
+      fail($sformatf("load hit latency %0d is below the five cycles of the pipeline", core.max_hit_latency[1]));
+    drain_and_compare("workload");
+  endtask
+
+  // BIST
+  logic   bist_watch = 0;
+  realtime ready_seen[$];
+
+  always @(posedge clk)
+    if (bist_watch && (iss_ready || tlb_ready || l2_rsp_ready)) ready_seen.push_back($realtime);
+
+  task automatic test_bist();
+    logic [31:0] value;
+    logic error;
+    logic [33:0] lines[$];
+    realtime first_running_end = 0;
+    realtime last_running_start = 0;
+    realtime poll_start;
+    int polls = 0;
+    start_up();
+
+    // register map
+    for (int i = 0; i < 3; i++) begin
+      logic [11:0] address = i == 0 ? 12'h01C : i == 1 ? 12'h100 : 12'hFFC;
+      apb.read(address, value, error);
+      if (!error || value != 0 || apb.last_waits != 0)
+        fail($sformatf("read of unused offset %h: pslverr %0d data %h after %0d waits", address, error, value,
+                       apb.last_waits));
+    end
+    apb.write(12'h040, 32'hFFFF_FFFF, error);
+    if (!error) fail("write to an unused offset ended without pslverr");
+    apb.write_ok(REG_ID, 32'h0);
+    check_id();
+    apb.read_ok(REG_MAINT, value);
+    if (value != 0) fail($sformatf("MAINT reads %h", value));
+    apb.read_ok(REG_BIST_CTRL, value);
+    if (value != 0) fail($sformatf("BIST_CTRL reads %h", value));
+    apb.read_ok(REG_ERR_STATUS, value);
+    if (value != 0) fail($sformatf("ERR_STATUS reads %h without a parity error", value));
+    apb.read_ok(REG_BIST_STATUS, value);
+    if (value[17:16] != 0 || value[11:0] != 0) fail($sformatf("BIST_STATUS reads %h earlier any BIST", value));
+
+    // traffic, then a clean cache
+    random_traffic(400, 0, 8, 40);
+    core.wait_idle();
+    maintenance(2);
+    compare_image("earlier BIST");
+    pick_lines(lines, 0, 8, 24);
+
+    // BIST with the core quiet
+    l2.ready_exempt_until = 64'h7FFF_FFFF_FFFF;
+    apb.write_ok(REG_BIST_CTRL, 1);
+    do begin
+      poll_start = $realtime;
+      apb.read_ok(REG_BIST_STATUS, value);
+      polls++;
+      if (value[17] && !value[16]) begin
+        if (first_running_end == 0) begin
+          first_running_end = $realtime;
+          bist_watch = 1;
+        end
+        last_running_start = poll_start;
+      end
+    end while (!value[16] && polls < 2000);
+    bist_watch = 0;
+    if (!value[16]) fail("BIST_STATUS[16] done never rose");
+    if (first_running_end == 0) fail("BIST_STATUS[17] running was never seen");
+    if (value[11:0] != 0) fail($sformatf("BIST failed on macros %b", value[11:0]));
+    foreach (ready_seen[i])
+      if (ready_seen[i] > first_running_end && ready_seen[i] < last_running_start)
+        fail($sformatf("a ready output was high at %0t while BIST ran", ready_seen[i]));
+    apb.read_ok(REG_STATUS, value);
+    if (!value[3] || value[2]) fail($sformatf("STATUS reads %h after BIST", value));
+    wait_walk();
+    l2.ready_exempt_until = l2.l2_cycle + 40;
+    $display("bist: done after %0d polls, BIST_STATUS %h", polls, value);
+
+    // the cache is empty afterwards and works
+    reload_must_miss(lines, "after BIST");
+    random_traffic(400, 0, 8, 40);
+    drain_and_compare("bist");
+  endtask
+
+  // RESETS
+  always @(posedge pclk)
+    if (!presetn && pready === 1'b1) fail("pready high while presetn is low");
+
+  task automatic check_rise_after_reset();
+    int edges = 0;
+    logic tlb_seen = 0;
+    logic issue_seen = 0;
+    while (edges < 80 && !issue_seen) begin
+      @(posedge clk);
+      edges++;
+      if (!tlb_seen && tlb_ready && cmt_ready) begin
+        tlb_seen = 1;
+        if (edges > 4) fail($sformatf("tlb_ready and cmt_ready rose %0d edges after rst_n", edges));
+      end
+      if (iss_ready) begin
+        issue_seen = 1;
+        if (edges > 73) fail($sformatf("iss_ready rose %0d edges after rst_n", edges));
+      end
+    end
+    if (!tlb_seen) fail("tlb_ready or cmt_ready did not rise after rst_n");
+    if (!issue_seen) fail("iss_ready did not rise within 80 cycles of rst_n");
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic error;
+    logic [33:0] lines[$];
+    int counts[$];
+    realtime asserted;
+    realtime ended;
+    start_up();
+
+    // dirty lines in the cache, then rst_n alone in mid-traffic
+    random_traffic(500, 0, 8, 60);
+    void'(core.store(va_of(0, 8), 3, random64()));
+    core.wait_idle();
+    pick_lines(lines, 0, 8, 24);
+    random_traffic(800, 0, 8, 50);
+    cycles(200 + $urandom_range(100));
+
+    // an APB access in its handshake when rst_n falls
+    fork
+      apb.read(REG_STATUS, value, error);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #2.3;
+        rst_n = 0;
+        asserted = $realtime;
+      end
+    join
+    ended = apb.last_end;
+    if (!error || value != 0) fail($sformatf("STATUS read cut by rst_n ended with pslverr %0d data %h", error, value));
+    if (ended - asserted > 30.0)
+      fail($sformatf("STATUS read cut by rst_n ended %0.1f ns after the reset, not within three pclk cycles", ended - asserted));
+
+    // APB while rst_n is low: clk registers end at once with pslverr, pclk registers work
+    repeat (4) @(posedge pclk);
+    l2.load_model();
+    apb.read(REG_STATUS, value, error);
+    if (!error || value != 0 || apb.last_waits != 0)
+      fail($sformatf("STATUS in reset: pslverr %0d data %h waits %0d", error, value, apb.last_waits));
+    apb.write(REG_MAINT, 2, error);
+    if (!error || apb.last_waits != 0) fail($sformatf("MAINT in reset: pslverr %0d waits %0d", error, apb.last_waits));
+    check_id();
+
+    // the first cycle after the reset: a refill and a load to a line that was dirty
+    count_reads(lines, counts);
+    core.prefill(va_of(0, 0));
+    void'(core.load(va_of(0, 8), 3));
+    cycles(10);
+    #0.61;
+    rst_n = 1;
+    check_rise_after_reset();
+    wait_walk();
+    core.wait_idle();
+    reload_must_miss(lines, "after rst_n", counts);
+
+    // presetn alone in mid-traffic, with an access abandoned
+    random_traffic(800, 0, 8, 50);
+    cycles(100);
+    fork
+      apb.read(REG_STATUS, value, error);
+      begin
+        repeat (3) @(posedge pclk);
+        #1.9;
+        presetn = 0;
+        apb.abort = 1;
+      end
+    join
+    apb.abort = 0;
+
+    // an access attempted during presetn is not answered
+    apb.attempt_in_reset(REG_ID, 5);
+    #3.3;
+    presetn = 1;
+    check_id();
+    apb.read_ok(REG_STATUS, value);
+    if (!value[1]) fail($sformatf("STATUS reads %h after presetn", value));
+    core.wait_idle();
+    drain_and_compare("resets");
+  endtask
+
+  // PROBES
+  task automatic test_probes();
+    logic [47:0] va;
+    int earlier;
+    start_up();
+    l2.remote_write_bytes = 4;
+
+    // executed loads, not committed, on a shared line
+    va = va_of(0, 'h340);
+    void'(core.load(va, 3));
+    core.wait_idle();
+    core.stop_commit = 1;
+    for (int i = 0; i < 8; i++) void'(core.load(va + 48'(i * 8), 3));
+    cycles(40);
+    earlier = core.violations;
+    l2.probe(line_of(0, 'h340));
+    wait_probes();
+    cycles(10);
+    core.stop_commit = 0;
+    core.wait_idle();
+    if (core.violations == earlier) fail("probe of a line with executed loads raised no violation");
+
+    // committed stores queued on a dirty line while both halves are busy
+    va = va_of(2, 'h580);
+    void'(core.store(va, 3, random64()));
+    core.wait_idle();
+    for (int i = 0; i < 6; i++) void'(core.store(va + 48'(i * 8 + 2), 1, random64()));
+    busy_loads(200, 5);
+    cycles(25);
+    earlier = l2.probe_acks_data;
+    l2.probe(line_of(2, 'h580));
+    wait_probes();
+    core.wait_idle();
+    if (l2.probe_acks_data == earlier) fail("probe of a dirty line was answered without data");
+
+    // executed stores, not committed
+    va = va_of(3, 'h9C0);
+    void'(core.store(va, 3, random64()));
+    core.wait_idle();
+    core.stop_commit = 1;
+    for (int i = 0; i < 4; i++) void'(core.store(va + 48'(i * 16 + 4), 2, random64()));
+    void'(core.load(va, 3));
+    cycles(40);
+    earlier = core.reissues;
+    l2.probe(line_of(3, 'h9C0));
+    wait_probes();
+    cycles(10);
+    core.stop_commit = 0;
+    core.wait_idle();
+    if (core.reissues == earlier) fail("probe of a line with executed stores raised no reissue");
+
+    // a probe for a dirty line while both fill entries wait for their reads
+    va = va_of(4, 'h700);
+    void'(core.store(va, 3, random64()));
+    core.wait_idle();
+    l2.fills_wait_for_probe = 1;
+    l2.fill_latency_min = 30;
+    l2.fill_latency_max = 30;
+    void'(core.load(va_of(5, 'h100), 3));
+    void'(core.load(va_of(5, 'h200), 3));
+    void'(core.load(va_of(5, 'h300), 3));
+    cycles(12);
+    earlier = l2.probe_acks_data;
+    l2.probe(line_of(4, 'h700));
+    wait_probes();
+    if (l2.probe_acks_data == earlier) fail("probe of a dirty line with both entries busy was answered without data");
+    l2.fills_wait_for_probe = 0;
+    l2.fill_latency_min = 3;
+    l2.fill_latency_max = 10;
+    core.wait_idle();
+
+    // probes that cross the read of their line
+    l2.probes_on_read = 20;
+    random_traffic(60, 6, 2, 40);
+    core.wait_idle();
+    if (l2.probes_on_read != 0) fail("fewer than 20 reads in the probe crossing case");
+
+    // probes right behind the fill
+    l2.probes_after_fill = 20;
+    random_traffic(60, 8, 2, 40);
+    core.wait_idle();
+    if (l2.probes_after_fill != 0) fail("fewer than 20 fills in the probe after fill case");
+
+    // probes while a writeback waits for its acknowledge
+    l2.ack_latency = 12;
+    l2.probes_on_writeback = 6;
+    for (int page = 0; page < 12; page++)
+      for (int i = 0; i < 3; i++) void'(core.store(va_of(page, 'hC40 + i * 8), 3, random64()));
+    core.wait_idle();
+    if (l2.probes_on_writeback != 0) fail("fewer than 6 writebacks in the probe on writeback case");
+    l2.ack_latency = 2;
+
+    // random probes in mixed traffic
+    l2.random_probe_pct = 4;
+    l2.remote_write_bytes = 2;
+    l2.request_ready_pct = 70;
+    core.random_commit = 1;
+    random_traffic(1200, 0, 6, 45, 0, 1);
+    core.wait_idle(40000);
+    l2.random_probe_pct = 0;
+    core.random_commit = 0;
+    drain_and_compare("probes");
+  endtask
+
+  // MISALIGNED ACCESSES
+  task automatic test_misaligned();
+    int delay = 0;
+    start_up();
+    if ($value$plusargs("start_delay=%d", delay)) cycles(delay);
+
+    // loads at every offset of a line and across into the next line
+    for (int size = 1; size < 4; size++)
+      for (int offset = 0; offset < 64; offset++)
+        void'(core.load(va_of(0, 'h400 + offset), 2'(size), 1'($urandom)));
+    core.wait_idle();
+
+    // across a page
+    for (int offset = 1; offset < 8; offset++) begin
+      void'(core.load(va_of(0, 4096 - offset), 3, 0));
+      void'(core.load(va_of(1, 4096 - offset), 2, 1));
+    end
+    core.wait_idle();
+
+    // crossing loads behind older stores to either doubleword or both, first to missing lines
+    // and then again at four start phases, since the pairing depends on the fill timing
+    for (int round = 0; round < 5; round++)
+    for (int offset = 1; offset < 8; offset++)
+      for (int which = 0; which < 4; which++) begin
+        logic [47:0] low = va_of(2, 'h800 + offset * 64);
+        if (round > 0 && offset == 1 && which == 0) begin
+          core.wait_idle();
+          cycles(round);
+        end
+        case (which)
+          0: void'(core.store(low, 3, random64()));
+          1: void'(core.store(low + 8, 3, random64()));
+          2: void'(core.store(low + 48'(offset), 0, random64()));
+          default: begin
+            void'(core.store(low, 2, random64()));
+            void'(core.store(low + 12, 2, random64()));
+          end
+        endcase
+        void'(core.load(low + 48'(offset), 3, 0));
+        void'(core.load(low + 48'(offset + 4), 2, 1));
+      end
+    core.wait_idle();
+
+    // dense mix of narrow stores and crossing loads on four lines
+    for (int i = 0; i < 800; i++) begin
+      logic [1:0] size = 2'($urandom_range(3));
+      int offset = $urandom_range(255);
+      if ($urandom_range(99) < 40) begin
+        if (crosses_doubleword(va_of(2, 'h800 + offset), size)) offset = offset & ~7;
+        void'(core.store(va_of(2, 'h800 + offset), size, random64()));
+      end else begin
+        void'(core.load(va_of(2, 'h800 + offset), size, 1'($urandom)));
+      end
+    end
+    core.wait_idle();
+
+    // an older narrow store and a younger crossing load in one pair, both hitting, behind
+    // full stores to both doublewords
+    for (int offset = 1; offset < 8; offset++) begin
+      logic [47:0] low = va_of(2, 'hC00 + offset * 64);
+      void'(core.store(low, 3, random64()));
+      void'(core.store(low + 8, 3, random64()));
+    end
+    core.wait_idle();
+    for (int offset = 1; offset < 8; offset++)
+      for (int which = 0; which < 18; which++) begin
+        logic [47:0] low = va_of(2, 'hC00 + offset * 64);
+        operation store_op;
+        operation load_op;
+        logic [47:0] target = which % 3 == 0 ? low + 48'(offset) : which % 3 == 1 ? low + 8 : low;
+        void'(core.store(low, 3, random64()));
+        void'(core.store(low + 8, 3, random64()));
+        store_op = core.store(target, which % 3 == 2 ? 2'd3 : 2'd0, random64());
+        load_op = core.load(low + 48'(offset), 3, 0);
+        store_op.pipe = which % 3 == 1 ? 1 : 0;
+        load_op.pipe = which % 3 == 1 ? 0 : 1;
+        store_op.gap = which / 3 % 3 * 2;
+
+        // the older stores stay uncommitted in half of the cases
+        core.stop_commit = which >= 9;
+        cycles(30);
+        core.stop_commit = 0;
+        core.wait_idle();
+      end
+
+    // stores that cross a doubleword, a line and a page are split by the core
+    for (int offset = 1; offset < 8; offset++) begin
+      void'(core.store(va_of(3, 'h200 + offset), 3, random64()));
+      void'(core.store(va_of(3, 'h23C + offset), 2, random64()));
+      void'(core.store(va_of(3, 'h2F8 + offset), 1, random64()));
+    end
+    void'(core.store(va_of(3, 4095), 1, random64()));
+    void'(core.store(va_of(3, 4093), 3, random64()));
+
+    // unaligned stores inside a doubleword need no split
+    for (int offset = 1; offset < 7; offset++) begin
+      void'(core.store(va_of(3, 'h300 + offset), 1, random64()));
+      if (offset < 5) void'(core.store(va_of(3, 'h340 + offset), 2, random64()));
+    end
+    core.wait_idle();
+    if (core.replays[STATUS_MISALIGNED] < 13)
+      fail($sformatf("%0d stores reported misaligned, 13 cross a doubleword", core.replays[STATUS_MISALIGNED]));
+
+    // read the lines back at every offset
+    for (int offset = 0; offset < 'h380; offset += 3)
+      void'(core.load(va_of(3, 'h1F8 + offset), 2'(offset % 4), 1'(offset % 2)));
+    void'(core.load(va_of(3, 4093), 3));
+    random_traffic(600, 0, 4, 40, 0, 1);
+    drain_and_compare("misaligned");
+  endtask
+
+  // STORE MERGING
+  task automatic test_store_merge();
+    logic [47:0] dw;
+    operation group[$];
+    start_up();
+
+    // narrow stores to one doubleword in program order, back to back and spaced
+    for (int spacing = 0; spacing < 3; spacing++) begin
+      dw = va_of(2, 'h100 + spacing * 64);
+      for (int b = 0; b < 8; b++) begin
+        operation op = core.store(dw + 48'(b), 0, random64());
+        op.gap = spacing * 3;
+      end
+      void'(core.load(dw, 3));
+      core.wait_idle();
+      void'(core.load(dw, 3));
+    end
+
+    // the same in reversed issue order
+    for (int spacing = 0; spacing < 3; spacing++) begin
+      dw = va_of(2, 'h300 + spacing * 64);
+      group.delete();
+      for (int b = 0; b < 8; b++) group.push_back(core.store(dw + 48'(b / 2 * 2), b % 2 == 0 ? 1 : 0, random64()));
+      for (int i = 0; i < 8; i++) begin
+        group[i].rank = group[0].rank + (7 - i) * 2;
+        group[i].gap = spacing * 3;
+      end
+      void'(core.load(dw, 3));
+    end
+    core.wait_idle();
+
+    // a late older store must not overwrite bytes that a store between owns
+    for (int round = 0; round < 8; round++) begin
+      operation first;
+      operation middle;
+      operation last;
+      dw = va_of(2, 'h600 + round * 8);
+      first = core.store(dw + 2, 0, random64());
+      middle = core.store(dw + 2, 0, random64());
+      last = core.store(dw + 4, round % 2 == 0 ? 0 : 2, random64());
+      middle.rank = first.rank;
+      last.rank = first.rank + 1;
+      first.rank = first.rank + 2;
+      first.gap = round;
+      void'(core.load(dw, 3));
+      if (round % 2 == 1) void'(core.load(dw + 2, 0));
+    end
+    core.wait_idle();
+
+    // random groups in random issue order, with loads among them
+    for (int round = 0; round < 80; round++) begin
+      int count = 2 + $urandom_range(4);
+      int base_rank;
+      dw = va_of(2 + $urandom_range(1), $urandom_range(511) * 8);
+      group.delete();
+      for (int i = 0; i < count; i++) begin
+        logic [1:0] size = 2'($urandom_range(3));
+        int offset = $urandom_range(8 - size_bytes(size));
+        if ($urandom_range(3) == 0) group.push_back(core.load(dw + 48'(offset), size, 1'($urandom)));
+        else group.push_back(core.store(dw + 48'(offset), size, random64()));
+      end
+      group.push_back(core.load(dw, 3));
+      base_rank = group[0].rank;
+      group.shuffle();
+      foreach (group[i]) begin
+        group[i].rank = base_rank + i;
+        group[i].gap = $urandom_range(3) == 0 ? $urandom_range(4) : 0;
+      end
+    end
+    core.wait_idle();
+
+    // a second virtual page on the same physical page
+    map_page(VPN_BASE + 36'(PAGES + 1), PPN_BASE + 28'(2 * 3));
+    for (int i = 0; i < 64; i++) begin
+      int offset = $urandom_range(511) * 8;
+      void'(core.store(va_of(2, offset) + 48'($urandom_range(7)), 0, random64()));
+      void'(core.load(va_of(PAGES + 1, offset), 3));
+      void'(core.store(va_of(PAGES + 1, offset), 2, random64()));
+      void'(core.load(va_of(2, offset), 3));
+    end
+    drain_and_compare("store_merge");
+  endtask
+
+  // EVICTION
+  task automatic test_eviction();
+    int earlier;
+    start_up();
+
+    // four modified lines in set 9, then misses with a store queued on one of them
+    for (int page = 0; page < 4; page++) void'(core.store(va_of(page, 'h240), 3, random64()));
+    core.wait_idle();
+    core.stop_commit = 1;
+    void'(core.store(va_of(0, 'h248), 3, random64()));
+    for (int page = 4; page < 7; page++) void'(core.load(va_of(page, 'h240), 3));
+    cycles(200);
+    core.stop_commit = 0;
+    core.wait_idle();
+
+    // executed loads on every way when a load misses in the set
+    for (int page = 0; page < 4; page++) void'(core.load(va_of(page, 'h240), 3));
+    core.wait_idle();
+    core.stop_commit = 1;
+    for (int page = 0; page < 4; page++) void'(core.load(va_of(page, 'h268), 3));
+    cycles(30);
+    void'(core.load(va_of(10, 'h240), 3));
+    earlier = core.violations;
+    for (int wait_cycles = 0; wait_cycles < 3000 && core.violations == earlier; wait_cycles++) cycles(1);
+    core.stop_commit = 0;
+    if (core.violations == earlier) fail("eviction of a line with executed loads raised no violation");
+    core.wait_idle();
+
+    // all four ways hold uncommitted stores when a load misses in the set
+    for (int page = 0; page < 4; page++) void'(core.store(va_of(page, 'h240), 3, random64()));
+    core.wait_idle();
+    core.stop_commit = 1;
+    for (int page = 0; page < 4; page++) void'(core.store(va_of(page, 'h250), 1, random64()));
+    void'(core.load(va_of(8, 'h240), 3));
+    earlier = core.reissues;
+    for (int wait_cycles = 0; wait_cycles < 3000 && core.reissues == earlier; wait_cycles++) cycles(1);
+    core.stop_commit = 0;
+    if (core.reissues == earlier) fail("eviction of a way with uncommitted stores raised no reissue");
+    core.wait_idle();
+
+    // all four ways hold committed stores while both halves stay busy
+    for (int page = 0; page < 4; page++) void'(core.store(va_of(page, 'h240), 3, random64()));
+    core.wait_idle();
+    for (int page = 0; page < 4; page++) void'(core.store(va_of(page, 'h258), 0, random64()));
+    busy_loads(20, 12);
+    void'(core.load(va_of(9, 'h240), 3));
+    busy_loads(200, 12);
+    core.wait_idle();
+
+    // loads that replay on a partly overlapping committed store while the halves stay busy
+    for (int round = 0; round < 16; round++) begin
+      logic [47:0] dw = va_of(13, 'h80 + round * 8);
+      void'(core.store(dw + 48'(round % 4), 2'(round % 3), random64()));
+      void'(core.load(dw, 3));
+      busy_loads(6, 12);
+    end
+    busy_loads(100, 12);
+    core.wait_idle();
+
+    // random traffic on two sets of many pages
+    core.random_commit = 1;
+    for (int i = 0; i < 500; i++) begin
+      int page = $urandom_range(7);
+      int offset = ($urandom_range(1) ? 'h240 : 'hA00) + $urandom_range(7) * 8;
+      if ($urandom_range(1)) void'(core.store(va_of(page, offset), 3, random64()));
+      else void'(core.load(va_of(page, offset), 3));
+    end
+    core.wait_idle(40000);
+    core.random_commit = 0;
+    drain_and_compare("eviction");
+  endtask
+
+  // RANDOM MIX
+  task automatic test_random();
+    start_up();
+    l2.request_ready_pct = 60;
+    l2.fill_latency_min = 2;
+    l2.fill_latency_max = 20;
+    l2.grant_modified_pct = 25;
+    l2.random_probe_pct = 2;
+    l2.remote_write_bytes = 3;
+    l2.probes_after_fill = 30;
+    l2.probes_on_read = 30;
+    l2.probes_on_writeback = 30;
+    core.random_commit = 1;
+    random_traffic(2500, 0, PAGES, 45, 0, 1);
+    core.wait_idle(80000);
+    l2.random_probe_pct = 0;
+    drain_and_compare("random");
+  endtask
+
+  // MAINTENANCE
+  task automatic test_maintenance();
+    logic [31:0] value;
+    logic [33:0] lines[$];
+    start_up();
+
+    // invalidate all drops dirty data
+    random_traffic(500, 0, 6, 60);
+    core.wait_idle();
+    maintenance(1);
+    l2.load_model();
+    pick_lines(lines, 0, 6, 24);
+    reload_must_miss(lines, "after invalidate all");
+
+    // clean and invalidate all keeps it
+    random_traffic(500, 0, 6, 60);
+    core.wait_idle();
+    maintenance(2);
+    compare_image("after clean and invalidate all");
+    lines.delete();
+    pick_lines(lines, 0, 6, 24);
+    reload_must_miss(lines, "after clean and invalidate all");
+
+    // BIST start is ignored while maintenance runs
+    for (int i = 0; i < 256; i++) void'(core.store(va_of(i / 64, (i % 64) * 64), 3, random64()));
+    core.wait_idle();
+    apb.write_ok(REG_MAINT, 2);
+    apb.write_ok(REG_BIST_CTRL, 1);
+    apb.read_ok(REG_STATUS, value);
+    if (!value[0]) fail("clean and invalidate all of 256 dirty lines ended within two APB accesses");
+    maintenance(0);
+    apb.read_ok(REG_BIST_STATUS, value);
+    if (value[17:16] != 0) fail($sformatf("BIST started during maintenance, BIST_STATUS %h", value));
+    compare_image("after the second clean");
+
+    // error registers stay clear and clear on write
+    apb.read_ok(REG_ERR_STATUS, value);
+    if (value != 0) fail($sformatf("ERR_STATUS reads %h", value));
+    apb.write_ok(REG_ERR_STATUS, 1);
+    apb.read_ok(REG_ERR_ADDR, value);
+    if (value != 0) fail($sformatf("ERR_ADDR reads %h", value));
+    random_traffic(300, 0, 6, 40);
+    drain_and_compare("maintenance");
+  endtask
+
+  // MICRO-TLB
+  task automatic test_tlb();
+    int earlier;
+    operation op;
+    start_up();
+
+    // more pages than entries
+    for (int round = 0; round < 3; round++)
+      for (int page = 0; page < PAGES; page++) void'(core.load(va_of(page, page * 64 + round * 8), 3));
+    core.wait_idle();
+    if (core.replays[STATUS_TLB_MISS] < PAGES)
+      fail($sformatf("%0d micro-TLB misses for %0d pages", core.replays[STATUS_TLB_MISS], PAGES));
+
+    // sixteen pages fit
+    core.tlb_flush_all();
+    for (int page = 0; page < 16; page++) core.prefill(va_of(page, 0));
+    core.wait_idle();
+    earlier = core.replays[STATUS_TLB_MISS];
+    for (int i = 0; i < 200; i++) void'(core.load(va_of($urandom_range(15), $urandom_range(511) * 8), 3));
+    core.wait_idle();
+    if (core.replays[STATUS_TLB_MISS] != earlier)
+      fail($sformatf("%0d micro-TLB misses on sixteen refilled pages", core.replays[STATUS_TLB_MISS] - earlier));
+
+    // invalidate all
+    core.tlb_flush_all();
+    core.wait_idle();
+    earlier = core.replays[STATUS_TLB_MISS];
+    void'(core.load(va_of(3, 0), 3));
+    core.wait_idle();
+    if (core.replays[STATUS_TLB_MISS] != earlier + 1) fail("a load after the micro-TLB invalidate did not miss it");
+
+    // permissions
+    map_page(VPN_BASE + 36'(20), PPN_BASE + 28'(20 * 3), 1, 0);
+    map_page(VPN_BASE + 36'(21), PPN_BASE + 28'(21 * 3), 0, 1);
+    earlier = core.replays[STATUS_FAULT];
+    for (int i = 0; i < 4; i++) begin
+      op = core.store(va_of(20, i * 8), 3, random64());
+      op.expect_fault = 1;
+      void'(core.load(va_of(20, i * 8), 3));
+      op = core.load(va_of(21, i * 8), 3);
+      op.expect_fault = 1;
+      void'(core.store(va_of(21, i * 8 + 64), 3, random64()));
+    end
+    core.wait_idle();
+    if (core.replays[STATUS_FAULT] != earlier + 8)
+      fail($sformatf("%0d page faults, 8 expected", core.replays[STATUS_FAULT] - earlier));
+    map_page(VPN_BASE + 36'(20), PPN_BASE + 28'(20 * 3));
+    map_page(VPN_BASE + 36'(21), PPN_BASE + 28'(21 * 3));
+    core.tlb_flush_all();
+
+    // a refill of a page already held replaces its entry
+    map_page(VPN_BASE + 36'(5), PPN_BASE + 28'(40 * 3));
+    core.prefill(va_of(5, 0));
+    core.wait_idle();
+    for (int i = 0; i < 16; i++) void'(core.load(va_of(5, i * 72), 3));
+    core.wait_idle();
+
+    // loads across a page whose second page is missing
+    core.tlb_flush_all();
+    core.prefill(va_of(6, 0));
+    for (int offset = 1; offset < 8; offset++) void'(core.load(va_of(6, 4096 - offset), 3));
+    core.wait_idle();
+    random_traffic(400, 0, PAGES, 40);
+    drain_and_compare("tlb");
+  endtask
+
+  // WATCHDOG
+  initial begin
+    longint limit_ns = 400_000;
+    void'($value$plusargs("limit_ns=%d", limit_ns));
+    #(limit_ns * 1.0);
+    fail($sformatf("watchdog: the run did not end within %0d ns", limit_ns));
+    finish_run();
+  end
+
+  initial begin
+    string test = "workload";
+    int seed = 1;
+    void'($value$plusargs("test=%s", test));
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    case (test)
+      "workload": test_workload();
+      "bist": test_bist();
+      "resets": test_resets();
+      "probes": test_probes();
+      "misaligned": test_misaligned();
+      "store_merge": test_store_merge();
+      "eviction": test_eviction();
+      "random": test_random();
+      "maintenance": test_maintenance();
+      "tlb": test_tlb();
+      default: fail($sformatf("no test named %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
