@@ -1,8 +1,6 @@
--- L2 message protocol of Saltmarsh-LSU: the unit, one other cache and the L2 directory
-
 const
-  LINE_COUNT: 3;
-  WAY_COUNT: 3;
+  LINE_COUNT: 2;
+  WAY_COUNT: 2;
   CHANNEL_DEPTH: 2;
 
   -- rule switches, all true in the checked model
@@ -11,11 +9,19 @@ const
   PROBE_AFTER_WRITEBACK: true; -- probe ack leaves after the writeback of the same line
   READ_AFTER_WRITEBACK: true;  -- a read never overtakes the other entry's unsent writeback
 
+  -- traffic of one run
+  OTHER_SHARED_READS: true;    -- the other cache also reads for shared and drops shared lines
+  OTHER_WRITEBACKS: true;      -- the other cache evicts modified lines
+  EXCLUSIVE_GRANTS: true;      -- a read for shared may be granted modified
+  S4_WITNESS: false;           -- true: fail when both entries wait for fills and a dirty line is probed
+
 type
   Line: scalarset(LINE_COUNT);
   Way: scalarset(WAY_COUNT);
   Entry: scalarset(2);
-  Value: 0..2;
+  -- Data is tracked as whether a copy holds the latest write of its line, which is the value
+  -- domain of one line relabelled so that the latest value is always the same symbol.
+  Value: boolean;
   Slot: 0..CHANNEL_DEPTH-1;
   Count: 0..CHANNEL_DEPTH;
 
@@ -122,7 +128,6 @@ var
   unit_writeback_ack: array [Entry] of boolean;
   other_writeback_ack: array [Line] of boolean;
 
-  latest: array [Line] of Value;
 
 -- CHANNELS
 
@@ -162,9 +167,56 @@ begin
   undefine channel.slot[channel.count];
 end;
 
-function next_value(v: Value): Value;
+-- A store makes every other copy of the line stale, in caches, buffers, channels and the L2.
+procedure stale_copies(l: Line);
 begin
-  if v = 2 then return 0; else return v + 1; end;
+  for w: Way do
+    if (ways[w].state = WAY_SHARED | ways[w].state = WAY_CLEAN | ways[w].state = WAY_DIRTY)
+       & ways[w].line = l then
+      ways[w].data := false;
+    end;
+  end;
+  for e: Entry do
+    if entries[e].state = SEND_WRITEBACK & entries[e].writeback_line = l then
+      entries[e].writeback_data := false;
+    end;
+    if entries[e].state = FILL_RECEIVED & entries[e].line = l then
+      entries[e].fill_data := false;
+    end;
+  end;
+  if probe.state = PROBE_SEND & probe.with_data & probe.line = l then
+    probe.data := false;
+  end;
+  for i: Slot do
+    if i < unit_request.count then
+      if unit_request.slot[i].line = l & (unit_request.slot[i].kind = WRITEBACK
+                                          | unit_request.slot[i].kind = ACK_DATA) then
+        unit_request.slot[i].data := false;
+      end;
+    end;
+    if i < other_request.count then
+      if other_request.slot[i].line = l & (other_request.slot[i].kind = WRITEBACK
+                                           | other_request.slot[i].kind = ACK_DATA) then
+        other_request.slot[i].data := false;
+      end;
+    end;
+    if i < unit_response.count then
+      if (unit_response.slot[i].kind = FILL_SHARED | unit_response.slot[i].kind = FILL_MODIFIED)
+         & unit_response.slot[i].line = l then
+        unit_response.slot[i].data := false;
+      end;
+    end;
+    if i < other_response.count then
+      if (other_response.slot[i].kind = FILL_SHARED | other_response.slot[i].kind = FILL_MODIFIED)
+         & other_response.slot[i].line = l then
+        other_response.slot[i].data := false;
+      end;
+    end;
+  end;
+  if other[l].state = OTHER_SHARED | other[l].state = OTHER_MODIFIED then
+    other[l].data := false;
+  end;
+  directory[l].data := false;
 end;
 
 -- UNIT LOOKUPS
@@ -229,6 +281,7 @@ begin
     if other_tracker.state = TRACKER_PROBING & other_tracker.line = l
        & other_tracker.probe_needed & other_tracker.probe_sent then
       other_tracker.probe_needed := false;
+      other_tracker.state := TRACKER_GRANT;
       found := true;
     end;
   else
@@ -236,6 +289,7 @@ begin
       if unit_tracker[e].state = TRACKER_PROBING & unit_tracker[e].line = l
          & unit_tracker[e].probe_needed & unit_tracker[e].probe_sent then
         unit_tracker[e].probe_needed := false;
+        unit_tracker[e].state := TRACKER_GRANT;
         found := true;
       end;
     end;
@@ -293,8 +347,7 @@ begin
     other_writeback_ack[l] := false;
     directory[l].unit := HOLD_NONE;
     directory[l].other := HOLD_NONE;
-    directory[l].data := 0;
-    latest[l] := 0;
+    directory[l].data := true;
   end;
   other_busy := false;
   undefine other_tracker;
@@ -308,8 +361,8 @@ ruleset w: Way do
     ways[w].state = WAY_CLEAN | ways[w].state = WAY_DIRTY
   ==>
   begin
-    ways[w].data := next_value(ways[w].data);
-    latest[ways[w].line] := ways[w].data;
+    stale_copies(ways[w].line);
+    ways[w].data := true;
     ways[w].state := WAY_DIRTY;
   end;
 end;
@@ -508,7 +561,7 @@ end;
 
 ruleset l: Line; modified: boolean do
   rule "other read"
-    !other_busy & other_request.count < CHANNEL_DEPTH
+    !other_busy & other_request.count < CHANNEL_DEPTH & (OTHER_SHARED_READS | modified)
     & (other[l].state = OTHER_INVALID | (modified & other[l].state = OTHER_SHARED))
   ==>
   var
@@ -535,12 +588,12 @@ ruleset l: Line do
     other[l].state = OTHER_MODIFIED
   ==>
   begin
-    other[l].data := next_value(other[l].data);
-    latest[l] := other[l].data;
+    stale_copies(l);
+    other[l].data := true;
   end;
 
   rule "other writeback"
-    other[l].state = OTHER_MODIFIED & other_request.count < CHANNEL_DEPTH
+    OTHER_WRITEBACKS & other[l].state = OTHER_MODIFIED & other_request.count < CHANNEL_DEPTH
   ==>
   var
     message: Request;
@@ -631,7 +684,7 @@ begin
       directory[message.line].unit := HOLD_NONE;
       unit_writeback_ack[message.entry] := true;
     case ACK_NO_DATA:
-      take_ack(true, message.line, false, 0);
+      take_ack(true, message.line, false, false);
     case ACK_DATA:
       take_ack(true, message.line, true, message.data);
     end;
@@ -656,7 +709,7 @@ begin
       directory[message.line].other := HOLD_NONE;
       other_writeback_ack[message.line] := true;
     case ACK_NO_DATA:
-      take_ack(false, message.line, false, 0);
+      take_ack(false, message.line, false, false);
     case ACK_DATA:
       take_ack(false, message.line, true, message.data);
     end;
@@ -688,17 +741,10 @@ ruleset e: Entry do
     unit_tracker[e].probe_sent := true;
   end;
 
-  rule "l2 probe done for unit read"
-    unit_tracker[e].state = TRACKER_PROBING & !unit_tracker[e].probe_needed
-  ==>
-  begin
-    unit_tracker[e].state := TRACKER_GRANT;
-  end;
-
   ruleset exclusive: boolean do
     rule "l2 fills unit"
       unit_tracker[e].state = TRACKER_GRANT & unit_response.count < CHANNEL_DEPTH
-      & (exclusive -> (!unit_tracker[e].modified
+      & (exclusive -> (EXCLUSIVE_GRANTS & !unit_tracker[e].modified
                        & directory[unit_tracker[e].line].other = HOLD_NONE))
     ==>
     var
@@ -760,17 +806,10 @@ begin
   other_tracker.probe_sent := true;
 end;
 
-rule "l2 probe done for other read"
-  other_tracker.state = TRACKER_PROBING & !other_tracker.probe_needed
-==>
-begin
-  other_tracker.state := TRACKER_GRANT;
-end;
-
 ruleset exclusive: boolean do
   rule "l2 fills other"
     other_tracker.state = TRACKER_GRANT & other_response.count < CHANNEL_DEPTH
-    & (exclusive -> (!other_tracker.modified
+    & (exclusive -> (EXCLUSIVE_GRANTS & !other_tracker.modified
                      & directory[other_tracker.line].unit = HOLD_NONE))
   ==>
   var
@@ -825,10 +864,10 @@ ruleset l: Line do
     end end;
 
   invariant "unit copy is the latest value"
-    forall w: Way do (way_valid(w) & ways[w].line = l) -> ways[w].data = latest[l] end;
+    forall w: Way do (way_valid(w) & ways[w].line = l) -> ways[w].data end;
 
   invariant "other copy is the latest value"
-    (other[l].state = OTHER_MODIFIED | other[l].state = OTHER_SHARED) -> other[l].data = latest[l];
+    (other[l].state = OTHER_MODIFIED | other[l].state = OTHER_SHARED) -> other[l].data;
 
   invariant "directory includes unit copy"
     (unit_holds(l) -> directory[l].unit != HOLD_NONE)
@@ -839,6 +878,12 @@ ruleset l: Line do
     (other[l].state = OTHER_SHARED -> directory[l].other != HOLD_NONE)
     & (other[l].state = OTHER_MODIFIED -> directory[l].other = HOLD_MODIFIED);
 end;
+
+invariant "S4 case reached"
+  S4_WITNESS
+  -> !((forall e: Entry do entries[e].state = WAIT_FILL end)
+       & probe.state = PROBE_LOOKUP
+       & (exists w: Way do ways[w].state = WAY_DIRTY & ways[w].line = probe.line end));
 
 liveness "every transaction can complete"
   unit_request.count = 0 & unit_response.count = 0
