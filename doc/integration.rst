@@ -49,7 +49,8 @@ Resets
   reset with the block, it must drop every transaction of this core that is in flight and treat every line as not
   held by it, because ``rst_n`` loses the block's fills, probes, queued stores and cached lines, dirty ones included.
 - The order of ``rst_n`` and ``presetn`` is free. An APB access to a ``clk``-domain register while ``rst_n`` is low
-  ends with ``pslverr`` instead of stalling the bus.
+  ends with ``pslverr`` instead of stalling the bus, and one cut by ``rst_n`` ends with ``pslverr`` within four
+  ``pclk`` cycles. This holds for an ``rst_n`` pulse of any length.
 - After ``rst_n`` rises, the block walks its tags for about 70 ``clk`` cycles. ``iss_ready`` rises, and STATUS[1]
   reads 1, when it is done. The micro-TLB can be refilled during the walk.
 
@@ -108,22 +109,28 @@ The L2 must keep these rules on the channels:
 - Answer each read with exactly one fill and each writeback with exactly one acknowledge, with the id of the request.
   Replies to the two entries may come in either order.
 - Answer a read for modified with a fill modified. A read for shared may be answered with either fill type.
+- Take every request beat at once, whether or not its line is busy in the L2, because a probe acknowledge can wait in
+  the block behind a read of the same line.
 - Send only invalidating probes, and expect one acknowledge for each, with data when the block's copy was dirty.
-  ``l2_rsp_ready`` stays low while a probe is being answered, so the next response waits for the acknowledge.
+  ``l2_rsp_ready`` stays low while a probe is being answered, so the next response, a fill included, waits for the
+  acknowledge.
 - Treat a writeback as the newest data of the line, also when it arrives after a probe for that line was sent. The
   block sends the writeback before the probe's acknowledge in that case.
-- Expect no message when the block drops a clean line. A later probe to it is answered without data.
+- Expect no message when the block drops a clean line, and accept a read from the block for a line that the L2 still
+  records as held by it. A later probe to the line is answered without data.
+- Expect reads that no operation of the core waits for, because the block starts a read on a load's tag miss alone.
 - Apply no time limit to a probe's answer. The block may wait for committed stores of the line to drain first.
 
-The block keeps its side: a writeback before the read of the same entry, the two beats of its own data messages
-consecutive, and ``l2_req_valid`` low in reset.
+The block keeps its side: no read while a writeback of either entry is unsent, a probe acknowledge after the
+writeback of the same line, the two beats of its own data messages consecutive, and ``l2_req_valid`` low in reset.
 
 Core obligations
 ----------------
 
 Ids. The core allocates LQ and SQ ids in program order, circularly, and flips the phase bit at each wrap. It keeps at
-most 16 loads between issue and commit or flush, and issues a store only into an SQ index that is free: never used,
-freed by a flush, or named by ``res_drain_sq_index`` in an earlier cycle.
+most 15 loads between issue and commit or flush, and at most ``SQ_DEPTH`` - 1 stores between issue and drain or
+flush. It issues a store only into an SQ index that is free: never used, freed by a flush, or named by
+``res_drain_sq_index`` in an earlier cycle.
 
 .. list-table:: Results
    :header-rows: 1
@@ -140,7 +147,7 @@ freed by a flush, or named by ``res_drain_sq_index`` in an earlier cycle.
      - issues the operation again after ``res_fill_done`` with ``res_fill_done_id`` equal to ``res_fill_id``
    * - 2
      - replay overlap
-     - issues the load again after any ``res_drain_valid``
+     - issues the load again after the next ``res_drain_valid``
    * - 3
      - replay TLB miss
      - refills the micro-TLB on ``tlb_*`` from its own TLB or walker, then issues again. Raises a TLB fault if the
@@ -171,6 +178,8 @@ freed by a flush, or named by ``res_drain_sq_index`` in an earlier cycle.
      - frees the SQ index in ``res_drain_sq_index`` of that half
    * - ``res_fill_done``
      - wakes operations waiting on that entry (status 1) and on any entry (status 4)
+   * - any wake-up pulse
+     - counts for an operation only when it comes after that operation's result
    * - ``cmt_ready`` low
      - holds commits. Flushes are still taken.
 
@@ -188,15 +197,18 @@ Scan. ``test_mode`` is 1 for shift and capture and 0 in functional mode. The eig
 ``scan_out[c]`` are in four stagger groups (chains 2g and 2g+1 in group g), and group g shifts 2.5 ns after group g-1.
 The test controller:
 
-- raises ``test_mode`` with ``test_clk`` stopped, then starts ``test_clk``. The phase counter leaves its held state
-  on the first ``test_clk`` edge, so every group's edges lie at fixed offsets from that edge, and the scan pins are
-  timed against their own group's clock,
-- changes ``scan_en`` at least one shift period before it is needed. The block registers it on group 0's clock,
-  retimes it for each group, and inserts one idle shift period on every change, so the pattern must allow for one
-  shift period without any group clock at each switch between shift and capture,
+- gives at least one ``test_clk`` rising edge while ``test_mode`` is 0, because the phase counter is held at phase 0
+  synchronously, then raises ``test_mode``. Every group's edges then lie at fixed offsets from the first edge that
+  samples ``test_mode`` at 1, after two idle shift periods, and the scan pins are timed against their own group's
+  clock,
+- changes ``scan_en`` at least one shift period before it is needed. The block registers it on phase 0, retimes it
+  for each group, and inserts one idle shift period on every change, so the pattern must allow for one shift period
+  without any group clock at each switch between shift and capture. A capture needs ``scan_en`` low at two successive
+  phase-0 edges,
 - holds ``rst_n`` and ``presetn`` as the pattern needs, since in test mode they reach the flops directly.
 
-Shift runs at 100 MHz. Capture is one edge of the common phase for all groups, also at 100 MHz.
+Shift runs at 100 MHz. Capture is one edge of the common phase for all groups, also at 100 MHz. The edge times are
+tabled in the interface specification, section Test pins.
 
 BIST. Software starts BIST only with the core quiet (no memory operation in flight), because the cache contents and
 queues are lost:
@@ -207,5 +219,6 @@ queues are lost:
    ``u_tag_p{p}_k{k}``.
 4. Wait for STATUS[1] (tag walk done) before issuing memory operations. ``iss_ready`` rises at the same time.
 
-During BIST the block takes no issue, micro-TLB or L2 response transfer. BIST waits for outstanding fills and probes
-to end before it starts, so the L2 channels are idle while it runs.
+During BIST the block takes no issue, micro-TLB or L2 response transfer. BIST waits until the block is quiet (no
+operation in its pipes, no fill, probe, committed store or maintenance outstanding) before it starts, so the L2
+channels are idle while it runs.

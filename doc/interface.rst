@@ -127,9 +127,14 @@ which a skid entry fills. It is low during reset, during the tag reset walk that
 run, while BIST or cache maintenance runs, and for single cycles in which a two-pass load takes its second pass.
 
 Either pipe can hold the older operation of a pair, and the unit takes their order from the ids. The core may offer
-two loads, a load and a store, or two stores in one cycle. It keeps at most 16 loads between issue and commit and
-issues a store only into an SQ index that is free (never used, freed by a flush, or named by ``res_drain_sq_index``).
-An SQ index named by a drain pulse in cycle X may be issued again from cycle X+1.
+two loads, a load and a store, or two stores in one cycle. It issues a store only into an SQ index that is free
+(never used, freed by a flush, or named by ``res_drain_sq_index``). An SQ index named by a drain pulse in cycle X may
+be issued again from cycle X+1.
+
+The core holds at most ``SQ_DEPTH`` - 1 stores (from issue until drain or flush) and 15 loads (from issue until commit
+or flush) at a time. With every entry of a queue in use, the next id that an operation carries has the index of the
+oldest entry and the other phase bit, and by the age rule above that entry is then not older than the operation or
+than a flush id.
 
 Loads need no alignment. A load that crosses a doubleword or a line takes two passes through its pipe and returns one
 result. A store must not cross a doubleword (it gets status 5), but needs no other alignment.
@@ -230,7 +235,7 @@ The rules below that name M1 and M2 can be checked at the ports through this rel
    * - 2
      - replay overlap
      - load only: an older executed store overlaps part of the load's bytes. Issue again after any
-       ``res_drain_valid``. The blocking store drains with priority.
+       ``res_drain_valid``, at least one of which comes after this result. The blocking store drains with priority.
    * - 3
      - replay TLB miss
      - no micro-TLB entry matches the page. Refill it on ``tlb_*`` and issue again.
@@ -248,6 +253,15 @@ The rules below that name M1 and M2 can be checked at the ports through this rel
 When more than one status applies, the first of 5, 3, 6, 2 decides. A load that is fully forwarded is done even when
 its line misses. Otherwise a miss gives 1 or 4. A store with a status other than 0 does not enter the queue. A two-pass
 load reports the first status other than 0 of its two passes, and the fill id of the pass that missed.
+
+Wake-ups. ``res_drain_valid`` for a store and ``res_fill_done`` for an entry come strictly after every result that
+named them (status 2 on that store, status 1 with that entry), so a core that waits for a pulse after the result
+never misses it. The drain of a store is reported one cycle after it is written into the cache, or up to four cycles
+after it while a load that may replay on that store is in flight (a load to its doubleword in M1, or a status 2 result
+in M2 or M3). ``res_fill_done`` pulses three cycles after the entry is released, which happens once its line is
+written and the writeback acknowledge, if any, has arrived. Only one entry is released per ``clk_l2`` edge, so two
+pulses are never merged. ``res_fill_done`` is also given for entries started by killed operations and for maintenance
+writebacks.
 
 Loads are returned in the low bytes of ``res_data``, zero-extended or sign-extended to 64 bits. Bytes are
 little-endian, so a load of size s at VA returns the bytes VA to VA+s-1 with VA in bits [7:0].
@@ -308,8 +322,8 @@ of a line. In that case it falls, stays low for at least two cycles, and rises o
 A flush taken in cycle F kills the matching operations issued in cycle F or earlier, in every pipe stage, the skid
 entries and both queues, and clears their flags. Killed operations give no result from cycle F+2 on. A result in
 cycle F+1 can still belong to a killed operation and the core drops it. The killed LQ and SQ entries are free from
-cycle F+1. A flush cancels nothing on the L2 channels. A fill started by a killed operation completes and pulses
-``res_fill_done`` as usual.
+cycle F+1. An operation killed while it is in A still uses its A cycle. A flush cancels nothing on the L2 channels.
+A fill started by a killed operation completes and pulses ``res_fill_done`` as usual.
 
 Micro-TLB refill
 ----------------
@@ -388,10 +402,14 @@ from it instead. ``res_violation`` shows the oldest flagged load no later than t
 flagged load stays flagged until it is flushed. The same flag is raised for a load whose line is probed away or
 evicted, as described below.
 
+The first doubleword of a two-pass load is checked on PA[20:3] only. Such a load is also flagged by a store that
+matches it in those bits with an overlapping byte, or by the surrender of a line that matches it in PA[20:6]. The
+flag is then not needed, but it is safe and costs a flush.
+
 The queue drains committed stores with priority, ahead of the pipes in the same half, when two or fewer entries are
-free, when a probe waits for committed stores, when a load replayed with status 2 on the entry, or when a fill waits
-for the entry to leave its way. Otherwise a half drains only in cycles in which no pipe operation and no line
-transfer uses it.
+free, when a probe or an eviction waits for the committed stores of its line, when a load replayed with status 2 on
+the entry, or when a fill waits for the entry to leave its way. Otherwise a half drains only in cycles in which no
+pipe operation and no line transfer uses it.
 
 Requests that meet on one address or resource
 ---------------------------------------------
@@ -441,7 +459,7 @@ half. Loads take their half.
      - status 1 and a read for modified into the way that holds the line. The line stays shared for loads until the
        fill is written into that way. Other stores to it join the fill.
    * - a miss whose set has every way holding committed stores
-     - the fill waits until one way has no committed store. Those drains take priority.
+     - the fill waits until one way has no committed store. The committed stores of one way drain with priority.
    * - a miss whose victim way holds uncommitted stores or executed loads
      - the line is evicted, its uncommitted stores are flagged on ``res_reissue`` and its executed uncommitted loads
        on ``res_violation``
@@ -454,6 +472,8 @@ half. Loads take their half.
 
 Line-crossing and doubleword-crossing loads take the pair rules for each pass. The pass to the lower address goes
 first.
+
+Which valid way a fill replaces is not specified at the ports, because the pseudo-LRU bits are not reset.
 
 L2 channels
 -----------
@@ -583,9 +603,10 @@ Every port is timed on ``clk_l2``. A beat transfers when valid and ready are 1 a
 
 A fill entry handles one miss. When the victim way holds a dirty line, the entry first reads the line out of the
 cache, sends its writeback and then its read, and frees when the fill has been written into the cache and the
-writeback acknowledge has arrived. A read for shared comes from a load, and a read for modified from a store. The
-probe buffer holds one probe and is emptied by sending its acknowledge on ``l2_req`` alone, so a probe never waits
-for a fill entry.
+writeback acknowledge has arrived. A read for shared comes from a load, and a read for modified from a store. A load
+starts its read on the tag miss alone, so a load that is forwarded, replays with status 2 or is killed can start a
+read that no operation waits for, and each pass of a two-pass load can start its own. The probe buffer answers every
+probe and is emptied by sending its acknowledge on ``l2_req`` alone, so a probe never waits for a fill entry.
 
 The L2 keeps these rules, and the testbench checks that the unit keeps its own side of them:
 
@@ -594,13 +615,15 @@ The L2 keeps these rules, and the testbench checks that the unit keeps its own s
 - The L2 answers a read for modified with a fill modified. It may answer a read for shared with either fill type.
 - A fill and a writeback acknowledge carry the id of the entry whose request they answer. The L2 answers each read
   with exactly one fill and each writeback with exactly one acknowledge, in any order between entries.
-- The L2 takes request beats without waiting for the unit to take a response beat. The unit can always take a fill
-  beat for an outstanding entry, and holds ``l2_rsp_ready`` low only in reset, in the walk, in BIST and while its
-  probe buffer is busy, from the ``clk_l2`` cycle after a probe is taken until the cycle after its acknowledge is
-  taken.
+- The L2 takes request beats without waiting for the unit to take a response beat, and whether or not the line of
+  the request is busy, because a probe acknowledge can wait behind a read of the same line. The unit can always take
+  a fill beat for an outstanding entry, and holds ``l2_rsp_ready`` low only in reset, in the walk, in BIST and while
+  its probe buffer is busy, from the ``clk_l2`` cycle after a probe is taken until the cycle after its acknowledge is
+  taken. In that time no response of any type is taken, fills included.
 - Probes invalidate. The unit answers every probe once, with data when its copy is dirty, without data otherwise.
-- The unit sends an entry's writeback before its read, and the acknowledge of a probe to a line under writeback after
-  the writeback's last beat. The order of all other messages of different entries and the probe buffer is free.
+- The unit sends no read while either entry holds a writeback not yet sent, so a writeback goes ahead of every read
+  that follows it, its own entry's included. The acknowledge of a probe to a line under writeback follows the
+  writeback's last beat. The order of all other messages of different entries and the probe buffer is free.
 - The L2 treats a writeback as the latest data of the line, including a writeback that arrives after the L2 has sent a
   probe for the line. The L2 does not depend on the unit reporting the eviction of a clean line, which it never does.
 
@@ -617,8 +640,8 @@ Coherence outcomes at the ports:
    * - probe to a clean line (shared, or modified without the dirty bit)
      - line invalidated, acknowledge without data
    * - probe to a dirty line
-     - committed stores of the line drain first with priority, then the line is read into the probe buffer and
-       invalidated, and the acknowledge carries it
+     - committed stores of the line drain first with priority, then the line is invalidated and read into the probe
+       buffer, and the acknowledge carries it
    * - probe and uncommitted executed stores of the line
      - the stores are flagged on ``res_reissue``. They never drain and are removed by the flush that follows.
    * - probe and executed, uncommitted loads of the line
@@ -630,17 +653,16 @@ Coherence outcomes at the ports:
    * - probe against a fill of the same line whose beats have arrived
      - the probe waits until the fill is written, then is answered as a probe to a held line
    * - probe against a writeback of the same line (victim read started, acknowledge not yet arrived)
-     - the probe waits until the writeback's last beat has been taken, then is answered without data. The writeback
-       carries the data.
+     - the acknowledge without data follows the writeback's last beat. The writeback carries the data.
    * - operations to the probed line while the probe is processed
-     - operations that reach M1 after the line is invalidated miss. Operations already past A when the probe starts
-       are flagged if they return the old line and are not committed.
+     - pipe operations are not held. Operations that read the tags after the invalidation miss. Operations that read
+       the old tag and are not committed are flagged on ``res_reissue`` or ``res_violation``.
 
-A probe is processed in this order. Pipe operations to the probed set are held in A until those already past A have
-left M2. ``cmt_ready`` falls and the unit waits one cycle for commits taken earlier. It classifies the queued stores
-and executed loads of the line, waits for committed stores to drain, reads a dirty line, invalidates both tag copies,
-shows the flags, and raises ``cmt_ready`` one cycle later. An eviction of a victim line follows the same order
-without the acknowledge.
+A probe is processed in this order. ``cmt_ready`` falls and the unit waits one cycle for commits taken earlier.
+Committed stores of the line drain with priority. Both tag copies are invalidated, and two cycles later the
+uncommitted stores and the executed, uncommitted loads of the line are flagged. ``cmt_ready`` rises one cycle after
+the flags are shown, and then a dirty line is read into the probe buffer and sent with the acknowledge. The eviction
+of a victim line follows the same order, with its writeback in place of the acknowledge.
 
 APB
 ---
@@ -715,13 +737,13 @@ APB
      - ERR_STATUS
      - RW1C
      - clk
-     - [0] tag parity error seen, [15:8] error count (saturates at 255). Writing 1 to bit 0 clears bit 0, the count
-       and ERR_ADDR.
+     - [0] tag parity error seen, [15:8] error count (saturates at 255). Writing 1 to bit 0 clears bit 0, the
+       count, ERR_ADDR and ERR_ADDR_HI. An error in the cycle of the clear counts as the first one after it.
    * - 0x10
      - ERR_ADDR
      - RO
      - clk
-     - [33:0] PA[39:6] of the first line with a parity error since the last clear
+     - [31:0] PA[37:6] of the first line with a parity error since the last clear
    * - 0x14
      - BIST_CTRL
      - WO, reads 0
@@ -732,21 +754,27 @@ APB
      - RO
      - clk
      - [11:0] fail a macro, [16] done, [17] running
+   * - 0x1C
+     - ERR_ADDR_HI
+     - RO
+     - clk
+     - [1:0] PA[39:38] of the line in ERR_ADDR
 
 Fail bits: index 2w+h for data macro ``u_data_w{w}_h{h}`` (0 to 7) and 8+2p+k for tag macro ``u_tag_p{p}_k{k}``
-(8 to 11). Any other offset ends with ``pslverr`` and reads 0. Writes to read-only registers are ignored without
-error. Unused bits read 0.
+(8 to 11). Writes to read-only registers are ignored without error. Unused bits read 0.
 
-An access to ID or to an unused offset ends in its first access-phase cycle. An access to a ``clk``-domain register
-raises a request through a two-flop synchronizer, holds address, direction and write data stable until the
-acknowledge returns through another, and ends with ``pready`` when it does, about 3 to 5 ``pclk`` cycles after the
-setup phase (an estimate, which the testbench must not depend on). A read returns the register value at some cycle
-within the access.
+An access to ID, or to any offset above 0x1C, ends in its first access-phase cycle and takes no crossing. ID ends this
+way even while the ``clk`` domain is in reset. The other offsets end with ``pslverr`` and read 0. An access to a
+``clk``-domain register raises a request through a two-flop synchronizer, holds address, direction and write data
+stable until the acknowledge returns through another, and ends with ``pready`` when it does, about 3 to 5 ``pclk``
+cycles after the setup phase (an estimate, which the testbench must not depend on). A read returns the register value
+at some cycle within the access.
 
 While the ``clk`` domain is in reset, as seen through its synchronizer into ``pclk``, an access to a ``clk``-domain
 register ends in its first access-phase cycle with ``pslverr`` and ``prdata`` 0. If that reset is asserted during a
-handshake, the access ends within three ``pclk`` cycles with ``pslverr`` and the handshake returns to idle. A write
-ended this way may or may not have reached the register, which the reset clears in any case.
+handshake, the access ends within four ``pclk`` cycles with ``pslverr`` and the handshake returns to idle, because the
+reset reaches ``pclk`` through a reset synchronizer and then a two-flop synchronizer. A write ended this way may or
+may not have reached the register, which the reset clears in any case.
 
 Maintenance and BIST
 --------------------
@@ -757,7 +785,8 @@ outstanding, and hold ``iss_ready`` low until they end. Probes are served betwee
 executed loads found in the cache are flagged as for an eviction, so software issues maintenance with no memory
 operation in flight. STATUS[0] is 1 from the write until the command ends.
 
-BIST start waits until no fill or probe is outstanding and no committed store is queued, then holds ``iss_ready``,
+A BIST start waits until the unit is quiet (no operation in the pipes, both fill entries free, no probe, no committed
+store, no maintenance), with ``iss_ready`` low from the write on. BIST then holds ``iss_ready``,
 ``tlb_ready`` and ``l2_rsp_ready`` low. It runs March C- with two backgrounds on all twelve macros at once, which
 takes about 5,200 ``clk`` cycles (an estimate), and sets BIST_STATUS[16] with the fail bits. A tag reset walk follows,
 so the cache is empty and every queue entry is lost afterwards. Software runs BIST with the core quiet.
@@ -781,7 +810,7 @@ Resets
    * - cache
      - tag walk after release makes every line invalid, dirty data is lost
      - unaffected
-   * - ``clk``-domain registers (MAINT to BIST_STATUS)
+   * - ``clk``-domain registers (MAINT to ERR_ADDR_HI)
      - cleared, maintenance and BIST stop
      - unaffected. A command whose request the ``clk`` side had already seen takes effect, one that it had not seen
        does not.
@@ -806,13 +835,13 @@ After ``rst_n`` is released:
   then 1.
 - The first operation taken sees an empty micro-TLB (status 3 unless a refill was taken in its issue cycle or
   earlier), an empty store queue and an empty cache, so a load that passes the micro-TLB returns status 1.
-- An APB access to a ``clk``-domain register that begins within three ``pclk`` cycles after ``rst_n`` rises may end
+- An APB access to a ``clk``-domain register that begins within four ``pclk`` cycles after ``rst_n`` rises may end
   with ``pslverr`` or complete. Later ones complete.
 
 ``presetn`` reaches the ``pclk`` domain two ``pclk`` edges after it rises, and ``pready`` stays low until then. An
-access whose setup phase is in the first cycle after that is answered normally. An access to ID ends in its first
-access-phase cycle, and one to a ``clk``-domain register completes, with extra wait cycles if the acknowledge of an
-abandoned request has not yet fallen.
+access whose setup phase fell before that starts from its access phase and is answered normally. An access to ID ends
+in its first access-phase cycle, and one to a ``clk``-domain register completes, with extra wait cycles if the
+acknowledge of an abandoned request has not yet fallen.
 
 Test pins
 ---------
@@ -842,6 +871,37 @@ Test pins
      - 8
      - chain c output
 
-In functional mode ``test_mode`` and ``scan_en`` are 0. The scan pins are timed against their own group's clock,
-which follows the first ``test_clk`` edge after ``test_mode`` rises. Group g shifts on the phase 2.5 ns times g after
-group 0.
+In functional mode ``test_mode`` and ``scan_en`` are 0. The scan pins are timed against their own group's clock.
+Group g shifts on the phase 2.5 ns times g after group 0, and in capture every group uses the phase of group 0.
+
+``test_clk`` must give at least one rising edge while ``test_mode`` is 0, because the phase counter is held at phase 0
+synchronously. E1 is the first rising edge of ``test_clk`` that samples ``test_mode`` at 1. Two idle shift periods
+follow, and the first group edges are at E1 + 20 + 2.5g ns in shift, or at E1 + 20 ns for every group in capture. As
+generated clocks of ``test_clk`` with E1 as edge 1 (edges counted as in ``create_generated_clock -edges``), the
+counter flops are ``{1 5 9}`` and ``{3 7 11}``, group g in shift is ``{2g+1 2g+5 2g+9}``, and every group in
+capture is ``{1 5 9}``.
+
+A change of ``scan_en`` is registered at a rising edge of phase 0, called t0 below. Times are in ns after t0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - event
+     - shift to capture
+     - capture to shift
+   * - ``scan_en_group[g]`` changes
+     - t0 + 2.5g, launched by the last shift edge of group g
+     - t0 + 2.5g
+   * - rising edge of group g at or just after t0
+     - the last shift edge, at t0 + 2.5g
+     - t0, a capture edge with the enable still 0
+   * - idle, no rising edge on any group
+     - t0 + 10 to t0 + 20
+     - t0 + 10 to t0 + 20
+   * - next rising edges
+     - capture, every group at t0 + 20 (falling at t0 + 25)
+     - shift, group g at t0 + 20 + 2.5g
+
+The shortest capture has ``scan_en`` low at two successive phase-0 samples. If it is low at only one, no capture edge
+is given and shift resumes at t0 + 30 + 2.5g.

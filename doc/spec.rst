@@ -75,8 +75,9 @@ and the two are timed together as synchronous clocks without exceptions. The ``c
 ``clk_l2`` from a toggle flop on ``clk_l2`` sampled by ``clk``. The sampled value ``l2_phase`` is 1 in a ``clk`` cycle
 that ends on a common edge.
 
-- Signals from ``clk`` to ``clk_l2`` change only at common edges, so each is held for a full ``clk_l2`` cycle and no
-  event is missed.
+- A command from ``clk`` to ``clk_l2`` is a pulse one ``clk`` cycle long, asserted only in a cycle with
+  ``l2_phase`` 1 and sampled by ``clk_l2`` at the common edge that ends it. These are ordinary single-cycle paths of
+  1.111 ns.
 - Signals from ``clk_l2`` are used in the ``clk`` domain once, in the cycle that starts at a common edge.
 - Every crossing leaves a flop with no logic after it. Timing checks the tightest edge pair (1.111 ns) and the paths
   meet it with large margin, so no multicycle path is declared.
@@ -94,8 +95,13 @@ Resets:
 - Ready outputs are registered and then ANDed with the synchronizer output, which falls asynchronously with the reset.
   No port takes a transfer in the cycle a reset begins or while the logic behind it is in reset. ``l2_req_valid`` is
   gated in the same way.
-- The ``clk`` domain's synchronized reset is synchronized again into ``pclk``, so the APB side can end accesses to
-  ``clk``-domain registers with an error while that domain is in reset.
+- The APB side sees the ``clk`` reset through its own ``lsu_reset_sync`` on ``pclk``, driven by the ``rst_n`` pin and
+  followed by an ``lsu_sync``. The reset synchronizer catches an ``rst_n`` pulse shorter than a ``pclk`` period,
+  which a plain two-flop synchronizer can miss, leaving the APB bus waiting for an acknowledge that never comes. With
+  four flops in the path, an access cut by the ``clk`` reset ends with an error within four ``pclk`` cycles.
+- The ``clk`` side serves no request that was already high while it was in reset, and the ``pclk`` side raises a new
+  request only after the previous acknowledge has fallen. The crossed command registers are not reset by
+  ``presetn``, so the ``clk`` side never samples a half-cleared command.
 - In ``test_mode`` the synchronizer outputs are bypassed by ``rst_n`` and ``presetn``, so reset is controlled from a
   pin during scan.
 - After the ``clk`` and ``clk_l2`` domains leave reset, a walk writes invalid into all 64 rows of the four tag macros,
@@ -192,7 +198,8 @@ Each pipe has the same stages. An operation accepted in cycle N is registered at
      - result on ``res_*``
 
 Only A can wait. M1, M2 and M3 never stall, and replays are reported as results, so the issue queue reissues them and
-the pipes keep moving. A wait in A is absorbed by the skid entry, and ``iss_ready`` falls one cycle later.
+the pipes keep moving. A wait in A is absorbed by the skid entry, and ``iss_ready`` falls one cycle later. A flush
+clears the valid bit of an operation in A but does not remove it, so a killed operation still uses its A cycle.
 
 Pair rule in A. The pair proceeds together when the two use different halves, or when both are loads of the same
 doubleword. A pair that touches one doubleword and includes a store, or two narrow accesses to one half in different
@@ -226,10 +233,14 @@ Units
      - 16 entries in flops, two combinational lookup ports in M1, round-robin refill
    * - ``lsu_tag_ctrl``
      - tag compare, parity, hit and state, reset walk, maintenance walk, pseudo-LRU and victim choice
-   * - ``lsu_stq``
+   * - ``lsu_pipe``
+     - M1 and M2 of one pipe (two instances): micro-TLB result, tag and way select, store queue and miss decisions
+   * - ``lsu_stq``, ``lsu_stq_prefix_or``
      - store queue with merge, forwarding, drain, victim and surrender queries
    * - ``lsu_ldq``
-     - load queue and ordering checks
+     - load queue and ordering checks, one doubleword an entry
+   * - ``lsu_cross_check``
+     - ordering check of the first doubleword of two-pass loads
    * - ``lsu_result``
      - M3 forwarding mux, alignment, extension and result registers
    * - ``lsu_miss_ctrl``
@@ -253,9 +264,9 @@ doubleword pair). A load reads all four ways of its half and selects in M1. The 
 maintenance, the reset walk and the first drain to a clean line write both copies in the same cycle, so the copies never
 differ.
 
-Tag parity. A way entry with bad parity is treated as invalid, so the access misses. The line is recorded in ERR_ADDR
-if it is the first since the last clear, and the error count is raised. A dirty line with bad parity is lost, and
-the error status is the only report of it.
+Tag parity. A way entry with bad parity is treated as invalid, so the access misses. The line is recorded in
+ERR_ADDR and ERR_ADDR_HI if it is the first since the last clear, and the error count is raised. A dirty line with
+bad parity is lost, and the error status is the only report of it.
 
 Store queue
 -----------
@@ -278,21 +289,33 @@ Forwarding. A load in M1 compares VA[11:3] with every executed entry and with th
 same cycle, whose entries are written at the end of that cycle. In M2 it completes the compare on PA[39:12] and masks by
 age. The youngest older entry that overlaps the load decides. If it covers every load byte, M3 forwards its doubleword.
 If it covers only part, the load replays with status 2 and marks that entry urgent. Entries that overlap no load byte
-are skipped. A drained entry keeps its data and address until its index is written by a new store. A load in M2 in the
-same cycle as that write takes the cache data, which already holds the drained store because the drain happened at
-least four cycles earlier.
+are skipped. A drained entry keeps its data and address for a load that selected it earlier, but a new M1 search
+never matches it, because its line may since have been probed and written by another agent. A load in M2 in the
+same cycle as the write of a new store into that index takes the cache data, which already holds the drained store
+because the drain happened at least four cycles earlier.
+
+To shorten M2, the age selection is done in M1. A registered matrix records which entries share a page (N(N-1)/2
+flops, written from the page compare of each store in M2), so M1 can keep only the youngest older candidate of each
+page, and M2 is left with the page compare and one AND.
 
 Ordering. A store in M2 sends its doubleword and bytes to the load queue, which flags every younger load that
 finished M2 in an earlier cycle and overlaps it in at least one byte. Loads behind the store in the pipes find it by
 forwarding. Since a pair never shares a doubleword when a store is in it, the other pipe's M2 load needs no check.
 
-Drain (R4, S3). Each half drains separately, from its oldest committed entry, in a cycle in which no pipe operation
-and no line transfer uses that half. A drain writes the merged doubleword, and when the line's dirty bit is clear it
-also writes both tag copies with dirty set. The drain takes its half ahead of the pipes when:
+A load queue entry holds one doubleword, the second one for a two-pass load. The first doubleword of a two-pass load
+is checked by ``lsu_cross_check``, which keeps only PA[20:3] to halve its comparators. A store that aliases in those
+bits, or the surrender of a line that matches in PA[20:6], flags such a load as well. This costs a flush and a
+reissue, never a wrong value.
 
-- the queue has two or fewer free entries,
-- a probe waits for committed stores of its line,
-- an entry is urgent, because a load replayed with status 2 on it or a fill waits for it to leave its way.
+Drain (R4, S3). Each half drains separately, from its oldest committed entry. A drain writes the merged doubleword,
+and when the line's dirty bit is clear both tag copies are written with dirty set one cycle later, from a register.
+That tag write owns the tag port in its cycle. Each half is granted in this order of priority: an urgent drain, a
+fill write, the pipes, an ordinary drain. A drain is urgent when:
+
+- the queue has two or fewer free entries (from a registered count, so one cycle late),
+- a surrender waits for committed stores of its line,
+- an entry is urgent, because a load replayed with status 2 on it or a fill waits for it to leave its way. The mark
+  stays until the entry drains.
 
 Without the last case a stream of reissued loads that keep replaying on one committed store can hold its half for ever,
 and the store never drains. Stores to different halves can reach the cache out of program order. No other agent can see
@@ -307,34 +330,41 @@ A fill needs a way of its set. Victim choice compares the set with the store que
 - a way holding committed stores is never chosen, because its stores must drain into it,
 - among the rest an invalid way is taken first, then the pseudo-LRU way with no queued store, then a way with only
   uncommitted stores,
-- if every way holds committed stores, the fill waits and those stores become urgent. Committed stores always drain,
-  so the fill goes on.
+- if every way holds committed stores, the fill waits, the committed stores of the pseudo-LRU way are made urgent
+  for 15 cycles, and the choice is made again. Committed stores always drain, so the fill goes on.
+
+The pseudo-LRU bits are not reset, because their start value only decides which of the acceptable ways is taken.
 
 A store that hits a line already chosen as a victim, or a shared line, is a miss. A store to a shared line starts a
-read for modified into the way that holds the line. The line stays shared for loads until the fill is written, and no
-eviction takes place, because any remote write to the line has to probe it first.
+read for modified into the way that holds the line. The shared copy stays readable until the fill for modified
+overwrites its way, and the line is not surrendered first, because any remote write to the line has to probe it.
 
-Surrender is the removal of a line while stores or loads of it may be in flight, for a probe or an eviction. It runs
-in this order:
+Surrender is the removal of a line while stores or loads of it may be in flight, for a probe or an eviction. Pipe
+operations are not held meanwhile. Those that read the old tag are flagged instead. It runs in this order:
 
-1. Pipe operations to the line's set are held in A, and the unit waits until those already past A have left M2, so
-   that every operation that read the old tag is in a queue.
-2. ``cmt_ready`` falls. The unit waits one cycle, so that commits taken in the cycle before have landed (S2).
-3. The store queue classifies the stores of the line. Uncommitted stores are flagged for reissue. If committed stores
-   remain, the unit waits for them to drain with priority.
-4. The load queue flags every executed, uncommitted load of the line (S5).
-5. A dirty line is read into the probe buffer or the entry's line buffer (four cycles), and both tag copies are
-   written invalid.
-6. ``res_reissue`` and ``res_violation`` show the oldest flagged store and load, the set is released, and
-   ``cmt_ready`` rises one cycle after the flags are shown.
+1. ``cmt_ready`` falls. The unit waits one cycle, so that commits taken in the cycle before have landed (S2).
+2. The store queue looks for committed stores of the line. If there are any, they are made urgent and the unit waits
+   until they have drained. This covers an eviction whose line gained committed stores after its victim choice.
+3. The tag row is read again, since drains may have set the dirty bit during the wait, and both tag copies are written
+   invalid. Operations that read the tags from then on miss.
+4. The unit waits two cycles, so that every operation that read the old tag has finished M2 and is in a queue.
+5. Every uncommitted store of the line is flagged for reissue, and the load queue flags every executed, uncommitted
+   load of the line (S5).
+6. ``res_reissue`` and ``res_violation`` show the oldest flagged store and load, and ``cmt_ready`` rises one cycle
+   later.
+7. A dirty line is read into the probe buffer or the entry's line buffer (four cycles). Then the probe is answered or
+   the entry hands its messages to the ``clk_l2`` side.
 
-Without step 2 a store commit taken in the same cycle as the classification could commit a store whose line has gone
-(S2). Without step 4 for evictions a load that read a line before it was evicted would not see a later remote write
-that the L2 no longer probes this unit for, and a younger load of the same address could return the newer value
-ahead of it (S5).
+Without step 1 a store commit taken in the same cycle as the classification could commit a store whose line has gone
+(S2). With one cycle less in step 4, a store that read the tag in the cycle of the invalidation still hits and
+reaches M2 only as the flags are taken, so it is not flagged, commits once ``cmt_ready`` rises and stays queued for a
+line that has gone (run ``pipe_early_classify`` under Findings of the protocol models). Without the load check for
+evictions, a load that read a line before it was evicted would not see a later remote write that the L2 no longer
+probes this unit for, and a younger load of the same address could return the newer value ahead of it (S5).
 
-A flagged store never drains and is never counted as committed, and the flush that the core issues removes it. A
-flagged load stays flagged until it is flushed.
+A flagged store never drains, is never chosen by a victim or surrender query, and is never counted as committed.
+It still forwards and merges until the flush that the core issues removes it, which is harmless because every
+younger operation is flushed with it. A flagged load stays flagged until it is flushed.
 
 L2 channels and coherence
 -------------------------
@@ -346,33 +376,42 @@ are in the interface specification, section L2 channels.
 Fill and evict entries. Each of the two entries handles one miss from allocation to completion:
 
 1. The miss allocates the entry with the line and read type (shared for a load, modified for a store). A miss to a
-   line that an entry already has joins it.
-2. Victim choice reserves a way. A dirty victim is read out of the macros into the entry's line buffer in four cycles
-   (two doublewords a cycle, one from each half), after the surrender sequence, and both tag copies are written
-   invalid.
-3. The entry sends the writeback (two beats) and then its read. A clean victim is dropped without a message.
+   line that an entry already has joins it, so a line has at most one entry. A load allocates on the tag miss alone,
+   before the store queue and flush decisions settle, to keep them off the allocation path. A load that is forwarded,
+   replays with status 2 or is flushed can therefore start a fill that no operation waits for.
+2. Victim choice reserves a way. A valid victim is surrendered as above, and a dirty one is then read out of the
+   macros into the entry's line buffer in four cycles (two doublewords a cycle, one from each half).
+3. The entry hands its writeback (two beats) and its read to the ``clk_l2`` side together. ``lsu_l2_if`` sends
+   writebacks first, then the probe acknowledge, then reads, and sends no read while either entry holds an unsent
+   writeback. Otherwise a read of the line just evicted could reach the L2 ahead of its writeback and be filled from
+   stale data. A clean victim is dropped without a message.
 4. Fill beats land in the line buffer. When both are there, the line is written into the reserved way in four cycles,
    doublewords 2k and 2k+1 in cycle k, and both tag copies are written with the granted state in the last cycle.
-5. ``res_fill_done`` pulses three cycles after the tag write, which is later than the result of any operation that
-   joined the entry. The entry frees when the pulse has been given and the writeback acknowledge, if any, has
-   arrived.
+5. The entry is released once the line is written and the writeback acknowledge, if any, has arrived. Only one
+   entry is released per common edge, so each release has its own ``res_fill_done`` pulse, three cycles later. The
+   delay places the pulse after the result of every operation that named the entry and no later than the first
+   result that can name its next use. The pulse is also given for entries started by flushed operations and for
+   maintenance writebacks.
 
-Probe buffer (S4). With only two entries, a probe for a dirty line would deadlock if both entries held reads whose
-fills wait behind the probe on the response channel. The probe buffer (id 2) is a third line buffer used only for probe
-answers and emptied by ``l2_req`` alone. It holds one probe, and ``l2_rsp_ready`` is low from the cycle after a probe is
-taken until its acknowledge has been sent. A probe for a line:
+Probe buffer (S4). With only two entries, a probe answered from a fill entry deadlocks as soon as both entries hold
+reads whose fills wait behind the probe on the response channel, whatever the state of the probed line. The probe
+buffer (id 2) is a third line buffer that answers every probe and is emptied by ``l2_req`` alone. It holds one probe,
+and ``l2_rsp_ready`` is low for every response type from the ``clk_l2`` cycle after a probe is taken until its
+acknowledge has been sent. Every probe looks its line up in the tags. A probe for a line:
 
 - that is not held and not in any entry is answered without data at once,
 - that is held is surrendered as above and answered with data when dirty, without data otherwise,
-- whose fill beats have arrived waits until the fill is written, then is handled as a held line,
-- whose read is sent but whose fill has not started is answered without data when the line is not held. When the
-  line is held shared for an upgrade, it is surrendered as a held line and the upgrade's fill still writes the
-  reserved way,
-- that is under writeback waits until the writeback's last beat has been sent, then is answered without data.
+- whose fill has arrived in an entry but is not yet written waits for the tag write, then is handled as a held line,
+- whose read is sent but whose fill has not arrived is answered without data at once when the line is not held. The
+  response channel is ordered, so the L2 sent the probe before it granted the fill, and the probe refers to a copy
+  that the unit has already dropped. When the line is held shared for an upgrade, it is surrendered as a held line
+  and the upgrade's fill still writes the reserved way,
+- whose writeback waits in an entry waits until the writeback has been handed to the ``clk_l2`` side, then is
+  answered without data. The acknowledge leaves after the writeback's last beat, so the L2 has the data first.
 
-Sequencing between the two clock domains. ``lsu_miss_ctrl`` on ``clk`` and ``lsu_l2_if`` on ``clk_l2`` exchange
-requests as levels that change only at common edges, and line data moves through the line buffers, which are written
-on ``clk_l2`` and read on ``clk`` (and the reverse) with the entry state saying which side owns them.
+Sequencing between the two clock domains. ``lsu_miss_ctrl`` on ``clk`` sends commands to ``lsu_l2_if`` on ``clk_l2``
+as one-cycle pulses at common edges. Line data moves through the line buffers, which are written on ``clk_l2`` and
+read on ``clk`` (and the reverse), with the entry state saying which side owns them.
 
 Maintenance. Invalidate all walks every set and writes invalid into every way, dropping dirty data. Clean and
 invalidate all first writes back every dirty line through the fill entries. Both start only when no committed store
@@ -410,27 +449,38 @@ No chain crosses a group, and lockup latches are placed where a chain passes bet
 Phases. ``lsu_test_clock`` runs a two-flop Johnson counter on ``test_clk`` (400 MHz). Its four states give phase[0] to
 phase[3], each 100 MHz with 50% duty and 2.5 ns after the one before. The counter is held at the phase-0 state while
 ``test_mode`` is 0, so the phase follows from the first ``test_clk`` edge of a pattern and the scan pins can be timed
-against their group's clock.
+against their group's clock. The hold is synchronous, so ``test_clk`` must give at least one rising edge while
+``test_mode`` is 0. The group clocks are flops on ``test_clk``, so they cannot glitch, and a group clock rises only
+where its selected phase rises. The edge times at the pins are given in the interface specification, section Test
+pins.
 
 Group clocks. Each group has an ``lsu_clock_mux`` for ``clk`` (``u_clk_mux_g{g}``), one for ``clk_l2``
 (``u_clk_l2_mux_g{g}``), and group 3 one for ``pclk`` (``u_pclk_mux``). The mux selects on ``test_mode`` alone. The RTL
 clocks every flop from the group 0 mux of its clock, and the flow reconnects each flop and macro clock pin to the mux
-of its stagger group by location after placement. The unused muxes carry a keep attribute.
+of its stagger group by location after placement. The unused muxes carry a keep attribute. ASAP7 has no mux cell, and
+a mux is binate in its select, while every ASAP7 cell but XOR and XNOR is unate. ``lsu_clock_mux`` is therefore one
+AO22 on the clock path, with the select inverter on the static ``test_mode`` net.
 
 Scan enable retiming (S6). One ``scan_en`` pin cannot switch cleanly between group edges 2.5 ns apart, because the
-groups sample it at different times. ``lsu_test_clock`` registers ``scan_en`` on phase 0, then retimes it for group g
-on phase g, giving ``scan_en_group[3:0]``. When the registered value changes, in either direction, the counter holds
-every group clock for one idle shift period, so each group sees its new enable before its next edge and the change
-from staggered phases to the common capture phase has no short pulse. The clock gates' test enables are driven by
-``scan_en_group`` of their group (group 0 in the RTL, reconnected by the flow).
+groups sample it at different times. ``lsu_test_clock`` registers ``scan_en`` on the free-running phase 0 (not the
+gated group 0 clock), then retimes it for group g, giving ``scan_en_group[3:0]``. Group 1 retimes on phase 1, the
+rising edge of the second counter flop, and groups 2 and 3 on phases 2 and 3 with falling-edge flops. A shift period
+is idle, with no edge on any group clock, when the last two phase-0 samples differ. Each change of the registered
+value, in either direction, therefore gives one idle period, so each group sees its new enable before its next edge
+and the change from staggered phases to the common capture phase has no short pulse. Two more idle periods follow
+the rise of ``test_mode``, and ``scan_en_group`` is forced to 0 while ``test_mode`` is 0. The clock gates' test
+enables are driven by ``scan_en_group`` of their group (group 0 in the RTL, reconnected by the flow).
 
 Clock gates. ``lsu_clock_gate`` (ICGx1) gates the register banks of the store queue, load queue, micro-TLB, fill
 buffer and L2 channel registers.
 
 BIST. ``lsu_bist`` runs March C- with the backgrounds 0x00..0 and 0x55..5 on all twelve macros in parallel at ``clk``
-speed. The data macros take 256 words and the tag macros 64 words, and the tag macros wait when done. While BIST owns
-the macros, the functional side is ignored, and the issue port, ``tlb_ready`` and ``l2_rsp_ready`` are low. A tag
-reset walk follows. March C- makes ten accesses a word, so a run takes about 2 x 10 x 256 = 5,120 cycles plus the walk.
+speed. The data macros take 256 words and the tag macros 64 words, and the tag macros take part only while the
+address is below 64 and wait for the rest of each element. A start waits until the unit is quiet (pipes empty, both
+fill entries free, no probe, no committed store, no maintenance), with the issue port low from the write on. While
+BIST owns the macros, the functional side is ignored, and the issue port, ``tlb_ready`` and ``l2_rsp_ready`` are low.
+A tag reset walk follows. March C- makes ten accesses a word, so a run takes about 2 x 10 x 256 = 5,120 cycles plus
+the walk.
 
 Sizes and margins
 -----------------
@@ -499,7 +549,9 @@ uncertainty and about 25 ps flop setup (estimate). The limit is d <= 1003 ps.
      - 53 ps
 
 M1 is the tightest stage and misses by about 60 ps in RVT alone, so its logic is planned in LVT. With M1 in LVT, M2
-has the smallest margin and is the first place we look after synthesis. SLVT is kept for repair, within the
+has the smallest margin and is the first place we look after synthesis. The M2 row predates the move of the age
+selection into M1 (see Store queue), which leaves M2 with a page compare and one AND, and has not been estimated
+again. SLVT is kept for repair, within the
 specification's limit of 25% of instances. The macro figures are the typical-only fakeram view derated by 10%
 (218 ps clock-to-output to 240 ps, 50 ps setup and hold to 55 ps), so every budget that contains a macro is an
 estimate until a slow-corner macro model exists.
@@ -560,9 +612,294 @@ own script to the same 2.4%.
 Findings of the protocol models
 -------------------------------
 
-The Murphi models of the L2 message protocol and of the pipeline's store queue, load queue and replay rules have not
-been run at the time of writing, so their results are pending. This section will record what they find, the decisions
-their writer had to take and what each model leaves out.
+We checked the L2 message protocol and the pipeline's queue and replay rules with two Murphi models, written before
+the RTL. Both are in ``model/murphi`` and run with the rumur model checker. ``make model`` builds every run, checks
+that the passing runs pass and that every run with a rule broken on purpose fails with its expected message, and
+prints one line per run. It is not part of CI. Each run is a copy of a model with a few constants changed by ``sed``
+in ``mk/model.mk``, so both models carry their rule switches and sizes as constants at the top. The rules that the
+models settled are stated in the sections above and in the interface specification. Here we give what the models
+cover, how the runs went and which fault each broken rule shows.
+
+L2 message model
+~~~~~~~~~~~~~~~~
+
+The model holds one L2 with an inclusive directory, this unit and one other cache. The unit has its tags, the two
+fill and evict entries (ids 0 and 1, each able to hold a writeback and then a read) and the probe buffer (id 2). The
+other cache is a plain MSI cache with one read in flight. Each direction between the L2 and a cache is an ordered
+FIFO of depth 2, and a sender puts a message into it only when it is not full, which stands for valid and ready. The
+messages are the request and response types of the L2 channels. A data message is one FIFO element, because its two
+beats are never interleaved with another message.
+
+Data is tracked as whether a copy holds the latest write of its line. This relabels the values so that the latest
+one is always the same symbol, which keeps repeated stores from multiplying the states. A store makes every other
+copy of its line stale, in the other cache, the L2, the entries, the probe buffer and the channels.
+
+The model checks:
+
+- single writer: a line that is modified in one cache is held by no other cache,
+- one way per line in the unit,
+- every valid copy in either cache holds the latest value, which is what any load would return,
+- the directory includes every copy and records a modified copy as modified,
+- no unexpected message: a fill or writeback acknowledge that no entry waits for, a writeback from a cache that the
+  directory does not record as the owner, a probe acknowledge without a probe, a read on a busy id,
+- no deadlock, and that every transaction can complete from every reachable state (rumur's liveness, checked as
+  "a quiescent state is reachable").
+
+It leaves out:
+
+- beats, the ``clk`` and ``clk_l2`` crossing and all cycle timing. Every step is an atomic move, which covers any
+  timing,
+- the pipeline. Loads are checked through the copy invariant, stores are a move on a modified line, and probes do not
+  wait for committed stores, which the pipeline model covers,
+- L2 evictions and their back-invalidation probes, a second other cache, more than one read in flight in the other
+  cache, maintenance and tag parity.
+
+The full run has two lines and two ways. The S4 run has three lines and three ways, so that a dirty line and two
+reserved ways can coexist. To finish in time, its other cache only reads for modified and never writes back, and the
+L2 grants exactly what was asked.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The model steps the two pipes cycle by cycle, with one rule for the clock. Stages A, M1, M2 and M3 hold one
+operation each, and only A waits. The program has three stores and two loads in program order on two doublewords.
+Doubleword d lies in half d and in line d, the two lines share one set of two ways, and a byte lane stands for a group
+of bytes. Store k writes the value k + 1 and the other agent writes 6, so every byte names its writer. In each cycle
+the core may issue any ready operation on either pipe and commit up to two operations in order. It flushes from the
+oldest flagged operation in the cycle after the flag is raised.
+
+The model contains the store queue with merge and forwarding (S1), the M1 search with the bypass from M2, the load
+queue with its ordering check, the per-half drain with its urgent priorities (S3), the victim rule, probes and
+evictions with the commit handshake (S2, S5), and misses, fills and replays with status 1 and 2. The stalls are the
+pair rule, the half grant, and the drain and fill taking a half first.
+
+The model checks:
+
+- at commit, each load returns for every lane the value of the youngest older store in program order that has not
+  drained, or else the coherent value (memory, including the other agent's writes),
+- at each drain, the doubleword holds the store's own lanes and the coherent value in every other lane, which is the
+  program-order merge,
+- a flagged operation is never committed, and a committed store keeps its line,
+- an urgent committed store waits at most three cycles for its half. The limit is the model's own figure, not a
+  requirement on the unit,
+- no deadlock. The runs without probes, evictions or filler loads check that the program can complete from every
+  reachable state (liveness). The others check only for a state whose every move is a self-loop.
+
+It leaves out:
+
+- all programs but two. Program 0 puts all five operations on one doubleword (stores to lane 0, lane 0 and lane 1
+  around a load of both lanes). Program 1 uses both halves with a whole-doubleword store, a partial overlap and a full
+  cover,
+- store 3 (lane 1 of doubleword 0) of program 1 in the runs with a probe or an eviction, so that they finish in time.
+  Load 4 is then covered by the whole-doubleword store 0, and no line holds two stores, so a surrender of one line
+  while the other line has stores is not checked with a merge into an older entry or with forwarding from a narrow
+  store. Program 0 checks both under a probe or an eviction, but with the other line idle,
+- more than one probe and one eviction a run, and more than one surrender at a time,
+- shared lines and upgrades, line-crossing and misaligned accesses, the micro-TLB, status 3 to 6, ids and their wrap,
+  and maintenance,
+- the drain priority for two or fewer free entries, which never applies with three stores, and the pair rule for two
+  narrow accesses to one half in different doublewords, which cannot arise with one doubleword a half,
+- the length of line transfers. A fill takes one cycle of both halves instead of four, and reading a line for an
+  eviction or a dirty probe takes no half,
+- the result register. The result leaves at the end of M3.
+
+Runs
+~~~~
+
+Times are wall clock with four threads and vary from run to run with the load of the machine. The liveness check
+takes most of the time of the runs that have it. Every run in the table passes, and so does ``make model`` as a
+whole.
+
+Program 1 with all five operations ran past five minutes under a probe or an eviction, even with the core cut to one
+issue a cycle, so these two runs leave out store 3 and keep dual issue. They are the only runs in which both ways hold
+queued stores. The eviction run checks the victim rule's choice of a way whose stores are all uncommitted while the
+other way holds committed stores, and the witness run ``pipe_victim_reached`` shows that this choice is reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 14 10 12
+
+   * - run
+     - configuration
+     - states
+     - time (s)
+     - result
+   * - l2_full
+     - two lines, two ways, all traffic
+     - 1,487,917
+     - 45
+     - pass
+   * - l2_s4
+     - three lines, three ways, other cache reads for modified only
+     - 2,421,335
+     - 155
+     - pass
+   * - pipe_merge
+     - program 0
+     - 45,108
+     - 15
+     - pass
+   * - pipe_halves
+     - program 1
+     - 49,079
+     - 14
+     - pass
+   * - pipe_probe_0
+     - program 0, one probe
+     - 2,184,123
+     - 98
+     - pass
+   * - pipe_probe_1
+     - program 1 without store 3, one probe
+     - 3,252,368
+     - 94
+     - pass
+   * - pipe_evict_0
+     - program 0, one eviction
+     - 2,263,392
+     - 106
+     - pass
+   * - pipe_evict_1
+     - program 1 without store 3, one eviction
+     - 3,289,542
+     - 89
+     - pass
+   * - pipe_fillers
+     - program 0, other loads on either half
+     - 45,108
+     - 4
+     - pass
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Every rule that has a switch in a model was broken once, and each such run must fail. ``make model-traces`` copies
+the rule sequence of each failing run to ``tests/cases/murphi/<run>.trace`` as the stimulus of a directed bench test.
+The verifier runs on four threads, so the stored trace can differ in detail from run to run, and the descriptions
+below give the case that each trace shows.
+
+Two witness runs show that a case is reached, each with an invariant that fails when the case occurs. In
+``l2_s4_reached`` the case is both entries waiting for fills while the probe buffer looks up a line that is dirty in
+the unit, and it is reached after 18 steps of the S4 run. In ``pipe_victim_reached`` it is the choice of a victim way
+whose stores are all uncommitted while the other way holds a committed store, in the run ``pipe_evict_1``. In its
+shortest trace the fill of the unrelated line
+arrives first, stores 0 and 1 execute on both pipes, store 0 commits, and the victim rule takes the way of line 1
+because the way of line 0 holds a committed store.
+
+All twelve runs fail as intended. Their times and state counts vary with the search order of the four threads. In
+the last run each took at most one second except ``pipe_no_handshake`` (19 s) and ``pipe_evict_no_lq`` (24 s, and
+82 s in an earlier run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 20 45 18
+
+   * - run
+     - broken rule
+     - what happens
+     - rule kept
+   * - l2_no_fill_wait
+     - a probe is answered at once while a received fill of its line waits to be written
+     - The unit reads line 1 and the L2 grants it modified. The other cache then reads line 1 and the L2 probes the
+       unit. The fill is in entry 1 but not yet written, so the probe finds no tag and is answered without data. The
+       fill is written afterwards, and the unit holds a modified line that the directory records as not held.
+     - the probe waits for the tag write of the fill
+   * - l2_ack_before_writeback
+     - a probe acknowledge may leave before the writeback of its line
+     - Line 1 is dirty, and a miss on line 0 takes its way, so entry 0 holds the writeback of line 1. The other cache
+       reads line 1 and the L2 probes the unit. The acknowledge without data leaves first, the L2 records the unit as
+       not holding line 1, and then it receives a writeback from a non-owner. Had it granted the other cache, that
+       cache would hold stale data.
+     - the acknowledge follows the writeback on ``l2_req``
+   * - l2_read_before_writeback
+     - a read may leave while the other entry holds an unsent writeback
+     - Line 1 is dirty, and a miss on line 0 evicts it into entry 0. A second miss, on line 1, takes entry 1, and its
+       read leaves before the writeback of entry 0. The L2 fills line 1 from its stale copy and then receives a
+       writeback from a non-owner.
+     - no read while an entry holds an unsent writeback
+   * - l2_no_probe_buffer
+     - a probe needs a free fill and evict entry (three lines, three ways)
+     - The unit holds line 1 shared, and the other cache reads line 1 for modified. The unit misses on line 0
+       (entry 0) and stores to line 1, a miss for modified (entry 1). The L2 probes the unit for line 1 and sends the
+       fill of line 0 behind the probe. The probe at the head of the response channel waits for a free entry, and
+       both entries wait for fills behind it (S4). The line is shared, not dirty.
+     - a probe buffer that answers every probe
+   * - pipe_no_merge_stop
+     - merge without the stop at an entry between that owns the byte (S1)
+     - Store 1 (lane 0) and store 3 (lane 1) execute, and store 3 takes lane 0 from store 1. Store 0 (lane 0)
+       executes last and writes lane 0 into store 3 as well. The drains run in order, and the drain of store 3 writes
+       the byte of store 0 over that of store 1.
+     - merge stops at the next owner
+   * - pipe_lost_wakeup
+     - a load with status 2 waits only for drains after its result
+     - Loads 2 and 4 find store 1 overlapping them in part and replay. Store 1 drains while they are in M2 and M3, so
+       its drain pulse comes before their results and no store is left to drain. Both loads wait for ever.
+     - a wake-up is not lost between the drain and the result
+   * - pipe_no_urgent
+     - no urgent drain for a store with a replayed load on it (S3)
+     - Store 0 commits, and loads 2 and 4 replay with status 2 on it. Loads of other instructions then hold half 0
+       in every cycle, and store 0 never gets the half. The bounded-drain check fires after three cycles.
+     - urgent drain
+   * - pipe_no_handshake
+     - ``cmt_ready`` stays high through the classification (S2)
+     - A probe arrives for line 0 while stores 0 and 1 execute. The core commits store 0 in the cycle in which the
+       line is classified, so the store is flagged for reissue and committed at once.
+     - ``cmt_ready`` handshake
+   * - pipe_evict_no_lq
+     - an eviction does not check the load queue (S5)
+     - Load 2 executes and reads line 0. A fill of an unrelated line evicts line 0, and the other agent writes it.
+       Load 2 is not flagged and commits with the value from before the eviction.
+     - an eviction flags loads as a probe does
+   * - pipe_early_classify
+     - classification two cycles after the tag clear instead of three
+     - A store reads the tag in the cycle of the clear, so it still hits, and reaches M2 in the cycle of the
+       classification. It is not flagged, commits once ``cmt_ready`` rises, and stays in the queue after the probe
+       has taken its line.
+     - classify in the third cycle after the clear
+
+Decisions
+~~~~~~~~~
+
+The models needed these decisions, which the architecture plan left open. Each is now a rule of the design or a bound
+of the models.
+
+- A probe that meets a fill of its line is answered at once without data when the fill has not arrived, and waits
+  for the tag write when it has.
+- A probe that meets a writeback of its line is answered only after the writeback has left.
+- No entry sends a read while either entry holds an unsent writeback.
+- The probe buffer answers every probe, not only probes to dirty lines.
+- A line has at most one entry, and a second miss to it joins that entry.
+- The L2 sinks every request at once and serializes requests to one line. Clean lines are dropped without a message,
+  and the L2 may grant modified on a read for shared.
+- A line is surrendered in a fixed sequence of cycles, one surrender at a time, and the classification uses the
+  queues as they are at the start of its cycle.
+- A wake-up pulse that falls between the drain or fill and the result is not lost (see below).
+- A drained store queue entry is not matched by a new search.
+- A half goes first to an urgent drain, then to a fill write, then to the pipes, then to an ordinary drain.
+- An eviction whose line gained committed stores before the classification waits for them, as a probe does.
+
+The RTL keeps every rule above, but three of them in a form that the models do not contain:
+
+- Wake-ups. The pipeline model checks a core that retries a load at once when a matching pulse came while the load
+  was in flight. The unit instead gives each drain and fill done pulse strictly after every result that named it
+  (interface specification, section Results), so the core needs no such retry. The delayed pulses are not modelled.
+- Surrender order. The model clears the tags first, flags two cycles later, raises ``cmt_ready`` and then waits for
+  the committed stores, whose drains write the data macros through the entry's way without writing the tag. The RTL
+  waits for the committed stores first, then invalidates the tags and flags two cycles later, as given under Victim
+  rule and surrender. Both hold commits through the classification and flag every operation that read the old tag,
+  but the RTL order itself has not been model checked.
+- Blocked fill. In the model a fill whose set has committed stores in every way makes all of them urgent. The RTL
+  makes only those of the pseudo-LRU way urgent, for 15 cycles, and then chooses again.
+
+Gaps
+~~~~
+
+- The pipeline runs with a probe or an eviction check deadlock only as a state whose every move is a self-loop, not
+  with the liveness property, because rumur's liveness pass made them run past five minutes. A livelock there would
+  not be found.
+- The status 1 half of the wake-up rule was not shown to fail on its own. It rests on the same timing as the status 2
+  case.
+- S6 (scan enable) is not a protocol rule and is not modelled.
 
 References
 ----------

@@ -24,6 +24,7 @@ TLB_ENTRIES = 16
 FILL_ENTRIES = 2
 WAYS = 4
 VA_MASK = (1 << 48) - 1
+CROSS_CHECK_DW_MASK = (1 << 18) - 1   # PA[20:3]
 
 
 def is_older(a, b, bits):
@@ -251,16 +252,22 @@ class LsuModel:
         if passes[0][1] < size:
             passes.append((first_dw_end & VA_MASK, size - passes[0][1]))
 
+        # Both passes run even when the first one fails, so each can start its own fill.
         value = 0
         pieces = []
         shift = 0
+        failed = None
         for pass_va, pass_size in passes:
             result, pass_value, piece = self.load_pass(op, pass_va, pass_size)
             if result.status != DONE:
-                return result
+                if failed is None:
+                    failed = result
+                continue
             value |= pass_value << (8 * shift)
             shift += pass_size
             pieces.append(piece)
+        if failed is not None:
+            return failed
 
         if op.signed and op.size < 3 and value >> (8 * size - 1) & 1:
             value -= 1 << (8 * size)
@@ -279,6 +286,7 @@ class LsuModel:
 
         # forwarding
         source = None
+        partial = False
         for store in self.stores_by_age(youngest_first=True):
             if store.dw != dw or store.flagged:
                 continue
@@ -286,15 +294,21 @@ class LsuModel:
                 continue
             if not store.mask & mask:
                 continue
-            if store.mask & mask != mask:
-                return Result(REPLAY_OVERLAP), 0, None
+            partial = store.mask & mask != mask
             source = store
             break
 
+        # A tag miss starts a fill whatever the store queue decides.
+        way, held = self.find_line(line_of(pa))
+        missed = None
+        if held is None:
+            missed = self.miss(line_of(pa), modified=False)
+
+        if partial:
+            return Result(REPLAY_OVERLAP), 0, None
         if source is None:
-            way, held = self.find_line(line_of(pa))
-            if held is None:
-                return self.miss(line_of(pa), modified=False), 0, None
+            if missed is not None:
+                return missed, 0, None
             self.touch(held.line, way)
             doubleword = self.memory.read_dw(dw)
         else:
@@ -408,12 +422,18 @@ class LsuModel:
 
     # LOAD QUEUE
 
+    @staticmethod
+    def first_of_two(load, index):
+        return index == 0 and len(load.pieces) == 2
+
     def check_younger_loads(self, store):
+        # The first doubleword of a two-pass load is compared on PA[20:3] only, so an alias flags it as well.
         for load in self.loads.values():
             if is_older(load.lq_id, store.lq_id, LQ_ID_BITS):
                 continue
-            for dw, mask in load.pieces:
-                if dw == store.dw and mask & store.mask:
+            for index, (dw, mask) in enumerate(load.pieces):
+                compare = CROSS_CHECK_DW_MASK if self.first_of_two(load, index) else -1
+                if (dw ^ store.dw) & compare == 0 and mask & store.mask:
                     load.flagged = True
 
     def commit_load(self, lq_id):
@@ -485,8 +505,10 @@ class LsuModel:
             if store.line == line and not store.committed:
                 store.flagged = True
         for load in self.loads.values():
-            if any(dw >> 3 == line for dw, _ in load.pieces):
-                load.flagged = True
+            for index, (dw, _) in enumerate(load.pieces):
+                compare = CROSS_CHECK_DW_MASK >> 3 if self.first_of_two(load, index) else -1
+                if ((dw >> 3) ^ line) & compare == 0:
+                    load.flagged = True
 
     def fill(self, entry_id, fill_type):
         fill = self.fills[entry_id]

@@ -259,6 +259,33 @@ def test_older_load_not_flagged():
     assert unit.violation is None
 
 
+ALIAS_VA = 0x7F_2000_0000
+ALIAS_PA = PAGE_PA + (1 << 21)
+
+
+def test_two_pass_load_flagged_by_store_aliasing_on_pa_20_3():
+    unit = make_unit()
+    unit.tlb_refill(ALIAS_VA >> 12, ALIAS_PA >> 12)
+    unit.preload(ALIAS_PA + 0x200)
+    unit.preload(ALIAS_PA + 0x300)
+    assert unit.issue(load(0x204, DOUBLE, lq_id=2, sq_id=1)).status == m.DONE
+    assert unit.issue(load(0x300, WORD, lq_id=3, sq_id=1)).status == m.DONE
+    assert unit.issue(far_store(ALIAS_VA + 0x300, BYTE, 1, sq_id=0, lq_id=3)).status == m.DONE
+    assert unit.violation is None
+    assert unit.issue(far_store(ALIAS_VA + 0x204, BYTE, 1, sq_id=0, lq_id=2)).status == m.DONE
+    assert unit.violation == 2
+
+
+def test_two_pass_load_flagged_by_surrender_of_aliasing_line():
+    unit = make_unit()
+    unit.tlb_refill(ALIAS_VA >> 12, ALIAS_PA >> 12)
+    unit.preload(ALIAS_PA + 0x200)
+    assert unit.issue(load(0x23C, DOUBLE, lq_id=4)).status == m.DONE
+    unit.probe(m.line_of(ALIAS_PA + 0x240))
+    assert unit.violation is None
+    unit.probe(m.line_of(ALIAS_PA + 0x200))
+    assert unit.violation == 4
+
 def test_violation_names_oldest_and_flush_clears():
     unit = make_unit()
     unit.issue(load(0x900, BYTE, lq_id=0b01110, sq_id=1))
@@ -350,6 +377,22 @@ def test_miss_join_and_fill_buffer_full():
     assert unit.issue(load(0x000, WORD)).status == m.DONE
     assert unit.issue(load(0x080, WORD)).fill_id == 0
 
+
+def test_both_passes_of_a_line_crossing_load_start_fills():
+    unit = LsuModel()
+    unit.tlb_refill(PAGE_VA >> 12, PAGE_PA >> 12)
+    result = unit.issue(load(0x03C, DOUBLE))
+    assert (result.status, result.fill_id) == (m.REPLAY_MISS, 0)
+    assert unit.l2_requests == [(m.READ_SHARED, 0, m.line_of(PAGE_PA)), (m.READ_SHARED, 1, m.line_of(PAGE_PA) + 1)]
+
+
+def test_partial_overlap_still_starts_fill_for_other_pass():
+    unit = make_unit()
+    unit.probe(m.line_of(PAGE_PA + 0x140))
+    unit.issue(store(0x13C, BYTE, 0x55, sq_id=0))
+    result = unit.issue(load(0x13A, DOUBLE, sq_id=1))
+    assert result.status == m.REPLAY_OVERLAP
+    assert unit.l2_requests == [(m.READ_SHARED, 0, m.line_of(PAGE_PA + 0x140))]
 
 def test_store_to_shared_line_upgrades_in_place():
     unit = LsuModel()
