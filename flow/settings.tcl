@@ -1,0 +1,97 @@
+# PROJECT
+set flow_root [file normalize [file join [file dirname [info script]] ..]]
+set design_top lsu
+set build_dir [file join $flow_root build flow]
+if {[info exists ::env(FLOW_BUILD_DIR)]} { set build_dir [file normalize $::env(FLOW_BUILD_DIR)] }
+set flow_threads 8
+if {[info exists ::env(FLOW_THREADS)]} { set flow_threads $::env(FLOW_THREADS) }
+
+# KIT
+set platform_dir /opt/orfs/flow/platforms/asap7
+if {[info exists ::env(FLOW_HOME)]} { set platform_dir [file join $::env(FLOW_HOME) platforms asap7] }
+set lib_dir [file join $platform_dir lib NLDM]
+set lef_dir [file join $platform_dir lef]
+
+# The first threshold gives the flops, ties and clock buffers. SLVT stays out until a path needs it.
+set vt_list {RVT LVT}
+set vt_tag [dict create RVT R LVT L SLVT SL]
+
+proc corner_libs {corner} {
+    global lib_dir vt_list
+    set files {}
+    foreach vt $vt_list {
+        foreach group {AO INVBUF OA SIMPLE} {
+            lappend files {*}[glob [file join $lib_dir asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
+        }
+        lappend files [file join $lib_dir asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+    }
+    return $files
+}
+
+# Both SRAMs ship only a typical view, which stands in at every corner.
+set macro_masters {fakeram_256x64 fakeregfile_64x64}
+set macro_libs [lmap name $macro_masters { file join $lib_dir $name.lib }]
+set macro_lefs [lmap name $macro_masters { file join $lef_dir $name.lef }]
+set tech_lef [file join $lef_dir asap7_tech_1x_201209.lef]
+set cell_lefs [lmap vt $vt_list { file join $lef_dir asap7sc7p5t_28_[dict get $vt_tag $vt]_1x_220121a.lef }]
+
+# SYNTHESIS
+set synth_period_ps 1111
+set synth_corner SS
+# DFFHQx4 has no scan twin, so every flop must map to DFFHQN for the swap to SDFH.
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+# The kit's adders stay out, and ABC runs after the generic synthesis. Its speed script (SOP balancing with &if -g)
+# flattened the queues' age and flush compares better than delay mapping (map), with fewer cells.
+set synth_abc_script "+&get -n;&st;&dch;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&put;buffer -c;topo;stime -c;upsize -c;dnsize -c"
+set synth_adder_map [file join $platform_dir .. common lcu_kogge_stone.v]
+set synth_abc_driver BUFx2_ASAP7_75t_R
+set synth_abc_load_ff 3.898
+set synth_tie_high {TIEHIx1_ASAP7_75t_R H}
+set synth_tie_low {TIELOx1_ASAP7_75t_R L}
+
+# FLOORPLAN
+set core_aspect 1.6                   ;# height over width
+set core_utilization 0.50             ;# cells and macros over the core
+set core_margin 1.62                  ;# six rows between die and core on every side
+set site_name asap7sc7p5t
+set row_height 0.27
+set east_band 20.0                    ;# fill buffer and L2 registers east of the odd column
+set macro_channel 17.28               ;# between macro columns: 15.12 um of rows inside the keep-outs
+set macro_halo 1.08                   ;# hard keep-out around every macro
+set macro_pin_halo 4.32               ;# soft keep-out on the pin side, room for hold buffers at the SRAM inputs
+set macro_row_min 14.0                ;# shorter row pieces beside macros are removed
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_R
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set signal_layers M2-M7
+set clock_layers M4-M7
+set m7_reserved_every 3               ;# one M7 track in three stays free for the core buses
+
+# POWER GRID
+set bump_pitch 50.0
+set bump_pad 16.0
+set vdd_bump_origin {25.0 25.0}
+set vss_bump_origin {0.0 0.0}
+set m9_strap_width 1.6
+set m9_strap_pitch 4.8                ;# three straps under each 16 um pad
+set m8_strap_width 1.6
+set m8_strap_pitch 10.0
+set m7_strap_pitch 5.376              ;# 28 M7 tracks, a multiple of the three-track reservation
+set m6_cut_pitch {0.078 0.078}
+set m8_cut_pitch {0.114 0.114}
+
+# SCAN
+# The test clock generator makes the shift clocks and retimes scan_en, so its flops stay out of the chains.
+set scan_exclude {u_test_clock.*}
+proc scan_excluded {name} {
+    foreach pattern $::scan_exclude { if {[string match $pattern $name]} { return 1 } }
+    return 0
+}
+
+# PLACEMENT
+set place_density 0.60
+set place_pad_left 0
+set place_pad_right 0
+set place_setup_margin 0.0
+set place_max_utilization 70

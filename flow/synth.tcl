@@ -1,0 +1,69 @@
+yosys -import
+source [file join [file dirname [info script]] settings.tcl]
+file mkdir $build_dir
+
+# LIBRARIES
+set liberty_files [concat [corner_libs $synth_corner] $macro_libs]
+set liberty_args [concat {*}[lmap file $liberty_files { list -liberty $file }]]
+set dont_use_args [concat {*}[lmap cell $synth_dont_use { list -dont_use $cell }]]
+read_liberty -overwrite -setattr liberty_cell -lib {*}$liberty_files
+
+# dfflibmap reads one library, so the flops come from the first threshold.
+set seq_lib [file join $lib_dir asap7sc7p5t_SEQ_[lindex $vt_list 0]_${synth_corner}_nldm_220123.lib]
+
+# RTL
+set rtl_files [split [string trim [read [open $::env(FLOW_RTL_LIST)]]] "\n"]
+set include_args {}
+if {[info exists ::env(FLOW_RTL_INCLUDE)]} {
+    foreach dir $::env(FLOW_RTL_INCLUDE) { lappend include_args -I $dir }
+}
+read_slang -D SYNTHESIS --keep-hierarchy --top $design_top {*}$include_args {*}$rtl_files
+hierarchy -check -top $design_top
+setattr -unset init
+
+# Kit cells placed by hand in the RTL (clock gates, clock muxes, reset synchronizers) and the SRAMs stay as written,
+# spare group muxes included, because the flow reconnects flops to them after placement.
+setattr -set keep 1 t:*_ASAP7_75t_* t:fakeram_* t:fakeregfile_*
+# Groups 1 to 3's retimed scan enables have no load until the flow moves flops to their groups.
+setattr -set keep 1 lsu_test_clock*/w:scan_en_group
+
+# CELLS BY UNIT
+# A quick mapping of every module on its own gives the count of each unit, which the flat netlist loses.
+design -save elaborated
+synth -top $design_top -noabc
+dfflibmap -liberty $seq_lib {*}$dont_use_args
+abc {*}$liberty_args {*}$dont_use_args
+opt_clean -purge
+tee -q -o [file join $build_dir cells_by_unit.txt] stat -top $design_top {*}$liberty_args
+design -load elaborated
+
+# GENERIC
+synth -top $design_top -flatten -noabc -extra-map $synth_adder_map
+# Cells take the names of the wires they drive, so registers keep their RTL names through mapping. Yosys's rename
+# is renames here, since Tcl has its own.
+renames -wire
+opt -purge
+
+# FLOPS
+dfflibmap -liberty $seq_lib {*}$dont_use_args
+opt
+setundef -zero
+
+# LOGIC
+set constraint_file [file join $build_dir abc.constr]
+set channel [open $constraint_file w]
+puts $channel "set_driving_cell $synth_abc_driver"
+puts $channel "set_load $synth_abc_load_ff"
+close $channel
+abc -script $synth_abc_script {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D $synth_period_ps
+splitnets
+opt_clean -purge
+
+# TIES AND CHECKS
+hilomap -hicell {*}$synth_tie_high -locell {*}$synth_tie_low
+insbuf -buf BUFx2_ASAP7_75t_[dict get $vt_tag [lindex $vt_list 0]] A Y
+tee -o [file join $build_dir synth_check.txt] check
+tee -o [file join $build_dir synth_stat.txt] stat {*}$liberty_args
+check -assert -mapped
+
+write_verilog -noexpr -nohex -nodec [file join $build_dir 1_synth.v]
