@@ -11,7 +11,7 @@ all: place
 
 # CI
 
-ci: ci-bench ci-model-tests ci-flow ci-early ci-floorplan
+ci: ci-bench ci-model-tests ci-flow ci-floorplan flow-check-fault ci-early
 
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench
