@@ -97,7 +97,7 @@
   ],
   "inc": [],
   "data": [],
-  "seconds": 14,
+  "seconds": 19,
   "plusargs": [
    "+test=workload",
    "+test=bist",
@@ -109,7 +109,8 @@
    "+test=random +seed=1",
    "+test=random +seed=2",
    "+test=maintenance",
-   "+test=tlb"
+   "+test=tlb",
+   "+test=scan"
   ]
  }
 }

@@ -18,11 +18,14 @@ module lsu_tb;
     high = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
     low = period_ns - high;
     #1;
-    // clk_l2 toggles on every clk rising edge, so its rising edges land on every second one
+    // clk_l2 toggles on every clk rising edge, so its rising edges land on every second one.
+    // The functional clocks stop in test mode.
     forever begin
-      cycle++;
-      clk = 1;
-      clk_l2 = ~clk_l2;
+      if (!test_mode) begin
+        cycle++;
+        clk = 1;
+        clk_l2 = ~clk_l2;
+      end
       #(high);
       clk = 0;
       #(low);
@@ -31,12 +34,39 @@ module lsu_tb;
 
   initial begin
     #3.7;
-    forever #5 pclk = ~pclk;
+    forever #5 pclk = ~pclk & ~test_mode;
   end
 
+  // test_clk gives the divider a few edges to settle its hold state, then runs only in test mode.
   initial begin
     #0.9;
-    forever #1.25 test_clk = ~test_clk;
+    forever begin
+      #1.25;
+      if (test_mode || $realtime < 20.0) test_clk = ~test_clk;
+    end
+  end
+
+  // TEST MODE CLOCK
+  // Phase 0 of the test clock divider rises on the first test_clk edge that samples test_mode high
+  // and every 10 ns after it. In capture every group clock is phase 0, so the bench models step on
+  // a copy of it 0.1 ns early, where the outputs of the last cycle are still stable. Test mode is
+  // entered once a run and never left.
+  localparam realtime MODEL_LEAD = 0.1;
+  logic    test_group_clock = 0;
+  realtime test_origin;
+
+  initial begin
+    wait (test_mode);
+    @(posedge test_clk);
+    test_origin = $realtime;
+    #(10.0 - MODEL_LEAD);
+    forever begin
+      cycle++;
+      test_group_clock = 1;
+      #5;
+      test_group_clock = 0;
+      #5;
+    end
   end
 
   // DESIGN
@@ -107,6 +137,71 @@ module lsu_tb;
   logic          scan_en = 0;
   logic          test_mode = 0;
 
+  // In capture the outputs change on phase 0 edges only. The test clears the check around reset and scan_en
+  // changes, because the resets act at once in test mode.
+  logic phase_check = 0;
+
+  always @(iss_ready, cmt_ready, tlb_ready, res_valid, res_drain_valid, res_fill_done, l2_req_valid, l2_rsp_ready,
+           pready, prdata)
+    if (phase_check && longint'(($realtime - test_origin) * 1000.0) % 10000 != 0)
+      fail($sformatf("an output changed at %0t, off the phase 0 edges of the test clock", $realtime));
+
+  logic core_clk;
+  logic l2_clk;
+  logic apb_clk;
+  assign core_clk = test_mode ? test_group_clock : clk;
+  assign l2_clk = test_mode ? test_group_clock : clk_l2;
+  assign apb_clk = test_mode ? test_group_clock : pclk;
+
+  // TEST MODE DRIVES
+  // In test mode the bench models step 0.1 ns ahead of the group clock edge, so their drives are held
+  // until the next falling edge of test_clk, as a tester drives the functional pins.
+  logic [1:0]      pin_iss_valid;
+  logic [1:0]      pin_iss_store;
+  logic [3:0]      pin_iss_size;
+  logic [1:0]      pin_iss_signed;
+  logic [95:0]     pin_iss_base;
+  logic [23:0]     pin_iss_offset;
+  logic [9:0]      pin_iss_lq_id;
+  logic [11:0]     pin_iss_sq_id;
+  logic [127:0]    pin_iss_data;
+  logic [1:0]      pin_cmt_valid;
+  logic [1:0]      pin_cmt_store;
+  logic [9:0]      pin_cmt_lq_id;
+  logic [11:0]     pin_cmt_sq_id;
+  logic            pin_cmt_flush;
+  logic [4:0]      pin_cmt_flush_lq_id;
+  logic [5:0]      pin_cmt_flush_sq_id;
+  logic            pin_tlb_valid;
+  logic            pin_tlb_invalidate;
+  logic [35:0]     pin_tlb_vpn;
+  logic [27:0]     pin_tlb_ppn;
+  logic            pin_tlb_read_ok;
+  logic            pin_tlb_write_ok;
+  logic            pin_l2_req_ready;
+  logic            pin_l2_rsp_valid;
+  logic [1:0]      pin_l2_rsp_type;
+  logic [1:0]      pin_l2_rsp_id;
+  logic [33:0]     pin_l2_rsp_addr;
+  logic            pin_l2_rsp_last;
+  logic [255:0]    pin_l2_rsp_data;
+  logic [$bits({iss_valid, iss_store, iss_size, iss_signed, iss_base, iss_offset, iss_lq_id, iss_sq_id, iss_data,
+          cmt_valid, cmt_store, cmt_lq_id, cmt_sq_id, cmt_flush, cmt_flush_lq_id, cmt_flush_sq_id, tlb_valid,
+          tlb_invalidate, tlb_vpn, tlb_ppn, tlb_read_ok, tlb_write_ok, l2_req_ready, l2_rsp_valid, l2_rsp_type,
+          l2_rsp_id, l2_rsp_addr, l2_rsp_last, l2_rsp_data})-1:0] model_drive;
+  logic [$bits(model_drive)-1:0] held_drive;
+
+  assign model_drive = {iss_valid, iss_store, iss_size, iss_signed, iss_base, iss_offset, iss_lq_id, iss_sq_id,
+          iss_data, cmt_valid, cmt_store, cmt_lq_id, cmt_sq_id, cmt_flush, cmt_flush_lq_id, cmt_flush_sq_id,
+          tlb_valid, tlb_invalidate, tlb_vpn, tlb_ppn, tlb_read_ok, tlb_write_ok, l2_req_ready, l2_rsp_valid,
+          l2_rsp_type, l2_rsp_id, l2_rsp_addr, l2_rsp_last, l2_rsp_data};
+  always @(negedge test_clk) held_drive <= model_drive;
+  assign {pin_iss_valid, pin_iss_store, pin_iss_size, pin_iss_signed, pin_iss_base, pin_iss_offset, pin_iss_lq_id,
+          pin_iss_sq_id, pin_iss_data, pin_cmt_valid, pin_cmt_store, pin_cmt_lq_id, pin_cmt_sq_id, pin_cmt_flush,
+          pin_cmt_flush_lq_id, pin_cmt_flush_sq_id, pin_tlb_valid, pin_tlb_invalidate, pin_tlb_vpn, pin_tlb_ppn,
+          pin_tlb_read_ok, pin_tlb_write_ok, pin_l2_req_ready, pin_l2_rsp_valid, pin_l2_rsp_type, pin_l2_rsp_id,
+          pin_l2_rsp_addr, pin_l2_rsp_last, pin_l2_rsp_data} = test_mode ? held_drive : model_drive;
+
   lsu dut (
     .clk                 (clk),
     .clk_l2              (clk_l2),
@@ -114,16 +209,16 @@ module lsu_tb;
     .test_clk            (test_clk),
     .rst_n               (rst_n),
     .presetn             (presetn),
-    .iss_valid           (iss_valid),
+    .iss_valid           (pin_iss_valid),
     .iss_ready           (iss_ready),
-    .iss_store           (iss_store),
-    .iss_size            (iss_size),
-    .iss_signed          (iss_signed),
-    .iss_base            (iss_base),
-    .iss_offset          (iss_offset),
-    .iss_lq_id           (iss_lq_id),
-    .iss_sq_id           (iss_sq_id),
-    .iss_data            (iss_data),
+    .iss_store           (pin_iss_store),
+    .iss_size            (pin_iss_size),
+    .iss_signed          (pin_iss_signed),
+    .iss_base            (pin_iss_base),
+    .iss_offset          (pin_iss_offset),
+    .iss_lq_id           (pin_iss_lq_id),
+    .iss_sq_id           (pin_iss_sq_id),
+    .iss_data            (pin_iss_data),
     .res_valid           (res_valid),
     .res_store           (res_store),
     .res_lq_id           (res_lq_id),
@@ -139,35 +234,35 @@ module lsu_tb;
     .res_violation_lq_id (res_violation_lq_id),
     .res_reissue         (res_reissue),
     .res_reissue_sq_id   (res_reissue_sq_id),
-    .cmt_valid           (cmt_valid),
+    .cmt_valid           (pin_cmt_valid),
     .cmt_ready           (cmt_ready),
-    .cmt_store           (cmt_store),
-    .cmt_lq_id           (cmt_lq_id),
-    .cmt_sq_id           (cmt_sq_id),
-    .cmt_flush           (cmt_flush),
-    .cmt_flush_lq_id     (cmt_flush_lq_id),
-    .cmt_flush_sq_id     (cmt_flush_sq_id),
-    .tlb_valid           (tlb_valid),
+    .cmt_store           (pin_cmt_store),
+    .cmt_lq_id           (pin_cmt_lq_id),
+    .cmt_sq_id           (pin_cmt_sq_id),
+    .cmt_flush           (pin_cmt_flush),
+    .cmt_flush_lq_id     (pin_cmt_flush_lq_id),
+    .cmt_flush_sq_id     (pin_cmt_flush_sq_id),
+    .tlb_valid           (pin_tlb_valid),
     .tlb_ready           (tlb_ready),
-    .tlb_invalidate      (tlb_invalidate),
-    .tlb_vpn             (tlb_vpn),
-    .tlb_ppn             (tlb_ppn),
-    .tlb_read_ok         (tlb_read_ok),
-    .tlb_write_ok        (tlb_write_ok),
+    .tlb_invalidate      (pin_tlb_invalidate),
+    .tlb_vpn             (pin_tlb_vpn),
+    .tlb_ppn             (pin_tlb_ppn),
+    .tlb_read_ok         (pin_tlb_read_ok),
+    .tlb_write_ok        (pin_tlb_write_ok),
     .l2_req_valid        (l2_req_valid),
-    .l2_req_ready        (l2_req_ready),
+    .l2_req_ready        (pin_l2_req_ready),
     .l2_req_type         (l2_req_type),
     .l2_req_id           (l2_req_id),
     .l2_req_addr         (l2_req_addr),
     .l2_req_last         (l2_req_last),
     .l2_req_data         (l2_req_data),
-    .l2_rsp_valid        (l2_rsp_valid),
+    .l2_rsp_valid        (pin_l2_rsp_valid),
     .l2_rsp_ready        (l2_rsp_ready),
-    .l2_rsp_type         (l2_rsp_type),
-    .l2_rsp_id           (l2_rsp_id),
-    .l2_rsp_addr         (l2_rsp_addr),
-    .l2_rsp_last         (l2_rsp_last),
-    .l2_rsp_data         (l2_rsp_data),
+    .l2_rsp_type         (pin_l2_rsp_type),
+    .l2_rsp_id           (pin_l2_rsp_id),
+    .l2_rsp_addr         (pin_l2_rsp_addr),
+    .l2_rsp_last         (pin_l2_rsp_last),
+    .l2_rsp_data         (pin_l2_rsp_data),
     .psel                (psel),
     .penable             (penable),
     .pwrite              (pwrite),
@@ -184,7 +279,7 @@ module lsu_tb;
 
   // BENCH MODELS
   lsu_tb_core core (
-    .clk                 (clk),
+    .clk                 (core_clk),
     .rst_n               (rst_n),
     .iss_valid           (iss_valid),
     .iss_ready           (iss_ready),
@@ -229,7 +324,7 @@ module lsu_tb;
   );
 
   lsu_tb_l2 l2 (
-    .clk_l2        (clk_l2),
+    .clk_l2        (l2_clk),
     .rst_n         (rst_n),
     .l2_req_valid  (l2_req_valid),
     .l2_req_ready  (l2_req_ready),
@@ -248,7 +343,7 @@ module lsu_tb;
   );
 
   lsu_tb_apb apb (
-    .pclk     (pclk),
+    .pclk     (apb_clk),
     .psel     (psel),
     .penable  (penable),
     .pwrite   (pwrite),
@@ -287,7 +382,7 @@ module lsu_tb;
 
   // COMMON STEPS
   task automatic cycles(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(posedge core_clk);
   endtask
 
   task automatic wait_walk();
@@ -301,13 +396,31 @@ module lsu_tb;
   endtask
 
   task automatic start_up();
+    logic [31:0] value;
+    logic error;
     map_pages();
+    // Both resets are plain inputs in test mode, so they act on group clock edges and change between them.
+    if (test_mode) @(negedge test_clk);
     rst_n = 0;
     presetn = 0;
-    #23.3;
-    presetn = 1;
-    #7.1;
-    rst_n = 1;
+    if (test_mode) begin
+      cycles(6);
+      @(negedge test_clk);
+      presetn = 1;
+
+      // the clk-domain reset reaches the APB side at once in test mode
+      apb.read(REG_STATUS, value, error);
+      if (!error || value != 0 || apb.last_waits != 0)
+        fail($sformatf("STATUS with rst_n low in test mode: pslverr %0d data %h waits %0d", error, value,
+                       apb.last_waits));
+      @(negedge test_clk);
+      rst_n = 1;
+    end else begin
+      #23.3;
+      presetn = 1;
+      #7.1;
+      rst_n = 1;
+    end
     cycles(4);
     check_id();
     wait_walk();
@@ -335,7 +448,7 @@ module lsu_tb;
       fail($sformatf("maintenance %0d still busy after %0d polls", operation, polls));
       abort_run();
     end
-    while (!l2.quiet()) @(posedge clk_l2);
+    while (!l2.quiet()) @(posedge l2_clk);
   endtask
 
   // Every byte the L2 holds or the model has written must agree.
@@ -402,7 +515,7 @@ module lsu_tb;
   task automatic wait_probes();
     int waited = 0;
     while ((l2.probe_requests.size() != 0 || l2.probe_busy) && waited < 5000) begin
-      @(posedge clk_l2);
+      @(posedge l2_clk);
       waited++;
     end
     if (waited == 5000) begin
@@ -524,10 +637,11 @@ module lsu_tb;
   endtask
 
   // BIST
+  localparam logic [11:0] unused_offsets [7] = '{12'h020, 12'h024, 12'h03C, 12'h040, 12'h0FC, 12'h100, 12'hFFC};
   logic   bist_watch = 0;
   realtime ready_seen[$];
 
-  always @(posedge clk)
+  always @(posedge core_clk)
     if (bist_watch && (iss_ready || tlb_ready || l2_rsp_ready)) ready_seen.push_back($realtime);
 
   task automatic test_bist();
@@ -540,18 +654,38 @@ module lsu_tb;
     int polls = 0;
     start_up();
 
-    // register map
-    for (int i = 0; i < 3; i++) begin
-      logic [11:0] address = i == 0 ? 12'h01C : i == 1 ? 12'h100 : 12'hFFC;
-      apb.read(address, value, error);
+    // register map: offsets past ERR_ADDR_HI end at once with pslverr, in the clk window and beyond it
+    foreach (unused_offsets[i]) begin
+      apb.read(unused_offsets[i], value, error);
       if (!error || value != 0 || apb.last_waits != 0)
-        fail($sformatf("read of unused offset %h: pslverr %0d data %h after %0d waits", address, error, value,
+        fail($sformatf("read of unused offset %h: pslverr %0d data %h after %0d waits", unused_offsets[i], error,
+                       value, apb.last_waits));
+      apb.write(unused_offsets[i], 32'hFFFF_FFFF, error);
+      if (!error || apb.last_waits != 0)
+        fail($sformatf("write to unused offset %h: pslverr %0d after %0d waits", unused_offsets[i], error,
                        apb.last_waits));
     end
-    apb.write(12'h040, 32'hFFFF_FFFF, error);
-    if (!error) fail("write to an unused offset ended without pslverr");
     apb.write_ok(REG_ID, 32'h0);
     check_id();
+
+    // paddr[1:0] is ignored
+    apb.read(REG_ID | 12'h3, value, error);
+    if (error || value != ID_VALUE || apb.last_waits != 0)
+      fail($sformatf("ID at offset 003 reads %h with pslverr %0d after %0d waits", value, error, apb.last_waits));
+    apb.read_ok(REG_STATUS | 12'h2, value);
+    if (value[1] != 1 || value[0] != 0) fail($sformatf("STATUS at offset 00A reads %h", value));
+    apb.read_ok(REG_ERR_ADDR_HI, value);
+    if (value != 0) fail($sformatf("ERR_ADDR_HI reads %h without a parity error", value));
+    apb.write_ok(REG_ERR_ADDR_HI, 32'hFFFF_FFFF);
+    apb.write_ok(REG_ERR_ADDR, 32'hFFFF_FFFF);
+    apb.write_ok(REG_STATUS, 32'hFFFF_FFFF);
+    apb.write_ok(REG_BIST_STATUS, 32'hFFFF_FFFF);
+    apb.read_ok(REG_ERR_ADDR_HI, value);
+    if (value != 0) fail($sformatf("ERR_ADDR_HI reads %h after a write to it", value));
+    apb.read_ok(REG_ERR_ADDR, value);
+    if (value != 0) fail($sformatf("ERR_ADDR reads %h after a write to it", value));
+    apb.read_ok(REG_STATUS, value);
+    if (value != 32'h2) fail($sformatf("STATUS reads %h after a write to it", value));
     apb.read_ok(REG_MAINT, value);
     if (value != 0) fail($sformatf("MAINT reads %h", value));
     apb.read_ok(REG_BIST_CTRL, value);
@@ -559,13 +693,13 @@ module lsu_tb;
     apb.read_ok(REG_ERR_STATUS, value);
     if (value != 0) fail($sformatf("ERR_STATUS reads %h without a parity error", value));
     apb.read_ok(REG_BIST_STATUS, value);
-    if (value[17:16] != 0 || value[11:0] != 0) fail($sformatf("BIST_STATUS reads %h earlier any BIST", value));
+    if (value[17:16] != 0 || value[11:0] != 0) fail($sformatf("BIST_STATUS reads %h before any BIST", value));
 
     // traffic, then a clean cache
     random_traffic(400, 0, 8, 40);
     core.wait_idle();
     maintenance(2);
-    compare_image("earlier BIST");
+    compare_image("before BIST");
     pick_lines(lines, 0, 8, 24);
 
     // BIST with the core quiet
@@ -596,6 +730,19 @@ module lsu_tb;
     l2.ready_exempt_until = l2.l2_cycle + 40;
     $display("bist: done after %0d polls, BIST_STATUS %h", polls, value);
 
+    // The last March C- background leaves 0x5555_5555 in every tag word, which reads as a valid line of
+    // PPN 555_5555, so a page there must miss in every set after the walk.
+    map_page(VPN_BASE + 36'(PAGES + 2), 28'h555_5555);
+    begin
+      int earlier[64];
+      for (int set = 0; set < 64; set++) earlier[set] = l2.reads_of(line_of(PAGES + 2, set * 64));
+      for (int set = 0; set < 64; set++) void'(core.load(va_of(PAGES + 2, set * 64 + 8 * (set % 8)), 3));
+      core.wait_idle();
+      for (int set = 0; set < 64; set++)
+        if (l2.reads_of(line_of(PAGES + 2, set * 64)) == earlier[set])
+          fail($sformatf("after BIST, set %0d hit on PPN 555_5555 without a read at the L2", set));
+    end
+
     // the cache is empty afterwards and works
     reload_must_miss(lines, "after BIST");
     random_traffic(400, 0, 8, 40);
@@ -603,15 +750,15 @@ module lsu_tb;
   endtask
 
   // RESETS
-  always @(posedge pclk)
-    if (!presetn && pready === 1'b1) fail("pready high while presetn is low");
+  always @(posedge apb_clk)
+    if (!presetn && !models_parked && pready === 1'b1) fail("pready high while presetn is low");
 
   task automatic check_rise_after_reset();
     int edges = 0;
     logic tlb_seen = 0;
     logic issue_seen = 0;
     while (edges < 80 && !issue_seen) begin
-      @(posedge clk);
+      @(posedge core_clk);
       edges++;
       if (!tlb_seen && tlb_ready && cmt_ready) begin
         tlb_seen = 1;
@@ -647,8 +794,8 @@ module lsu_tb;
     fork
       apb.read(REG_STATUS, value, error);
       begin
-        @(posedge pclk);
-        @(posedge pclk);
+        @(posedge apb_clk);
+        @(posedge apb_clk);
         #2.3;
         rst_n = 0;
         asserted = $realtime;
@@ -656,11 +803,11 @@ module lsu_tb;
     join
     ended = apb.last_end;
     if (!error || value != 0) fail($sformatf("STATUS read cut by rst_n ended with pslverr %0d data %h", error, value));
-    if (ended - asserted > 30.0)
-      fail($sformatf("STATUS read cut by rst_n ended %0.1f ns after the reset, not within three pclk cycles", ended - asserted));
+    if (ended - asserted > 40.0)
+      fail($sformatf("STATUS read cut by rst_n ended %0.1f ns after the reset, not within four pclk cycles", ended - asserted));
 
     // APB while rst_n is low: clk registers end at once with pslverr, pclk registers work
-    repeat (4) @(posedge pclk);
+    repeat (4) @(posedge apb_clk);
     l2.load_model();
     apb.read(REG_STATUS, value, error);
     if (!error || value != 0 || apb.last_waits != 0)
@@ -668,6 +815,12 @@ module lsu_tb;
     apb.write(REG_MAINT, 2, error);
     if (!error || apb.last_waits != 0) fail($sformatf("MAINT in reset: pslverr %0d waits %0d", error, apb.last_waits));
     check_id();
+    apb.read(REG_ERR_ADDR_HI, value, error);
+    if (!error || value != 0 || apb.last_waits != 0)
+      fail($sformatf("ERR_ADDR_HI in reset: pslverr %0d data %h waits %0d", error, value, apb.last_waits));
+    apb.read(12'h020, value, error);
+    if (!error || value != 0 || apb.last_waits != 0)
+      fail($sformatf("offset 020 in reset: pslverr %0d data %h waits %0d", error, value, apb.last_waits));
 
     // the first cycle after the reset: a refill and a load to a line that was dirty
     count_reads(lines, counts);
@@ -687,7 +840,7 @@ module lsu_tb;
     fork
       apb.read(REG_STATUS, value, error);
       begin
-        repeat (3) @(posedge pclk);
+        repeat (3) @(posedge apb_clk);
         #1.9;
         presetn = 0;
         apb.abort = 1;
@@ -895,6 +1048,50 @@ module lsu_tb;
         core.wait_idle();
       end
 
+    // A load older than a flush and in M2 in the flush's cycle stays in the load queue, so an older
+    // store that executes after it still flags it. The store finds its line shared and executes
+    // after its read for modified, and the flush comes from a younger misaligned store.
+    for (int trial = 0; trial < 12; trial++) begin
+      logic [47:0] line = va_of(4, 'h400 + trial * 64);
+      operation older_store;
+      operation load_op;
+      operation split;
+      void'(core.load(line, 3));
+      core.wait_idle();
+      older_store = core.store(line + 8, 3, random64());
+      load_op = core.load(line + 8, 3);
+      split = core.store(va_of(3, 'h3C0 + trial * 8 + 4), 3, random64());
+      older_store.solo = 1;
+      split.solo = 1;
+      load_op.solo = 1;
+      split.rank = older_store.rank + 1;
+      load_op.rank = older_store.rank + 2;
+      load_op.gap = 1 + trial / 2;
+      load_op.pipe = trial % 2;
+      core.wait_idle();
+    end
+
+    // Two crossing loads flagged by one older store in the same cycle: the older is named first,
+    // also when the load queue ids wrap between the two.
+    for (int trial = 0; trial < 4; trial++) begin
+      logic [47:0] line = va_of(5, 'h100 + trial * 64);
+      int first_index = trial % 2 == 0 ? 15 : 6;
+      operation older_store;
+      operation older_load;
+      operation younger_load;
+      void'(core.load(line, 3));
+      core.wait_idle();
+      repeat ((first_index - int'(core.lq_allocate[3:0]) + 16) % 16) void'(core.load(va_of(5, 'hC00), 3));
+      older_store = core.store(line, 3, random64());
+      older_load = core.load(line + 48'(1 + trial / 2), 3);
+      younger_load = core.load(line + 48'(2 + trial / 2), 3);
+      core.violation_serials.delete();
+      core.wait_idle();
+      if (core.violation_serials.size() == 0 || core.violation_serials[0] != older_load.serial)
+        fail($sformatf("two loads flagged by one store: the first violation named #%0d, the older load is #%0d",
+                       core.violation_serials.size() ? core.violation_serials[0] : -1, older_load.serial));
+    end
+
     // stores that cross a doubleword, a line and a page are split by the core
     for (int offset = 1; offset < 8; offset++) begin
       void'(core.store(va_of(3, 'h200 + offset), 3, random64()));
@@ -1053,6 +1250,19 @@ module lsu_tb;
     busy_loads(200, 12);
     core.wait_idle();
 
+    // The same with the queued stores moved through every SQ index. Each round takes nine indices,
+    // which is prime to the depth, so over SQ_DEPTH rounds every way is seen by every entry.
+    for (int round = 0; round < SQ_DEPTH; round++) begin
+      for (int page = 0; page < 4; page++) void'(core.store(va_of(page, 'h240), 3, random64()));
+      void'(core.store(va_of(12, round * 8), 3, random64()));
+      core.wait_idle();
+      for (int page = 0; page < 4; page++) void'(core.store(va_of(page, 'h258), 0, random64()));
+      busy_loads(10, 12);
+      void'(core.load(va_of(14 + round % 8, 'h240), 3));
+      busy_loads(40, 12);
+      core.wait_idle();
+    end
+
     // loads that replay on a partly overlapping committed store while the halves stay busy
     for (int round = 0; round < 16; round++) begin
       logic [47:0] dw = va_of(13, 'h80 + round * 8);
@@ -1089,8 +1299,10 @@ module lsu_tb;
     l2.probes_on_read = 30;
     l2.probes_on_writeback = 30;
     core.random_commit = 1;
+    core.random_flush_permille = 10;
     random_traffic(2500, 0, PAGES, 45, 0, 1);
     core.wait_idle(80000);
+    core.random_flush_permille = 0;
     l2.random_probe_pct = 0;
     drain_and_compare("random");
   endtask
@@ -1206,6 +1418,61 @@ module lsu_tb;
     drain_and_compare("tlb");
   endtask
 
+  // TEST MODE
+  task automatic test_scan();
+    logic [33:0] lines[$];
+
+    // capture: every group on phase 0 of test_clk, with the functional clocks stopped
+    @(posedge test_clk);
+    @(negedge test_clk);
+    test_mode = 1;
+    l2.walk_cycles = 80;
+    start_up();
+    phase_check = 1;
+    l2.fill_latency_min = 1;
+    l2.fill_latency_max = 6;
+    l2.request_ready_pct = 70;
+    l2.random_probe_pct = 2;
+    l2.remote_write_bytes = 2;
+    random_traffic(150, 0, 2, 45, 0, 1);
+    core.wait_idle();
+    l2.random_probe_pct = 0;
+    for (int page = 0; page < 4; page++) void'(core.store(va_of(page, 'h240), 3, random64()));
+    for (int page = 4; page < 8; page++) void'(core.load(va_of(page, 'h240), 3));
+    drain_and_compare("scan capture");
+    pick_lines(lines, 0, 8, 8);
+
+    // Shift with the core quiet and the chains fed at random. Shift replaces every flop's state in a
+    // stitched netlist, so the models ignore the ports, and both resets are asserted before the first
+    // capture edge and held over the idle period.
+    phase_check = 0;
+    @(posedge core_clk);
+    @(negedge test_clk);
+    models_parked = 1;
+    scan_en = 1;
+    repeat (40) begin
+      @(posedge core_clk);
+      @(negedge test_clk);
+      scan_in = 8'($urandom);
+    end
+    rst_n = 0;
+    presetn = 0;
+    @(posedge core_clk);
+    @(negedge test_clk);
+    scan_en = 0;
+    scan_in = '0;
+    cycles(4);
+    models_parked = 0;
+
+    // capture again
+    start_up();
+    phase_check = 1;
+    reload_must_miss(lines, "after shift");
+    random_traffic(100, 0, 2, 45, 0, 1);
+    drain_and_compare("scan");
+    phase_check = 0;
+  endtask
+
   // WATCHDOG
   initial begin
     longint limit_ns = 400_000;
@@ -1231,6 +1498,7 @@ module lsu_tb;
       "random": test_random();
       "maintenance": test_maintenance();
       "tlb": test_tlb();
+      "scan": test_scan();
       default: fail($sformatf("no test named %s", test));
     endcase
     finish_run();

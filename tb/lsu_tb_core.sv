@@ -54,6 +54,7 @@ module lsu_tb_core
   logic stop_commit = 0;                // hold retirement, for building up uncommitted stores
   logic random_commit = 0;              // retire with random bubbles
   int   keep_free = 1;                  // queue entries never allocated (see DISPATCH)
+  int   random_flush_permille = 0;      // chance per cycle of a flush from an operation in the window
 
   // PROGRAM AND WINDOW
   operation ops[$];
@@ -96,6 +97,7 @@ module lsu_tb_core
   // STATISTICS
   int       flushes;
   int       violations;
+  int       violation_serials[$];       // load named by each violation flush, in order
   int       reissues;
   int       replays [8];
   int       results_done [8];           // per phase
@@ -402,6 +404,23 @@ module lsu_tb_core
   endfunction
 
   // DRAINS
+  function automatic logic bytes_overlap(operation first, operation second);
+    for (int a = 0; a < size_bytes(first.size); a++)
+      for (int b = 0; b < size_bytes(second.size); b++)
+        if (translate(first.va + 48'(a)) == translate(second.va + 48'(b))) return 1;
+    return 0;
+  endfunction
+
+  // A load replayed with status 2 waits for a drain that comes after its result, so an older store
+  // that overlaps it must still be queued once this cycle's drains are taken.
+  function automatic void check_overlap_wait(operation load);
+    for (int i = 0; i < SQ_DEPTH; i++)
+      if (sq_owner[i] != null && sq_older(sq_owner[i].sq_id, load.next_sq) && bytes_overlap(sq_owner[i], load))
+        return;
+    fail($sformatf("%s replayed with status 2, and no older overlapping store is left to drain after it",
+                   describe(load)));
+  endfunction
+
   function automatic void take_drain(int half);
     logic [4:0] index = res_drain_sq_index[5*half +: 5];
     operation op = (index < SQ_DEPTH) ? sq_owner[index] : null;
@@ -633,7 +652,9 @@ module lsu_tb_core
 
   // CYCLE
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (models_parked) begin
+      // the ports carry scan data
+    end else if (!rst_n) begin
       if (iss_ready) fail("core: iss_ready high while rst_n is low");
       if (cmt_ready) fail("core: cmt_ready high while rst_n is low");
       if (tlb_ready) fail("core: tlb_ready high while rst_n is low");
@@ -721,10 +742,12 @@ module lsu_tb_core
       fail($sformatf("both halves drain SQ index %0d", res_drain_sq_index[4:0]));
     for (int h = 0; h < 2; h++)
       if (res_drain_valid[h]) take_drain(h);
+    for (int i = commit_pointer; i < dispatch_pointer; i++)
+      if (ops[i].state == OP_WAIT_DRAIN && ops[i].result_cycle == cycle) check_overlap_wait(ops[i]);
     if (|res_drain_valid)
       for (int i = commit_pointer; i < dispatch_pointer; i++)
-        // A drain in the replay's own cycle wakes it too, since the interface does not order the two.
-        if (ops[i].state == OP_WAIT_DRAIN && ops[i].result_cycle <= cycle) ops[i].state = OP_READY;
+        // Only a drain after the replay wakes it, as for the fill wake-ups.
+        if (ops[i].state == OP_WAIT_DRAIN && ops[i].result_cycle < cycle) ops[i].state = OP_READY;
     while (ghosts.size() > 0 && ghosts[0].cycle < cycle - 2) void'(ghosts.pop_front());
 
     // flags, misaligned stores and faults
@@ -735,7 +758,10 @@ module lsu_tb_core
       int position = index_of(store_flag);
       if (flush_position < 0 || position >= 0 && position < flush_position) flush_position = position;
     end
-    if (load_flag != null && flush_position == index_of(load_flag)) violations++;
+    if (load_flag != null && flush_position == index_of(load_flag)) begin
+      violations++;
+      violation_serials.push_back(load_flag.serial);
+    end
     else if (store_flag != null && flush_position >= 0) reissues++;
     if (split_op != null) begin
       int position = index_of(split_op);
@@ -745,6 +771,9 @@ module lsu_tb_core
       int position = index_of(fault_op);
       if (flush_position < 0 || position < flush_position) flush_position = position;
     end
+    if (random_flush_permille > 0 && flush_position < 0 && dispatch_pointer > commit_pointer &&
+        $urandom_range(999) < random_flush_permille)
+      flush_position = commit_pointer + $urandom_range(dispatch_pointer - commit_pointer - 1);
 
     // drives for this cycle
     cmt_valid <= '0;

@@ -35,6 +35,7 @@ module lsu_tb_l2
   logic fills_wait_for_probe = 0;       // send no fill while a probe is unanswered
   int   grant_modified_pct = 0;         // chance of answering a read for shared with a modified fill
   longint ready_exempt_until = 0;       // l2_rsp_ready may be low until this cycle (walk, BIST)
+  int   walk_cycles = 40;               // clk_l2 cycles of the tag walk after a reset (72 clk cycles at most)
   logic trace = 0;                      // +trace prints every message
 
   localparam int STATE_NONE = 0;
@@ -375,7 +376,9 @@ module lsu_tb_l2
 
   always @(posedge clk_l2) begin
     l2_cycle++;
-    if (!rst_n) begin
+    if (models_parked) begin
+      // the ports carry scan data
+    end else if (!rst_n) begin
       if (l2_req_valid) fail("l2: l2_req_valid high while rst_n is low");
       if (l2_rsp_ready) fail("l2: l2_rsp_ready high while rst_n is low");
       if (!in_reset) begin
@@ -393,7 +396,7 @@ module lsu_tb_l2
       if (in_reset) begin
         in_reset = 0;
         l2_rsp_valid <= 0;
-        ready_exempt_until = l2_cycle + 40;
+        ready_exempt_until = l2_cycle + walk_cycles;
       end
 
       // ready may be low only in reset, walk, BIST and from the cycle after a probe is taken

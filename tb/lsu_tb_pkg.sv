@@ -1,6 +1,9 @@
 package lsu_tb_pkg;
 
-  localparam int SQ_DEPTH = 16;
+  import lsu_pkg::SQ_DEPTH_DEFAULT;
+
+  // The bench never overrides the design's parameters, so the queue depth is the package default.
+  localparam int SQ_DEPTH = SQ_DEPTH_DEFAULT;
   localparam int LQ_DEPTH = 16;
 
   // RESULT STATUS
@@ -20,6 +23,7 @@ package lsu_tb_pkg;
   localparam logic [11:0] REG_ERR_ADDR = 12'h010;
   localparam logic [11:0] REG_BIST_CTRL = 12'h014;
   localparam logic [11:0] REG_BIST_STATUS = 12'h018;
+  localparam logic [11:0] REG_ERR_ADDR_HI = 12'h01C;
   localparam logic [31:0] ID_VALUE = 32'h4C53_0001;
 
   // L2 MESSAGES
@@ -38,6 +42,7 @@ package lsu_tb_pkg;
   int     errors = 0;
   string  first_error = "";
   longint cycle = 0;
+  logic   models_parked = 0;            // core and L2 models ignore the ports, for scan shift
 
   // Errors are printed as they come and the run goes on, so one fault shows its consequences too.
   function automatic void fail(string message);
