@@ -3,7 +3,7 @@ BUILD := build
 THREADS ?= 8
 SIGNOFF := signoff run signoff/lsu.toml
 
-.PHONY: all ci ci-bench ci-model-tests ci-early ci-floorplan signoff model clean
+.PHONY: all ci ci-bench ci-model-tests ci-early ci-floorplan signoff model clean picture
 
 all: place
 
@@ -29,3 +29,9 @@ signoff: final
 
 clean:
 	rm -rf $(BUILD)/*
+
+# PICTURES
+# Drawn from the placed database by scripts/layout_picture.py and committed under runs/pictures/.
+picture: $(BUILD)/flow/3_2_detailed_place.odb
+	mkdir -p runs/pictures
+	openroad -python -exit scripts/layout_picture.py $< runs/pictures/lsu_placed.png > $(BUILD)/flow/picture.log 2>&1

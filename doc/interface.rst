@@ -838,10 +838,12 @@ After ``rst_n`` is released:
 - An APB access to a ``clk``-domain register that begins within four ``pclk`` cycles after ``rst_n`` rises may end
   with ``pslverr`` or complete. Later ones complete.
 
-``presetn`` reaches the ``pclk`` domain two ``pclk`` edges after it rises, and ``pready`` stays low until then. An
-access whose setup phase fell before that starts from its access phase and is answered normally. An access to ID ends
-in its first access-phase cycle, and one to a ``clk``-domain register completes, with extra wait cycles if the
-acknowledge of an abandoned request has not yet fallen.
+``presetn`` reaches the ``pclk`` domain two ``pclk`` edges after it rises, and ``pready`` stays low until then. The
+APB slave sees no setup phase that is sampled at or before that second edge, so such an access starts from its
+access phase and takes one wait cycle more than it would otherwise: ID then ends in its second access-phase cycle.
+An access whose setup phase is sampled after the second edge is answered normally. ID ends in its first
+access-phase cycle, and an access to a ``clk``-domain register completes, with extra wait cycles if the acknowledge
+of an abandoned request has not yet fallen.
 
 Test pins
 ---------
