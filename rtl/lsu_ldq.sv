@@ -58,7 +58,7 @@ module lsu_ldq (
   logic [1:0]              load_write;
 
   for (genvar p = 0; p < 2; p++) begin : g_write
-    assign load_write[p] = m2_load_done[p] & ~(flush_valid & ((load_id_pipe[p][4] == flush_lq_id[4]) ? (load_id_pipe[p][3:0] >= flush_lq_id[3:0]) : (load_id_pipe[p][3:0] < flush_lq_id[3:0])));
+    assign load_write[p] = m2_load_done[p] & ~(flush_valid & ((load_id_pipe[p][4] == flush_lq_id[4]) ? (load_id_pipe[p][3:0] >= flush_lq_id[3:0]) : (load_id_pipe[p][3:0] <= flush_lq_id[3:0])));
   end
 
   // ENTRIES
@@ -152,12 +152,22 @@ module lsu_ldq (
   assign flagged_live  = entry_valid & entry_flagged;
   assign flagged_slots = {flagged_live & (entry_phase ^ {DEPTH{last_commit_phase_q}}), flagged_live & (entry_phase ~^ {DEPTH{last_commit_phase_q}})};
 
-  always_comb begin
-    flagged_oldest = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      flagged_oldest[s] = flagged_slots[s] & ((flagged_slots & ((SLOTS'(1) << s) - SLOTS'(1))) == '0);
+  // prefix OR in a Sklansky tree
+  logic [5:0][SLOTS-1:0] flagged_prefix;
+
+  assign flagged_prefix[0] = flagged_slots;
+
+  for (genvar l = 0; l < 5; l++) begin : g_level
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      if ((s >> l) % 2 == 1) begin : g_or
+        assign flagged_prefix[l+1][s] = flagged_prefix[l][s] | flagged_prefix[l][((s >> l) << l) - 1];
+      end else begin : g_pass
+        assign flagged_prefix[l+1][s] = flagged_prefix[l][s];
+      end
     end
   end
+
+  assign flagged_oldest = flagged_slots & ~{flagged_prefix[5][SLOTS-2:0], 1'b0};
 
   assign flagged_select  = flagged_oldest[SLOTS-1:DEPTH] | flagged_oldest[DEPTH-1:0];
   assign violation_valid = flagged_live != '0;

@@ -104,14 +104,17 @@ module lsu_stq #(
   logic [1:0][DEPTH-1:0]   m2_cover_q;
   logic [1:0][DEPTH-1:0]   m2_younger_same_q;   // younger, same lap as the store
   logic [1:0][DEPTH-1:0]   m2_younger_next_q;   // younger, next lap
-  logic [1:0][DEPTH-1:0]   m3_select_q;
+  logic [1:0][1:0][DEPTH-1:0] m2_shadow_q;      // candidates hidden by the store then in M2 of pipe q
+  logic [1:0][DEPTH-1:0]   m2_filled_q;         // entry filled by the store in M2 last cycle
+  logic [1:0]              m2_entered_q;        // and whether that store entered
 
   logic [1:0][DEPTH-1:0]   page_match;
 
   // STORE WRITE CONDITION
-  // Data, merges and the M1 view ignore a flush of this cycle, which arrives late. Only the valid
-  // bit waits for it: a killed store leaves its own entry invalid, and every entry younger than it
-  // is killed by the same flush.
+  // The commit flag carries the pipe's late flush compare, so it only gates the final writes. The
+  // valid bit also checks a flush of this cycle itself: every entry younger than a killed store
+  // is killed by the same flush, so merges need not wait for it. The check is the pipes' (an id
+  // a full lap from the flush id is killed), while entries a full lap older survive a flush at the tail.
   logic [1:0]              m2_enter;
   logic [1:0]              m2_kill;
   logic [1:0]              m2_write;
@@ -119,37 +122,33 @@ module lsu_stq #(
   assign m2_enter = m2_store_q & m2_valid & ~m2_load & m2_store_commit_ok;
 
   for (genvar p = 0; p < 2; p++) begin : g_write
-    assign m2_kill[p]  = flush_valid & ((m2_id_q[p][5] == flush_sq_id[5]) ? (m2_id_q[p][4:0] >= flush_sq_id[4:0]) : (m2_id_q[p][4:0] < flush_sq_id[4:0]));
+    assign m2_kill[p]  = flush_valid & ((m2_id_q[p][5] == flush_sq_id[5]) ? (m2_id_q[p][4:0] >= flush_sq_id[4:0]) : (m2_id_q[p][4:0] <= flush_sq_id[4:0]));
     assign m2_write[p] = m2_enter[p] & ~m2_kill[p];
   end
 
-  // M1 VIEW OF THE ENTRIES
-  // Stores in M2 write their entry at the end of this cycle, so the search sees them here already.
+  // ENTRIES FILLED IN M2
+  // A store in M2 fills the free entry of its index. Data and address are written whether or not
+  // the store enters, because the entry stays free when it does not.
   logic [1:0][DEPTH-1:0]   new_entry_hint;
-  logic [1:0][DEPTH-1:0]   filling;             // free entry written by the M2 store of the pipe
-  logic [DEPTH-1:0]        view_valid;
+  logic [1:0][DEPTH-1:0]   filling;
+  logic [DEPTH-1:0]        filling_any;
   logic [DEPTH-1:0]        view_phase;
-  logic [DEPTH-1:0][8:0]   view_offset;
-  logic [DEPTH-1:0][7:0]   view_bytes;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_view
+  for (genvar i = 0; i < DEPTH; i++) begin : g_fill
     for (genvar p = 0; p < 2; p++) begin : g_hint
       assign new_entry_hint[p][i] = m2_store_q[p] & (m2_id_q[p][4:0] == i);
       assign filling[p][i]        = new_entry_hint[p][i] & ~entry_valid[i];
     end
 
-    assign view_valid[i] = entry_valid[i] | (new_entry_hint[0][i] & m2_enter[0]) | (new_entry_hint[1][i] & m2_enter[1]);
-
+    assign filling_any[i] = filling[0][i] | filling[1][i];
     assign view_phase[i]  = filling[0][i] ? m2_id_q[0][5] : (filling[1][i] ? m2_id_q[1][5] : entry_phase[i]);
-    assign view_offset[i] = filling[0][i] ? m2_offset_q[0] : (filling[1][i] ? m2_offset_q[1] : entry_offset[i]);
-    assign view_bytes[i]  = filling[0][i] ? m2_bytes_q[0] : (filling[1][i] ? m2_bytes_q[1] : entry_bytes[i]);
   end
 
   // SAME-PAGE RELATION BETWEEN ENTRIES
   // A pair is compared when its later entry is filled, reusing the M2 page compare of that store.
   // This lets M1 order the candidates of each page, so M2 only has to pick the page.
   logic                        pipes_same_page;
-  logic [DEPTH-1:0][DEPTH-1:0] same_page_view;
+  logic [DEPTH-1:0][DEPTH-1:0] same_page;
   logic [DEPTH-1:0][DEPTH-1:0] entry_older;      // row i older than column j
 
   assign pipes_same_page = m2_ppn_pipe[0] == m2_ppn_pipe[1];
@@ -183,43 +182,105 @@ module lsu_stq #(
           same_page_q <= same_page_next;
         end
 
-        assign same_page_view[i][j] = same_page_next;
-        assign same_page_view[j][i] = same_page_next;
-        assign entry_older[i][j]    = view_phase[i] == view_phase[j];
-        assign entry_older[j][i]    = view_phase[i] != view_phase[j];
+        assign same_page[i][j]   = same_page_q;
+        assign same_page[j][i]   = same_page_q;
+        assign entry_older[i][j] = entry_phase[i] == entry_phase[j];
+        assign entry_older[j][i] = entry_phase[i] != entry_phase[j];
       end else if (i == j) begin : g_diagonal
-        assign same_page_view[i][i] = 1'b1;
-        assign entry_older[i][i]    = 1'b0;
+        assign same_page[i][i]   = 1'b1;
+        assign entry_older[i][i] = 1'b0;
       end
     end
   end
 
   // M1 SEARCH ON VA[11:3]
+  // Entries filled in M2 take part as if they entered. A store that does not enter is dropped in
+  // M2 again: its entry is still free there, and the older candidates it hid come back through
+  // the shadow masks.
   logic [1:0][DEPTH-1:0]   m1_older_first;
   logic [1:0][DEPTH-1:0]   m1_cover;
   logic [1:0][DEPTH-1:0]   m1_younger_same;
   logic [1:0][DEPTH-1:0]   m1_younger_next;
+  logic [1:0][1:0][DEPTH-1:0] m1_shadow;
 
   for (genvar p = 0; p < 2; p++) begin : g_search
+    logic [DEPTH-1:0] entry_match;
+    logic [DEPTH-1:0] entry_overlap;
+    logic [DEPTH-1:0] entry_cover;
+    logic [1:0]       new_match;
+    logic [1:0]       new_overlap;
+    logic [1:0]       new_cover;
     logic [DEPTH-1:0] offset_match;
     logic [DEPTH-1:0] overlap;
     logic [DEPTH-1:0] same_phase;
     logic [DEPTH-1:0] older_candidate;
+    logic [DEPTH-1:0] settled_candidate;
 
-    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-      assign offset_match[i] = m1_valid[p] & view_valid[i] & (view_offset[i] == m1_offset_pipe[p]);
-      assign overlap[i]      = ~m1_load[p] | ((view_bytes[i] & m1_bytes_pipe[p]) != 8'h00);
-      assign m1_cover[p][i]  = (view_bytes[i] & m1_bytes_pipe[p]) == m1_bytes_pipe[p];
-      assign same_phase[i]   = view_phase[i] == m1_id_pipe[p][5];
-
-      assign older_candidate[i]    = offset_match[i] & overlap[i] & (same_phase[i] ? (i < m1_id_pipe[p][4:0]) : (i >= m1_id_pipe[p][4:0]));
-      assign m1_younger_same[p][i] = offset_match[i] & ~m1_load[p] & same_phase[i] & (i > m1_id_pipe[p][4:0]);
-      assign m1_younger_next[p][i] = offset_match[i] & ~m1_load[p] & ~same_phase[i] & (i < m1_id_pipe[p][4:0]);
+    // compare against the stores in M2 once, then select per entry
+    for (genvar q = 0; q < 2; q++) begin : g_new
+      assign new_match[q]   = m2_offset_q[q] == m1_offset_pipe[p];
+      assign new_overlap[q] = (m2_bytes_q[q] & m1_bytes_pipe[p]) != 8'h00;
+      assign new_cover[q]   = (m2_bytes_q[q] & m1_bytes_pipe[p]) == m1_bytes_pipe[p];
     end
 
-    // youngest older candidate within each page
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      assign entry_match[i]   = entry_valid[i] & (entry_offset[i] == m1_offset_pipe[p]);
+      assign entry_overlap[i] = (entry_bytes[i] & m1_bytes_pipe[p]) != 8'h00;
+      assign entry_cover[i]   = (entry_bytes[i] & m1_bytes_pipe[p]) == m1_bytes_pipe[p];
+
+      always_comb begin
+        if (filling[0][i]) begin
+          offset_match[i] = new_match[0];
+          overlap[i]      = new_overlap[0];
+          m1_cover[p][i]  = new_cover[0];
+        end else if (filling[1][i]) begin
+          offset_match[i] = new_match[1];
+          overlap[i]      = new_overlap[1];
+          m1_cover[p][i]  = new_cover[1];
+        end else begin
+          offset_match[i] = entry_match[i];
+          overlap[i]      = entry_overlap[i];
+          m1_cover[p][i]  = entry_cover[i];
+        end
+      end
+
+      assign same_phase[i] = view_phase[i] == m1_id_pipe[p][5];
+
+      assign older_candidate[i]    = m1_valid[p] & offset_match[i] & (m1_load[p] ? overlap[i] : 1'b1) & (same_phase[i] ? (i < m1_id_pipe[p][4:0]) : (i >= m1_id_pipe[p][4:0]));
+      assign m1_younger_same[p][i] = m1_valid[p] & offset_match[i] & ~m1_load[p] & same_phase[i] & (i > m1_id_pipe[p][4:0]);
+      assign m1_younger_next[p][i] = m1_valid[p] & offset_match[i] & ~m1_load[p] & ~same_phase[i] & (i < m1_id_pipe[p][4:0]);
+    end
+
+    // Youngest older candidate within each page. Only settled entries hide others here, through
+    // the registered relation. An entry in M2 hides others through the shadow masks.
+    logic [1:0] new_blocked;
+
+    assign settled_candidate = older_candidate & ~filling_any;
+
+    for (genvar q = 0; q < 2; q++) begin : g_shadow
+      logic             new_candidate;
+      logic [DEPTH-1:0] new_older;                // settled entry older than the one in M2
+
+      assign new_candidate = (older_candidate & filling[q]) != '0;
+
+      for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+        assign new_older[i]        = (entry_phase[i] == m2_id_q[q][5]) ? (i < m2_id_q[q][4:0]) : (i > m2_id_q[q][4:0]);
+        assign m1_shadow[p][q][i] = new_candidate & settled_candidate[i] & page_match[q][i] & new_older[i];
+      end
+
+      assign new_blocked[q] = (settled_candidate & page_match[q] & ~new_older) != '0;
+    end
+
     for (genvar i = 0; i < DEPTH; i++) begin : g_first
-      assign m1_older_first[p][i] = older_candidate[i] & ((older_candidate & entry_older[i] & same_page_view[i]) == '0);
+      always_comb begin
+        if (filling[0][i]) begin
+          m1_older_first[p][i] = older_candidate[i] & ~new_blocked[0];
+        end else if (filling[1][i]) begin
+          m1_older_first[p][i] = older_candidate[i] & ~new_blocked[1];
+        end else begin
+          m1_older_first[p][i] = older_candidate[i] & ((settled_candidate & entry_older[i] & same_page[i]) == '0);
+        end
+      end
     end
   end
 
@@ -229,45 +290,61 @@ module lsu_stq #(
     m2_bytes_q  <= m1_bytes_pipe;
     m2_cover_q  <= m1_cover;
     if (rst) begin
-      m2_store_q          <= '0;
-      m2_older_first_q    <= '0;
-      m2_younger_same_q   <= '0;
-      m2_younger_next_q   <= '0;
+      m2_store_q        <= '0;
+      m2_older_first_q  <= '0;
+      m2_younger_same_q <= '0;
+      m2_younger_next_q <= '0;
+      m2_shadow_q       <= '0;
+      m2_filled_q       <= '0;
+      m2_entered_q      <= '0;
     end else begin
-      m2_store_q          <= m1_valid & ~m1_load;
-      m2_older_first_q    <= m1_older_first;
-      m2_younger_same_q   <= m1_younger_same;
-      m2_younger_next_q   <= m1_younger_next;
+      m2_store_q        <= m1_valid & ~m1_load;
+      m2_older_first_q  <= m1_older_first;
+      m2_younger_same_q <= m1_younger_same;
+      m2_younger_next_q <= m1_younger_next;
+      m2_shadow_q       <= m1_shadow;
+      m2_filled_q       <= filling;
+      m2_entered_q      <= m2_write;
     end
   end
 
   // M2 PAGE COMPARE AND YOUNGEST OLDER ENTRY
+  // Entries seen in M1 are still there, except an entry whose store did not enter. A drained
+  // entry still forwards, because the load's cache data was read before the drain wrote it.
   logic [1:0][DEPTH-1:0]   older_select;
-  logic [1:0][SLOTS-1:0]   younger_slots;
+  logic [1:0][DEPTH-1:0]   same_lap_younger;
+  logic [1:0][DEPTH-1:0]   next_lap_younger;
   logic [1:0][63:0]        new_data;
+  logic [1:0][63:0]        source_data;
   logic [1:0][DEPTH-1:0][7:0] merge_enable;
   logic [DEPTH-1:0]        partial_mark;
 
   for (genvar p = 0; p < 2; p++) begin : g_decide
-    logic [63:0]      source_data;
+    logic [DEPTH-1:0] dropped;
+    logic [DEPTH-1:0] hidden;
     logic             source_hit;
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_page
       assign page_match[p][i] = entry_ppn[i] == m2_ppn_pipe[p];
     end
 
-    // at most one candidate per page was kept in M1
-    assign older_select[p] = m2_older_first_q[p] & page_match[p];
+    // a store in M2 last cycle hides the older candidates of its page if it entered, else itself
+    assign dropped = (m2_filled_q[0] & {DEPTH{~m2_entered_q[0]}}) | (m2_filled_q[1] & {DEPTH{~m2_entered_q[1]}});
+    assign hidden  = (m2_shadow_q[p][0] & {DEPTH{m2_entered_q[0]}}) | (m2_shadow_q[p][1] & {DEPTH{m2_entered_q[1]}});
+
+    // at most one candidate per page is left
+    assign older_select[p] = m2_older_first_q[p] & page_match[p] & ~dropped & ~hidden;
 
     // load decision
     assign m2_forward[p] = m2_valid[p] & m2_load[p] & ((older_select[p] & m2_cover_q[p]) != '0);
     assign m2_partial[p] = m2_valid[p] & m2_load[p] & ((older_select[p] & ~m2_cover_q[p]) != '0);
 
-    // old doubleword for a store
+    // Old doubleword for a store, forwarding data for a load. The entry cannot change before M3:
+    // only the other pipe's store writes this cycle, and it is never to the same doubleword.
     always_comb begin
-      source_data = '0;
+      source_data[p] = '0;
       for (int i = 0; i < DEPTH; i++) begin
-        source_data = source_data | ({64{older_select[p][i]}} & entry_data[i]);
+        source_data[p] = source_data[p] | ({64{older_select[p][i]}} & entry_data[i]);
       end
     end
 
@@ -275,7 +352,7 @@ module lsu_stq #(
 
     for (genvar b = 0; b < 8; b++) begin : g_new_byte
       always_comb begin
-        new_data[p][8*b+:8] = source_hit ? source_data[8*b+:8] : m2_cache_data_pipe[p][8*b+:8];
+        new_data[p][8*b+:8] = source_hit ? source_data[p][8*b+:8] : m2_cache_data_pipe[p][8*b+:8];
         if (m2_bytes_q[p][b]) begin
           new_data[p][8*b+:8] = m2_store_data_pipe[p][b];
         end
@@ -283,26 +360,40 @@ module lsu_stq #(
     end
 
     // merge into younger entries, each byte up to the next younger owner
-    assign younger_slots[p] = {m2_younger_next_q[p] & page_match[p], m2_younger_same_q[p] & page_match[p]};
+    assign same_lap_younger[p] = m2_younger_same_q[p] & entry_valid & page_match[p];
+    assign next_lap_younger[p] = m2_younger_next_q[p] & entry_valid & page_match[p];
 
     for (genvar b = 0; b < 8; b++) begin : g_merge_byte
-      logic [SLOTS-1:0] owner_slots;
-      logic [SLOTS-1:0] owner_prefix;
+      logic [DEPTH-1:0] same_owner;
+      logic [DEPTH-1:0] next_owner;
+      logic [DEPTH-1:0] same_prefix;
+      logic [DEPTH-1:0] next_prefix;
+      logic [DEPTH-1:0] target;
 
-      for (genvar s = 0; s < SLOTS; s++) begin : g_owner
-        assign owner_slots[s] = younger_slots[p][s] & entry_bytes[s%DEPTH][b];
+      for (genvar i = 0; i < DEPTH; i++) begin : g_owner
+        assign same_owner[i] = same_lap_younger[p][i] & entry_bytes[i][b];
+        assign next_owner[i] = next_lap_younger[p][i] & entry_bytes[i][b];
       end
 
       lsu_stq_prefix_or #(
-        .WIDTH (SLOTS)
-      ) u_owner_prefix (
-        .in  (owner_slots),
-        .out (owner_prefix)
+        .WIDTH (DEPTH)
+      ) u_same_prefix (
+        .in  (same_owner),
+        .out (same_prefix)
       );
 
-      assign merge_enable[p][0][b] = m2_enter[p] & m2_bytes_q[p][b] & ~entry_bytes[0][b] & (younger_slots[p][0] | (younger_slots[p][DEPTH] & ~owner_prefix[DEPTH-1]));
-      for (genvar i = 1; i < DEPTH; i++) begin : g_target
-        assign merge_enable[p][i][b] = m2_enter[p] & m2_bytes_q[p][b] & ~entry_bytes[i][b] & ((younger_slots[p][i] & ~owner_prefix[i-1]) | (younger_slots[p][DEPTH+i] & ~owner_prefix[DEPTH+i-1]));
+      lsu_stq_prefix_or #(
+        .WIDTH (DEPTH)
+      ) u_next_prefix (
+        .in  (next_owner),
+        .out (next_prefix)
+      );
+
+      // the next lap is younger than the whole same lap
+      assign target = (same_lap_younger[p] & ~{same_prefix[DEPTH-2:0], 1'b0}) | (next_lap_younger[p] & ~{next_prefix[DEPTH-2:0], 1'b0} & {DEPTH{~same_prefix[DEPTH-1]}});
+
+      for (genvar i = 0; i < DEPTH; i++) begin : g_enable
+        assign merge_enable[p][i][b] = m2_enter[p] & (m2_bytes_q[p][b] & ~entry_bytes[i][b] & target[i]);
       end
     end
   end
@@ -311,98 +402,164 @@ module lsu_stq #(
     assign partial_mark[i] = (m2_valid[0] & m2_load[0] & older_select[0][i] & ~m2_cover_q[0][i]) | (m2_valid[1] & m2_load[1] & older_select[1][i] & ~m2_cover_q[1][i]);
   end
 
-  // M3 FORWARDING MUX
+  // M3 FORWARDING DATA
+  logic [1:0][63:0] forward_data_q;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      m3_select_q <= '0;
-    end else begin
-      m3_select_q[0] <= {DEPTH{m2_valid[0] & m2_load[0]}} & older_select[0] & m2_cover_q[0];
-      m3_select_q[1] <= {DEPTH{m2_valid[1] & m2_load[1]}} & older_select[1] & m2_cover_q[1];
-    end
+    forward_data_q <= source_data;
   end
 
-  for (genvar p = 0; p < 2; p++) begin : g_forward
-    logic [63:0] forward_data;
-
-    always_comb begin
-      forward_data = '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        forward_data = forward_data | ({64{m3_select_q[p][i]}} & entry_data[i]);
-      end
-    end
-
-    assign m3_forward_data[64*p+:64] = forward_data;
-  end
+  assign m3_forward_data = forward_data_q;
 
   // DRAIN SELECTION PER HALF
-  logic [1:0][DEPTH-1:0]   drain_select;
-  logic [1:0]              urgent_half;
-  logic                    nearly_full_q;
+  // The next entry of each half is chosen a cycle ahead and its fields are registered, so the
+  // outputs leave flops. A chosen entry stays the oldest committed one of its half until it
+  // drains: commits come in program order, and committed entries are never flushed or flagged.
+  logic [1:0][DEPTH-1:0]   drain_select_q;
+  logic [1:0]              drain_valid_q;
+  logic [1:0]              drain_urgent_q;
+  logic [1:0][7:0]         drain_address_q;
+  logic [1:0][1:0]         drain_way_q;
+  logic [1:0][63:0]        drain_data_q;
+  logic [1:0]              drain_set_dirty_q;
+  logic [1:0][27:0]        drain_ppn_q;
+  logic [1:0][4:0]         drain_index_q;
+  logic [DEPTH-1:0]        dirty_done;
+  logic [DEPTH-1:0]        entry_leaving;       // drained or flushed this cycle
+  logic [DEPTH-1:0]        entry_committed_now;
+  logic [DEPTH-1:0]        entry_urgent_now;
+  logic                    last_commit_phase_next;
+  logic                    nearly_full;
 
   for (genvar h = 0; h < 2; h++) begin : g_drain
-    logic [DEPTH-1:0] eligible;
-    logic [SLOTS-1:0] drain_slots;
-    logic [SLOTS-1:0] drain_prefix;
-    logic [SLOTS-1:0] drain_oldest;
+    logic [DEPTH-1:0] older_lap_q;          // committed entries of this half, by lap
+    logic [DEPTH-1:0] newer_lap_q;
+    logic [DEPTH-1:0] eligible_next;
+    logic [DEPTH-1:0] older_lap;
+    logic [DEPTH-1:0] newer_lap;
+    logic [DEPTH-1:0] older_prefix;
+    logic [DEPTH-1:0] newer_prefix;
+    logic [DEPTH-1:0] candidate;
+    logic             candidate_valid;
+    logic             take;
+    logic             next_valid;
     logic [DEPTH-1:0] urgent_entry;
-    logic [8:0]       select_offset;
+    logic [7:0]       select_address;
     logic [27:0]      select_ppn;
     logic [1:0]       select_way;
     logic [63:0]      select_data;
     logic             select_dirty;
     logic [4:0]       select_index;
+    logic             load_clk;
 
+    // The committed entries are registered by lap from their next state, which takes this
+    // cycle's commits and drains, so the choice starts from flops. Committed entries of the
+    // other phase than the last commit belong to the older lap.
     for (genvar i = 0; i < DEPTH; i++) begin : g_eligible
-      assign eligible[i] = entry_valid[i] & entry_committed[i] & ~entry_flagged[i] & (entry_offset[i][0] == h);
+      assign eligible_next[i] = entry_valid[i] & ~entry_leaving[i] & (entry_committed[i] | entry_committed_now[i]) & ~entry_flagged[i] & (entry_offset[i][0] == h);
     end
 
-    // Committed entries of the other phase than the last commit belong to the older lap.
-    assign drain_slots = {eligible & (entry_phase ~^ {DEPTH{last_commit_phase_q}}), eligible & (entry_phase ^ {DEPTH{last_commit_phase_q}})};
-
-    lsu_stq_prefix_or #(
-      .WIDTH (SLOTS)
-    ) u_drain_prefix (
-      .in  (drain_slots),
-      .out (drain_prefix)
-    );
-
-    assign drain_oldest = drain_slots & ~{drain_prefix[SLOTS-2:0], 1'b0};
-    assign drain_select[h] = drain_oldest[SLOTS-1:DEPTH] | drain_oldest[DEPTH-1:0];
-
-    for (genvar i = 0; i < DEPTH; i++) begin : g_urgent
-      assign urgent_entry[i] = entry_valid[i] & entry_urgent[i] & (entry_offset[i][0] == h);
-    end
-
-    assign urgent_half[h]   = urgent_entry != '0;
-    assign drain_request[h] = eligible != '0;
-    assign drain_urgent[h]  = drain_request[h] & (nearly_full_q | urgent_half[h]);
-
-    always_comb begin
-      select_offset = '0;
-      select_ppn    = '0;
-      select_way    = '0;
-      select_data   = '0;
-      select_dirty  = 1'b0;
-      select_index  = '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        select_offset = select_offset | ({9{drain_select[h][i]}} & entry_offset[i]);
-        select_ppn    = select_ppn | ({28{drain_select[h][i]}} & entry_ppn[i]);
-        select_way    = select_way | ({2{drain_select[h][i]}} & entry_way[i]);
-        select_data   = select_data | ({64{drain_select[h][i]}} & entry_data[i]);
-        select_dirty  = select_dirty | (drain_select[h][i] & entry_set_dirty[i]);
-        select_index  = select_index | ({5{drain_select[h][i]}} & 5'(i));
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        older_lap_q <= '0;
+        newer_lap_q <= '0;
+      end else begin
+        older_lap_q <= eligible_next & (entry_phase ^ {DEPTH{last_commit_phase_next}});
+        newer_lap_q <= eligible_next & (entry_phase ~^ {DEPTH{last_commit_phase_next}});
       end
     end
 
-    assign drain_address[8*h+:8] = select_offset[8:1];
-    assign drain_way[2*h+:2]     = select_way;
-    assign drain_data[64*h+:64]  = select_data;
-    assign drain_set_dirty[h]    = select_dirty;
-    assign drain_line[34*h+:34]  = {select_ppn, select_offset[8:3]};
-    assign drain_index[5*h+:5]   = select_index;
+    // the chosen entry is left out, so the candidate is the one after it
+    assign older_lap = older_lap_q & ~drain_select_q[h];
+    assign newer_lap = newer_lap_q & ~drain_select_q[h];
+
+    lsu_stq_prefix_or #(
+      .WIDTH (DEPTH)
+    ) u_older_prefix (
+      .in  (older_lap),
+      .out (older_prefix)
+    );
+
+    lsu_stq_prefix_or #(
+      .WIDTH (DEPTH)
+    ) u_newer_prefix (
+      .in  (newer_lap),
+      .out (newer_prefix)
+    );
+
+    assign candidate       = older_prefix[DEPTH-1] ? (older_lap & ~{older_prefix[DEPTH-2:0], 1'b0}) : (newer_lap & ~{newer_prefix[DEPTH-2:0], 1'b0});
+    assign candidate_valid = older_prefix[DEPTH-1] | newer_prefix[DEPTH-1];
+
+    assign take       = ~drain_valid_q[h] | drain_grant[h];
+    assign next_valid = take ? candidate_valid : 1'b1;
+
+    // urgent marks of this cycle count at once, as the marked entry would
+    for (genvar i = 0; i < DEPTH; i++) begin : g_urgent
+      assign urgent_entry[i] = entry_valid[i] & ~entry_leaving[i] & (entry_urgent[i] | entry_urgent_now[i]) & (entry_offset[i][0] == h);
+    end
+
+    always_comb begin
+      select_address = '0;
+      select_ppn     = '0;
+      select_way     = '0;
+      select_data    = '0;
+      select_dirty   = 1'b0;
+      select_index   = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        select_address = select_address | ({8{candidate[i]}} & entry_offset[i][8:1]);
+        select_ppn     = select_ppn | ({28{candidate[i]}} & entry_ppn[i]);
+        select_way     = select_way | ({2{candidate[i]}} & entry_way[i]);
+        select_data    = select_data | ({64{candidate[i]}} & entry_data[i]);
+        select_dirty   = select_dirty | (candidate[i] & entry_set_dirty[i] & ~dirty_done[i]);
+        select_index   = select_index | ({5{candidate[i]}} & 5'(i));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        drain_valid_q[h]     <= 1'b0;
+        drain_select_q[h]    <= '0;
+        drain_urgent_q[h]    <= 1'b0;
+        drain_set_dirty_q[h] <= 1'b0;
+      end else begin
+        drain_valid_q[h]  <= next_valid;
+        drain_urgent_q[h] <= next_valid & (nearly_full | (urgent_entry != '0));
+        if (take) begin
+          drain_select_q[h]    <= candidate;
+          drain_set_dirty_q[h] <= select_dirty;
+        end else if ((drain_select_q[h] & dirty_done) != '0) begin
+          drain_set_dirty_q[h] <= 1'b0;
+        end
+      end
+    end
+
+    // fields of the chosen entry
+    lsu_clock_gate u_load_gate (
+      .clk         (clk),
+      .enable      (take),
+      .test_enable (test_enable),
+      .gated_clk   (load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
+      drain_address_q[h] <= select_address;
+      drain_ppn_q[h]     <= select_ppn;
+      drain_way_q[h]     <= select_way;
+      drain_data_q[h]    <= select_data;
+      drain_index_q[h]   <= select_index;
+    end
+
+    assign drain_request[h]      = drain_valid_q[h];
+    assign drain_urgent[h]       = drain_urgent_q[h];
+    assign drain_address[8*h+:8] = drain_address_q[h];
+    assign drain_way[2*h+:2]     = drain_way_q[h];
+    assign drain_data[64*h+:64]  = drain_data_q[h];
+    assign drain_set_dirty[h]    = drain_set_dirty_q[h];
+    assign drain_line[34*h+:34]  = {drain_ppn_q[h], drain_address_q[h][7:2]};
+    assign drain_index[5*h+:5]   = drain_index_q[h];
   end
 
-  // Free count is taken one cycle late to keep the popcount off the arbitration path.
+  // Two or fewer free entries
   logic [5:0] valid_count;
 
   always_comb begin
@@ -412,13 +569,7 @@ module lsu_stq #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      nearly_full_q <= 1'b0;
-    end else begin
-      nearly_full_q <= valid_count >= 6'(DEPTH - 2);
-    end
-  end
+  assign nearly_full = valid_count >= 6'(DEPTH - 2);
 
   // DIRTY LINE TRACKING
   // A drain that set the dirty bit clears the request of other stores to its line one cycle later.
@@ -428,15 +579,19 @@ module lsu_stq #(
   logic [1:0][1:0] dirty_way_q;
 
   always_ff @(posedge clk) begin
-    dirty_set_q[0] <= drain_address[7:2];
-    dirty_set_q[1] <= drain_address[15:10];
-    dirty_way_q[0] <= drain_way[1:0];
-    dirty_way_q[1] <= drain_way[3:2];
+    dirty_set_q[0] <= drain_address_q[0][7:2];
+    dirty_set_q[1] <= drain_address_q[1][7:2];
+    dirty_way_q[0] <= drain_way_q[0];
+    dirty_way_q[1] <= drain_way_q[1];
     if (rst) begin
       dirty_clear_q <= '0;
     end else begin
-      dirty_clear_q <= drain_grant & drain_set_dirty;
+      dirty_clear_q <= drain_grant & drain_set_dirty_q;
     end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_dirty
+    assign dirty_done[i] = (dirty_clear_q[0] & (entry_offset[i][8:3] == dirty_set_q[0]) & (entry_way[i] == dirty_way_q[0])) | (dirty_clear_q[1] & (entry_offset[i][8:3] == dirty_set_q[1]) & (entry_way[i] == dirty_way_q[1]));
   end
 
   // LINE QUERIES
@@ -489,7 +644,7 @@ module lsu_stq #(
 
   assign reissue_oldest = reissue_slots & ~{reissue_prefix[SLOTS-2:0], 1'b0};
   assign reissue_select = reissue_oldest[SLOTS-1:DEPTH] | reissue_oldest[DEPTH-1:0];
-  assign reissue_valid  = flagged_live != '0;
+  assign reissue_valid  = reissue_prefix[SLOTS-1];
 
   always_comb begin
     reissue_id = '0;
@@ -504,32 +659,33 @@ module lsu_stq #(
 
   // LAST COMMIT
   // Before the first commit the reference is the id ahead of {0, 0}, which has phase 1.
+  always_comb begin
+    last_commit_phase_next = last_commit_phase_q;
+    if (commit_valid[1]) begin
+      last_commit_phase_next = commit_id_pipe[1][5];
+    end else if (commit_valid[0]) begin
+      last_commit_phase_next = commit_id_pipe[0][5];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       last_commit_phase_q <= 1'b1;
-    end else if (commit_valid[1]) begin
-      last_commit_phase_q <= commit_id_pipe[1][5];
-    end else if (commit_valid[0]) begin
-      last_commit_phase_q <= commit_id_pipe[0][5];
+    end else begin
+      last_commit_phase_q <= last_commit_phase_next;
     end
   end
 
   // ENTRIES
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic        write_new_0;
-    logic        write_new_1;
     logic        write_new;
-    logic        fill_data_0;
-    logic        fill_data_1;
     logic        drained;
     logic        killed;
     logic        committed_now;
     logic        flag_now;
     logic        urgent_now;
-    logic        dirty_done;
     logic        data_enable;
     logic        data_clk;
-    logic        meta_enable;
     logic        meta_clk;
     logic [7:0]  write_byte_0;
     logic [7:0]  write_byte_1;
@@ -541,36 +697,41 @@ module lsu_stq #(
     logic [63:0] data_q;
     logic [63:0] data_next;
 
-    assign write_new_0   = m2_write[0] & new_entry_hint[0][i];
-    assign write_new_1   = m2_write[1] & new_entry_hint[1][i];
-    assign write_new     = write_new_0 | write_new_1;
-    assign fill_data_0   = m2_enter[0] & filling[0][i];
-    assign fill_data_1   = m2_enter[1] & filling[1][i];
-    assign drained       = (drain_grant[0] & drain_select[0][i]) | (drain_grant[1] & drain_select[1][i]);
+    assign write_new     = (m2_write[0] & filling[0][i]) | (m2_write[1] & filling[1][i]);
+    assign drained       = (drain_grant[0] & drain_select_q[0][i]) | (drain_grant[1] & drain_select_q[1][i]);
     assign killed        = flush_valid & ~entry_committed[i] & ((entry_phase[i] == flush_sq_id[5]) ? (i >= flush_sq_id[4:0]) : (i < flush_sq_id[4:0]));
     assign committed_now = (commit_valid[0] & (commit_id_pipe[0][4:0] == i)) | (commit_valid[1] & (commit_id_pipe[1][4:0] == i));
     assign flag_now      = surrender_flag & surrender_match[i] & ~entry_committed[i];
     assign urgent_now    = partial_mark[i] | (surrender_valid & surrender_match[i] & entry_committed[i]) | (urgent_line_valid & urgent_line_match[i]);
-    assign dirty_done    = (dirty_clear_q[0] & (entry_offset[i][8:3] == dirty_set_q[0]) & (entry_way[i] == dirty_way_q[0])) | (dirty_clear_q[1] & (entry_offset[i][8:3] == dirty_set_q[1]) & (entry_way[i] == dirty_way_q[1]));
 
-    // status
+    assign entry_leaving[i]       = drained | killed;
+    assign entry_committed_now[i] = committed_now;
+    assign entry_urgent_now[i]    = urgent_now;
+
+    // Only the valid bit waits for the store to enter. The other status bits of a free entry are
+    // not looked at, so they are set up whenever a store in M2 fills it.
     always_ff @(posedge clk) begin
       if (rst) begin
-        entry_valid[i]     <= 1'b0;
+        entry_valid[i] <= 1'b0;
+      end else if (write_new) begin
+        entry_valid[i] <= 1'b1;
+      end else if (drained | killed) begin
+        entry_valid[i] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
         entry_committed[i] <= 1'b0;
         entry_flagged[i]   <= 1'b0;
         entry_urgent[i]    <= 1'b0;
         entry_set_dirty[i] <= 1'b0;
-      end else if (write_new) begin
-        entry_valid[i]     <= 1'b1;
+      end else if (filling_any[i]) begin
         entry_committed[i] <= 1'b0;
         entry_flagged[i]   <= 1'b0;
         entry_urgent[i]    <= 1'b0;
-        entry_set_dirty[i] <= write_new_0 ? ~m2_line_dirty[0] : ~m2_line_dirty[1];
+        entry_set_dirty[i] <= filling[0][i] ? ~m2_line_dirty[0] : ~m2_line_dirty[1];
       end else begin
-        if (drained | killed) begin
-          entry_valid[i] <= 1'b0;
-        end
         if (committed_now) begin
           entry_committed[i] <= 1'b1;
         end
@@ -580,15 +741,14 @@ module lsu_stq #(
         if (urgent_now & entry_valid[i]) begin
           entry_urgent[i] <= 1'b1;
         end
-        if (dirty_done) begin
+        if (dirty_done[i]) begin
           entry_set_dirty[i] <= 1'b0;
         end
       end
     end
 
     // Payload clocks are enabled from registered M1 hints, ahead of the M2 decisions.
-    assign data_enable = new_entry_hint[0][i] | new_entry_hint[1][i] | m2_younger_same_q[0][i] | m2_younger_next_q[0][i] | m2_younger_same_q[1][i] | m2_younger_next_q[1][i];
-    assign meta_enable = (new_entry_hint[0][i] | new_entry_hint[1][i]) & ~entry_valid[i];
+    assign data_enable = filling_any[i] | m2_younger_same_q[0][i] | m2_younger_next_q[0][i] | m2_younger_same_q[1][i] | m2_younger_next_q[1][i];
 
     lsu_clock_gate u_data_gate (
       .clk         (clk),
@@ -599,25 +759,19 @@ module lsu_stq #(
 
     lsu_clock_gate u_meta_gate (
       .clk         (clk),
-      .enable      (meta_enable),
+      .enable      (filling_any[i]),
       .test_enable (test_enable),
       .gated_clk   (meta_clk)
     );
 
-    // A merge writes only bytes the store owns, where its new doubleword holds the store data.
-    assign write_byte_0 = {8{fill_data_0}} | merge_enable[0][i];
-    assign write_byte_1 = {8{fill_data_1}} | merge_enable[1][i];
+    // A merge writes only bytes the store owns, where its new doubleword holds the store data. The
+    // two pipes never write one entry together (a free entry is not merged into, and the pair rule
+    // keeps two stores off one doubleword), so the byte select is a plain AND-OR.
+    assign write_byte_0 = {8{filling[0][i]}} | merge_enable[0][i];
+    assign write_byte_1 = {8{filling[1][i]}} | merge_enable[1][i];
 
-    always_comb begin
-      data_next = data_q;
-      for (int b = 0; b < 8; b++) begin
-        if (write_byte_1[b]) begin
-          data_next[8*b+:8] = new_data[1][8*b+:8];
-        end
-        if (write_byte_0[b]) begin
-          data_next[8*b+:8] = new_data[0][8*b+:8];
-        end
-      end
+    for (genvar b = 0; b < 8; b++) begin : g_byte
+      assign data_next[8*b+:8] = ({8{write_byte_0[b]}} & new_data[0][8*b+:8]) | ({8{write_byte_1[b]}} & new_data[1][8*b+:8]) | ({8{~(write_byte_0[b] | write_byte_1[b])}} & data_q[8*b+:8]);
     end
 
     // data
@@ -625,9 +779,9 @@ module lsu_stq #(
       data_q <= data_next;
     end
 
-    // Address fields are written whenever a store in M2 holds this free index, so they need no hold path.
+    // address fields
     always_ff @(posedge meta_clk) begin
-      if (new_entry_hint[0][i]) begin
+      if (filling[0][i]) begin
         phase_q  <= m2_id_q[0][5];
         offset_q <= m2_offset_q[0];
         ppn_q    <= m2_ppn_pipe[0];

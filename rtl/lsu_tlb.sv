@@ -64,6 +64,29 @@ module lsu_tlb (
     assign lookup_write_ok[p] = write_ok_hit;
   end
 
+  // REFILL REGISTER
+  // The refill port arrives late in the cycle, so the request is registered before the VPN compare.
+  // A refill becomes visible to lookups two cycles after it is taken.
+  logic                      request_valid;
+  logic                      request_invalidate;
+  logic [35:0]               request_vpn;
+  logic [27:0]               request_ppn;
+  logic                      request_read_ok;
+  logic                      request_write_ok;
+
+  always_ff @(posedge clk) begin
+    request_invalidate <= refill_invalidate;
+    request_vpn        <= refill_vpn;
+    request_ppn        <= refill_ppn;
+    request_read_ok    <= refill_read_ok;
+    request_write_ok   <= refill_write_ok;
+    if (rst) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= refill_valid;
+    end
+  end
+
   // REFILL TARGET
   // A VPN already present is overwritten in place so that no two entries can hit together.
   logic [ENTRIES-1:0]        refill_match;
@@ -71,7 +94,7 @@ module lsu_tlb (
   logic [ENTRIES-1:0]        refill_target;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_refill
-    assign refill_match[i] = entry_valid[i] & (entry_vpn[i] == refill_vpn);
+    assign refill_match[i] = entry_valid[i] & (entry_vpn[i] == request_vpn);
   end
 
   assign refill_present = refill_match != '0;
@@ -84,7 +107,7 @@ module lsu_tlb (
   logic gate_enable;
   logic bank_clk;
 
-  assign gate_enable = refill_valid | rst;
+  assign gate_enable = request_valid | rst;
 
   lsu_clock_gate u_clock_gate (
     .clk         (clk),
@@ -97,16 +120,16 @@ module lsu_tlb (
     if (rst) begin
       entry_valid     <= '0;
       replace_pointer <= '0;
-    end else if (refill_valid & refill_invalidate) begin
+    end else if (request_valid & request_invalidate) begin
       entry_valid <= '0;
-    end else if (refill_valid) begin
+    end else if (request_valid) begin
       for (int i = 0; i < ENTRIES; i++) begin
         if (refill_target[i]) begin
           entry_valid[i]    <= 1'b1;
-          entry_vpn[i]      <= refill_vpn;
-          entry_ppn[i]      <= refill_ppn;
-          entry_read_ok[i]  <= refill_read_ok;
-          entry_write_ok[i] <= refill_write_ok;
+          entry_vpn[i]      <= request_vpn;
+          entry_ppn[i]      <= request_ppn;
+          entry_read_ok[i]  <= request_read_ok;
+          entry_write_ok[i] <= request_write_ok;
         end
       end
       if (~refill_present) begin
