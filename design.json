@@ -97,7 +97,7 @@
   ],
   "inc": [],
   "data": [],
-  "seconds": 19,
+  "seconds": 20,
   "plusargs": [
    "+test=workload",
    "+test=bist",

@@ -344,6 +344,7 @@ module lsu_tb;
 
   lsu_tb_apb apb (
     .pclk     (apb_clk),
+    .presetn  (presetn),
     .psel     (psel),
     .penable  (penable),
     .pwrite   (pwrite),
@@ -432,8 +433,9 @@ module lsu_tb;
     apb.read(REG_ID, value, error);
     if (error || value != ID_VALUE)
       fail($sformatf("ID reads %h with pslverr %0d", value, error));
-    if (apb.last_waits != 0)
-      fail($sformatf("ID read took %0d wait cycles", apb.last_waits));
+    if (apb.last_waits != apb.release_waits())
+      fail($sformatf("ID read with its setup phase on edge %0d after presetn rose took %0d wait cycles, not %0d",
+                     apb.setup_edge, apb.last_waits, apb.release_waits()));
   endtask
 
   task automatic maintenance(int operation);
@@ -638,6 +640,7 @@ module lsu_tb;
 
   // BIST
   localparam logic [11:0] unused_offsets [7] = '{12'h020, 12'h024, 12'h03C, 12'h040, 12'h0FC, 12'h100, 12'hFFC};
+  localparam logic [27:0] bist_residue [4] = '{28'h555_5555, 28'hAAA_AAAA, 28'hFFF_FFFF, 28'h333_3333};
   logic   bist_watch = 0;
   realtime ready_seen[$];
 
@@ -731,16 +734,17 @@ module lsu_tb;
     $display("bist: done after %0d polls, BIST_STATUS %h", polls, value);
 
     // The last March C- background leaves 0x5555_5555 in every tag word, which reads as a valid line of
-    // PPN 555_5555, so a page there must miss in every set after the walk.
-    map_page(VPN_BASE + 36'(PAGES + 2), 28'h555_5555);
-    begin
+    // PPN 555_5555, so a page there must miss in every set after the walk. Three other regular patterns
+    // are tried as well.
+    foreach (bist_residue[i]) begin
       int earlier[64];
-      for (int set = 0; set < 64; set++) earlier[set] = l2.reads_of(line_of(PAGES + 2, set * 64));
-      for (int set = 0; set < 64; set++) void'(core.load(va_of(PAGES + 2, set * 64 + 8 * (set % 8)), 3));
+      map_page(VPN_BASE + 36'(PAGES + 2 + i), bist_residue[i]);
+      for (int set = 0; set < 64; set++) earlier[set] = l2.reads_of(line_of(PAGES + 2 + i, set * 64));
+      for (int set = 0; set < 64; set++) void'(core.load(va_of(PAGES + 2 + i, set * 64 + 8 * (set % 8)), 3));
       core.wait_idle();
       for (int set = 0; set < 64; set++)
-        if (l2.reads_of(line_of(PAGES + 2, set * 64)) == earlier[set])
-          fail($sformatf("after BIST, set %0d hit on PPN 555_5555 without a read at the L2", set));
+        if (l2.reads_of(line_of(PAGES + 2 + i, set * 64)) == earlier[set])
+          fail($sformatf("after BIST, set %0d hit on PPN %h without a read at the L2", set, bist_residue[i]));
     end
 
     // the cache is empty afterwards and works
@@ -750,8 +754,11 @@ module lsu_tb;
   endtask
 
   // RESETS
+  // In test mode the resets act at once, so the two release edges apply in functional mode only.
   always @(posedge apb_clk)
     if (!presetn && !models_parked && pready === 1'b1) fail("pready high while presetn is low");
+    else if (!test_mode && apb.release_edges < 2 && pready === 1'b1)
+      fail($sformatf("pready high on edge %0d after presetn rose", apb.release_edges + 1));
 
   task automatic check_rise_after_reset();
     int edges = 0;
@@ -848,13 +855,30 @@ module lsu_tb;
     join
     apb.abort = 0;
 
-    // an access attempted during presetn is not answered
+    // An access attempted during presetn is not answered. The next one has its setup phase on the
+    // second edge after the release and takes one wait cycle more.
     apb.attempt_in_reset(REG_ID, 5);
     #3.3;
     presetn = 1;
     check_id();
+    if (apb.setup_edge != 2)
+      fail($sformatf("bench: ID setup phase on edge %0d after presetn rose, not 2", apb.setup_edge));
     apb.read_ok(REG_STATUS, value);
     if (!value[1]) fail($sformatf("STATUS reads %h after presetn", value));
+
+    // presetn again, with the first setup phase on the third edge after the release
+    @(posedge apb_clk);
+    #2.1;
+    presetn = 0;
+    repeat (2) @(posedge apb_clk);
+    #3.3;
+    presetn = 1;
+    @(posedge apb_clk);
+    check_id();
+    if (apb.setup_edge != 3)
+      fail($sformatf("bench: ID setup phase on edge %0d after presetn rose, not 3", apb.setup_edge));
+    apb.read_ok(REG_STATUS, value);
+    if (!value[1]) fail($sformatf("STATUS reads %h after the second presetn", value));
     core.wait_idle();
     drain_and_compare("resets");
   endtask
@@ -1189,6 +1213,32 @@ module lsu_tb;
     end
     core.wait_idle();
 
+    // An older whole doubleword store that executes after a younger byte store to its doubleword writes
+    // every other byte into it. The pair is placed at each SQ start index and at distances of one to
+    // eight, with stores to other doublewords between, on both pipes.
+    for (int line = 0; line < 20; line++) void'(core.store(va_of(3, 'h800 + line * 64), 3, random64()));
+    core.wait_idle();
+    for (int pipe = 0; pipe < 2; pipe++)
+      for (int distance = 1; distance <= 8; distance++)
+        for (int start = 0; start < SQ_DEPTH; start++) begin
+          int group = (pipe * 8 + distance - 1) * SQ_DEPTH + start;
+          operation older;
+          operation younger;
+          dw = va_of(3, 'h800 + group % 128 * 8);
+          repeat ((start - int'(core.sq_allocate[4:0]) + SQ_DEPTH) % SQ_DEPTH)
+            void'(core.store(va_of(3, 'hC00 + $urandom_range(63) * 4), 2, random64()));
+          core.wait_idle();
+          older = core.store(dw, 3, random64());
+          for (int between = 1; between < distance; between++)
+            void'(core.store(va_of(3, 'hC00 + $urandom_range(63) * 4), 2, random64()));
+          younger = core.store(dw + 48'(group % 8), 0, random64());
+          younger.rank = older.rank - 1;
+          older.gap = 2;
+          older.pipe = pipe;
+          younger.pipe = 1 - pipe;
+        end
+    core.wait_idle();
+
     // a second virtual page on the same physical page
     map_page(VPN_BASE + 36'(PAGES + 1), PPN_BASE + 28'(2 * 3));
     for (int i = 0; i < 64; i++) begin
@@ -1202,6 +1252,51 @@ module lsu_tb;
   endtask
 
   // EVICTION
+  localparam int FULL_SET_ROUNDS = 64;
+  logic [33:0] full_set_lines [4];      // lines of set 9 that each hold a committed store
+  int          full_set_evictions = 0;
+
+  // Stores to every line of the set until a pass needs no read, so all four are held modified.
+  task automatic hold_set_modified();
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      int earlier[$];
+      logic read_seen = 0;
+      foreach (full_set_lines[i]) earlier.push_back(l2.reads_of(full_set_lines[i]));
+      for (int page = 0; page < 4; page++) void'(core.store(va_of(page, 'h240), 3, random64()));
+      core.wait_idle();
+      foreach (full_set_lines[i]) if (l2.reads_of(full_set_lines[i]) != earlier[i]) read_seen = 1;
+      if (!read_seen) return;
+    end
+    fail("bench: the four lines of set 9 did not stay in the cache together");
+  endtask
+
+  // Judges the first fall of cmt_ready, one cycle later to allow for the drain report.
+  task automatic watch_full_set();
+    logic ready_before = 1;
+    while (!core.idle()) begin
+      @(posedge core_clk);
+      if (ready_before && !cmt_ready) begin
+        int drained_lines = 0;
+        @(posedge core_clk);
+        @(negedge core_clk);
+        foreach (full_set_lines[i]) begin
+          logic held = 0;
+          for (int h = 0; h < 2; h++)
+            foreach (core.committed_stores[h][j]) begin
+              logic [39:0] pa = translate(core.committed_stores[h][j].va);
+              if (pa[39:6] == full_set_lines[i]) held = 1;
+            end
+          if (!held) drained_lines++;
+        end
+        if (drained_lines == 0)
+          fail("eviction in set 9 started while each of its four lines still held a committed store");
+        full_set_evictions++;
+        return;
+      end
+      ready_before = cmt_ready;
+    end
+  endtask
+
   task automatic test_eviction();
     int earlier;
     start_up();
@@ -1262,6 +1357,37 @@ module lsu_tb;
       busy_loads(40, 12);
       core.wait_idle();
     end
+
+    // All four ways hold one committed store each when a load misses in the set. The fill must wait
+    // until one way has none left, so when cmt_ready falls for the eviction, one line of the set has
+    // drained. The four stores take consecutive SQ indices, and the rounds move every index over every
+    // line, because which way holds which line is not known.
+    for (int page = 0; page < 4; page++) full_set_lines[page] = line_of(page, 'h240);
+    for (int line = 0; line < 64; line++) void'(core.load(va_of(12, line * 64), 3));
+    core.wait_idle();
+    for (int round = 0; round < FULL_SET_ROUNDS; round++) begin
+      int first_index = 4 * (round % 4);
+      int rotation = round / 4 % 4;
+      operation miss;
+      operation partner;
+      hold_set_modified();
+      repeat ((first_index - int'(core.sq_allocate[4:0]) + SQ_DEPTH) % SQ_DEPTH)
+        void'(core.store(va_of(12, 0), 3, random64()));
+      core.wait_idle();
+      for (int k = 0; k < 4; k++) void'(core.store(va_of((k + rotation) % 4, 'h258), 0, random64()));
+      busy_loads(10, 12);
+      miss = core.load(va_of(14 + round % 8, 'h240), 3);
+      miss.pipe = 0;
+      partner = core.load(dw_va(12, 128 + $urandom_range(127), 1), 3);
+      partner.pipe = 1;
+      busy_loads(40, 12);
+      fork
+        core.wait_idle();
+        watch_full_set();
+      join
+    end
+    $display("eviction: %0d of %0d evictions from a set of committed stores judged", full_set_evictions,
+             FULL_SET_ROUNDS);
 
     // loads that replay on a partly overlapping committed store while the halves stay busy
     for (int round = 0; round < 16; round++) begin
@@ -1353,6 +1479,8 @@ module lsu_tb;
   endtask
 
   // MICRO-TLB
+  localparam int flush_pages [4] = '{7, 8, 9, 20};
+
   task automatic test_tlb();
     int earlier;
     operation op;
@@ -1400,6 +1528,42 @@ module lsu_tb;
       fail($sformatf("%0d page faults, 8 expected", core.replays[STATUS_FAULT] - earlier));
     map_page(VPN_BASE + 36'(20), PPN_BASE + 28'(20 * 3));
     map_page(VPN_BASE + 36'(21), PPN_BASE + 28'(21 * 3));
+    core.tlb_flush_all();
+
+    // A load older than a flush stays in the load queue when it is in the pipes, M2 included, in the
+    // flush's cycle, so an older store that executes after it still flags it. The store finds its line
+    // shared and executes after its read for modified, and the flush comes from a younger store to a
+    // read-only page. The load takes every LQ index, so the flush id, one above it, lands on every
+    // boundary and across the wrap.
+    map_page(VPN_BASE + 36'(20), PPN_BASE + 28'(20 * 3), 1, 0);
+    core.tlb_flush_all();
+    foreach (flush_pages[i]) core.prefill(va_of(flush_pages[i], 0));
+    earlier = core.violations;
+    for (int trial = 0; trial < 6 * LQ_DEPTH; trial++) begin
+      logic [47:0] line = va_of(7 + trial / 64, trial % 64 * 64);
+      operation older_store;
+      operation load_op;
+      operation faulting;
+      void'(core.load(line, 3));
+      core.wait_idle();
+      repeat ((trial % LQ_DEPTH - int'(core.lq_allocate[3:0]) + LQ_DEPTH) % LQ_DEPTH)
+        void'(core.load(va_of(9, 0), 3));
+      older_store = core.store(line + 8, 3, random64());
+      load_op = core.load(line + 8, 3);
+      faulting = core.store(va_of(20, trial % 64 * 64), 3, random64());
+      faulting.expect_fault = 1;
+      older_store.solo = 1;
+      faulting.solo = 1;
+      load_op.solo = 1;
+      faulting.rank = older_store.rank + 1;
+      load_op.rank = older_store.rank + 2;
+      load_op.gap = 1 + trial / LQ_DEPTH;
+      load_op.pipe = trial % 2;
+      core.wait_idle();
+    end
+    if (core.violations - earlier < 6 * LQ_DEPTH)
+      fail($sformatf("%0d violations for %0d loads passed by an older store", core.violations - earlier, 6 * LQ_DEPTH));
+    map_page(VPN_BASE + 36'(20), PPN_BASE + 28'(20 * 3));
     core.tlb_flush_all();
 
     // a refill of a page already held replaces its entry

@@ -3,6 +3,7 @@ module lsu_tb_apb
   import lsu_tb_pkg::*;
 (
   input  logic          pclk,
+  input  logic          presetn,
   output logic          psel,
   output logic          penable,
   output logic          pwrite,
@@ -21,6 +22,22 @@ module lsu_tb_apb
   int   last_waits;                     // wait states of the last access
   realtime last_end;                    // edge that ended the last access
   logic abort = 0;                      // ends the access in progress, for presetn
+  int   setup_edge;                     // edge after the presetn release that sampled the last setup phase
+
+  // PRESETN RELEASE
+  // Counted with a nonblocking update, so a process woken by an edge still reads the count of the
+  // edges before it.
+  int   release_edges = 0;
+
+  always @(posedge pclk)
+    if (!presetn) release_edges <= 0;
+    else if (release_edges < 1000) release_edges <= release_edges + 1;
+
+  // The release reaches the pclk domain at the second edge after presetn rises. A setup phase sampled
+  // at or before that edge is not seen, so the access starts from its access phase and waits one more cycle.
+  function automatic int release_waits();
+    return setup_edge <= 2 ? 1 : 0;
+  endfunction
 
   initial begin
     psel = 0;
@@ -40,6 +57,7 @@ module lsu_tb_apb
     paddr = address;
     pwdata = write_data;
     @(posedge pclk);
+    setup_edge = release_edges + 1;
     #(DRIVE_DELAY);
     penable = 1;
     last_waits = 0;

@@ -88,6 +88,7 @@ module lsu_tb_core
   operation split_op;                   // misaligned store waiting to be split
   operation fault_op;                   // faulting operation to be dropped
   longint   last_issue_cycle;
+  longint   last_flush_cycle = -100;    // cycle in which cmt_flush was last high
   int       stale_violation;
   int       stale_reissue;
   logic     in_reset;
@@ -455,6 +456,14 @@ module lsu_tb_core
       stale_violation = 0;
       return null;
     end
+    // A flag is registered and comes at least one cycle after the M2 cycle of the store, or two after the
+    // tag invalidation, that raised it, so an aligned load that has not given its result since it was
+    // dispatched cannot be flagged yet. A crossing load can be flagged on its first pass, no earlier
+    // than two cycles after that pass's M2. Flags of killed loads may stand for two cycles after a flush.
+    if (op != null && op.lq_id == id && op.state == OP_FLIGHT && cycle > last_flush_cycle + 2 &&
+        (crosses_doubleword(op.va, op.size) ? cycle - op.issue_cycle < 5 : op.result_cycle < op.dispatch_cycle))
+      fail($sformatf("violation flag names %s in cycle %0d, issued in cycle %0d, before it can have finished M2",
+                     describe(op), cycle, op.issue_cycle));
     if (op != null && op.lq_id == id && flag_live(op)) begin
       stale_violation = 0;
       return op;
@@ -493,6 +502,7 @@ module lsu_tb_core
     operation op = ops[position];
     ghost_t ghost;
     if (trace) $display("%0d flush from %s", cycle, describe(op));
+    last_flush_cycle = cycle + 1;
     cmt_flush <= 1;
     cmt_flush_lq_id <= op.store ? op.next_lq : op.lq_id;
     cmt_flush_sq_id <= op.store ? op.sq_id : op.next_sq;

@@ -194,7 +194,7 @@ package lsu_tb_pkg;
     int          tlb_pending;
     logic [63:0] result;
     longint      issue_cycle = -1;
-    longint      result_cycle;
+    longint      result_cycle = -1;
     longint      dispatch_cycle;
     int          pipe_issued;
     int          replays = 0;
