@@ -182,6 +182,7 @@ module lsu
   logic [71:0]  lookup_vpn;
   logic [1:0]   lookup_hit;
   logic [55:0]  lookup_ppn;
+  logic [55:0]  m1_ppn;
   logic [1:0]   lookup_read_ok;
   logic [1:0]   lookup_write_ok;
   logic [1:0]   m1_tag_valid;
@@ -250,6 +251,12 @@ module lsu
   logic [1:0]   r_second;
   logic [5:0]   r_first_offset;
 
+  // FLUSH AND REFILL
+  logic         flush_seen;
+  logic [4:0]   flush_seen_lq_id;
+  logic [5:0]   flush_seen_sq_id;
+  logic         tlb_wait;
+
   // COMMIT
   logic [1:0]   sq_commit_valid;
   logic [1:0]   lq_commit_valid;
@@ -289,7 +296,8 @@ module lsu
   logic [127:0] engine_write_data;
   logic         engine_tag_read;
   logic [5:0]   engine_tag_read_set;
-  logic         engine_tag_busy;
+  logic         tag_write_now;
+  logic [5:0]   tag_write_set;
   logic         engine_tag_write;
   logic [5:0]   engine_tag_set;
   logic [1:0]   engine_tag_way;
@@ -328,6 +336,7 @@ module lsu
   logic [33:0]  cmd_read_line;
   logic [33:0]  cmd_writeback_line;
   logic [1:0]   release_valid;
+  logic         read_hold;
   logic         buffer_write_valid;
   logic [1:0]   buffer_write_target;
   logic         buffer_write_beat;
@@ -700,6 +709,25 @@ module lsu
     .bist_write_data(tag_bist_write_data)
   );
 
+  // FLUSH AND REFILL REGISTERS
+  // The pipes and the result stage take the flush one cycle late. Operations taken up to the flush cycle are
+  // then still in A, the skid or later stages, and a result in the cycle after the flush may belong to a killed
+  // operation. The store and load queues take the flush at once.
+  always_ff @(posedge clk_g0) begin
+    if (clk_rst) begin
+      flush_seen <= 1'b0;
+      tlb_wait <= 1'b0;
+    end else begin
+      flush_seen <= cmt_flush;
+      tlb_wait <= tlb_valid & tlb_ready;
+    end
+  end
+
+  always_ff @(posedge clk_g0) begin
+    flush_seen_lq_id <= cmt_flush_lq_id;
+    flush_seen_sq_id <= cmt_flush_sq_id;
+  end
+
   // ISSUE
   assign hold = walk_active | bist_running;
   assign issue_block = hold | maint_block | bist_waiting;
@@ -721,9 +749,9 @@ module lsu
     .a_advance(a_advance),
     .a_split(a_split),
     .a_va(a_va),
-    .flush_valid(cmt_flush),
-    .flush_lq_id(cmt_flush_lq_id),
-    .flush_sq_id(cmt_flush_sq_id),
+    .flush_valid(flush_seen),
+    .flush_lq_id(flush_seen_lq_id),
+    .flush_sq_id(flush_seen_sq_id),
     .a_valid(a_valid),
     .a_alive(a_alive),
     .a_store(a_store),
@@ -761,6 +789,7 @@ module lsu
     .clk(clk_g0),
     .rst(clk_rst),
     .hold(hold),
+    .tlb_wait(tlb_wait),
     .a_valid(a_valid),
     .a_store(a_store),
     .a_size(a_size),
@@ -778,8 +807,8 @@ module lsu
     .engine_write_data(engine_write_data),
     .engine_tag_read(engine_tag_read),
     .engine_tag_set(engine_tag_read_set),
-    .engine_tag_busy(engine_tag_busy),
-    .engine_tag_write_set(engine_tag_set),
+    .tag_write_now(tag_write_now),
+    .tag_write_set(tag_write_set),
     .drain_request(drain_request),
     .drain_urgent(drain_urgent),
     .drain_address(drain_address),
@@ -838,7 +867,7 @@ module lsu
     .walk_done(walk_done),
     .tag_row({tag_read[255:192], tag_read[191:128], tag_read[127:64], tag_read[63:0]}),
     .m1_valid(m1_tag_valid),
-    .m1_ppn(lookup_ppn),
+    .m1_ppn(m1_ppn),
     .m1_set(m1_set),
     .m1_way_hit(m1_way_hit),
     .m1_hit(m1_hit),
@@ -866,6 +895,8 @@ module lsu
     .drain_tag_set(drain_tag_set),
     .drain_tag_way(drain_tag_way),
     .drain_tag_ppn(drain_tag_ppn),
+    .tag_write_now(tag_write_now),
+    .tag_write_set(tag_write_set),
     .tag_write_enable(tag_write_enable),
     .tag_write_address(tag_write_address),
     .tag_write_data(tag_write_data),
@@ -891,9 +922,9 @@ module lsu
     .a_second(a_second[0]),
     .a_first_offset(a_first_offset[2:0]),
     .a_cross(a_cross[0]),
-    .flush_valid(cmt_flush),
-    .flush_lq_id(cmt_flush_lq_id),
-    .flush_sq_id(cmt_flush_sq_id),
+    .flush_valid(flush_seen),
+    .flush_lq_id(flush_seen_lq_id),
+    .flush_sq_id(flush_seen_sq_id),
     .lookup_valid(lookup_valid[0]),
     .lookup_vpn(lookup_vpn[35:0]),
     .lookup_hit(lookup_hit[0]),
@@ -902,6 +933,7 @@ module lsu
     .lookup_write_ok(lookup_write_ok[0]),
     .m1_tag_valid(m1_tag_valid[0]),
     .m1_set(m1_set[5:0]),
+    .m1_ppn(m1_ppn[27:0]),
     .m1_way_hit(m1_way_hit[3:0]),
     .m1_hit(m1_hit[0]),
     .m1_state(m1_state[1:0]),
@@ -976,9 +1008,9 @@ module lsu
     .a_second(a_second[1]),
     .a_first_offset(a_first_offset[5:3]),
     .a_cross(a_cross[1]),
-    .flush_valid(cmt_flush),
-    .flush_lq_id(cmt_flush_lq_id),
-    .flush_sq_id(cmt_flush_sq_id),
+    .flush_valid(flush_seen),
+    .flush_lq_id(flush_seen_lq_id),
+    .flush_sq_id(flush_seen_sq_id),
     .lookup_valid(lookup_valid[1]),
     .lookup_vpn(lookup_vpn[71:36]),
     .lookup_hit(lookup_hit[1]),
@@ -987,6 +1019,7 @@ module lsu
     .lookup_write_ok(lookup_write_ok[1]),
     .m1_tag_valid(m1_tag_valid[1]),
     .m1_set(m1_set[11:6]),
+    .m1_ppn(m1_ppn[55:28]),
     .m1_way_hit(m1_way_hit[7:4]),
     .m1_hit(m1_hit[1]),
     .m1_state(m1_state[3:2]),
@@ -1142,8 +1175,8 @@ module lsu
     .surrender_line(surrender_line),
     .commit_valid(lq_commit_valid),
     .commit_lq_id(cmt_lq_id),
-    .flush_valid(cmt_flush),
-    .flush_lq_id(cmt_flush_lq_id),
+    .flush_valid(flush_seen),
+    .flush_lq_id(flush_seen_lq_id),
     .violation_valid(cross_violation_valid),
     .violation_lq_id(cross_violation_lq_id)
   );
@@ -1176,9 +1209,9 @@ module lsu
     .r_second(r_second[0]),
     .r_first_offset(r_first_offset[2:0]),
     .forward_data(sq_m3_forward_data[63:0]),
-    .flush_valid(cmt_flush),
-    .flush_lq_id(cmt_flush_lq_id),
-    .flush_sq_id(cmt_flush_sq_id),
+    .flush_valid(flush_seen),
+    .flush_lq_id(flush_seen_lq_id),
+    .flush_sq_id(flush_seen_sq_id),
     .res_valid(res_valid[0]),
     .res_store(res_store[0]),
     .res_lq_id(res_lq_id[4:0]),
@@ -1206,9 +1239,9 @@ module lsu
     .r_second(r_second[1]),
     .r_first_offset(r_first_offset[5:3]),
     .forward_data(sq_m3_forward_data[127:64]),
-    .flush_valid(cmt_flush),
-    .flush_lq_id(cmt_flush_lq_id),
-    .flush_sq_id(cmt_flush_sq_id),
+    .flush_valid(flush_seen),
+    .flush_lq_id(flush_seen_lq_id),
+    .flush_sq_id(flush_seen_sq_id),
     .res_valid(res_valid[1]),
     .res_store(res_store[1]),
     .res_lq_id(res_lq_id[9:5]),
@@ -1259,7 +1292,6 @@ module lsu
     .engine_tag_read(engine_tag_read),
     .engine_tag_read_set(engine_tag_read_set),
     .data_read(data_read),
-    .engine_tag_busy(engine_tag_busy),
     .engine_tag_write(engine_tag_write),
     .engine_tag_set(engine_tag_set),
     .engine_tag_way(engine_tag_way),
@@ -1294,6 +1326,7 @@ module lsu
     .pipes_idle(issue_idle),
     .release_block(|pipe_release_block),
     .tag_port_busy(drain_tag_write),
+    .tag_write_now(tag_write_now),
     .bist_request(bist_request),
     .bist_start(bist_start),
     .bist_waiting(bist_waiting),
@@ -1305,6 +1338,7 @@ module lsu
     .cmd_read_line(cmd_read_line),
     .cmd_writeback_line(cmd_writeback_line),
     .release_valid(release_valid),
+    .read_hold(read_hold),
     .buffer_write_valid(buffer_write_valid),
     .buffer_write_target(buffer_write_target),
     .buffer_write_beat(buffer_write_beat),
@@ -1350,6 +1384,7 @@ module lsu
     .cmd_read_line(cmd_read_line),
     .cmd_writeback_line(cmd_writeback_line),
     .release_valid(release_valid),
+    .read_hold(read_hold),
     .buffer_write_valid(buffer_write_valid),
     .buffer_write_target(buffer_write_target),
     .buffer_write_beat(buffer_write_beat),

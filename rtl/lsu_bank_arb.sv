@@ -5,6 +5,7 @@ module lsu_bank_arb
   input  logic         clk,
   input  logic         rst,
   input  logic         hold,             // BIST or reset walk: nothing uses the macros
+  input  logic         tlb_wait,         // a micro-TLB refill lands: A operations wait one cycle
 
   // A STAGE
   input  logic [1:0]   a_valid,          // a flushed operation still takes its slot, so the flush stays off this path
@@ -26,8 +27,8 @@ module lsu_bank_arb
   input  logic [127:0] engine_write_data, // odd half in the high doubleword
   input  logic         engine_tag_read,
   input  logic [5:0]   engine_tag_set,
-  input  logic         engine_tag_busy,  // the engine may write this set's tags this cycle
-  input  logic [5:0]   engine_tag_write_set,
+  input  logic         tag_write_now,    // the registered tag write port writes this set this cycle
+  input  logic [5:0]   tag_write_set,
 
   // DRAIN
   input  logic [1:0]   drain_request,
@@ -39,7 +40,7 @@ module lsu_bank_arb
   input  logic [67:0]  drain_line,
   input  logic [9:0]   drain_index,
   output logic [1:0]   drain_grant,
-  output logic         drain_tag_write,   // registered: the dirty bit is written the cycle after the drain
+  output logic         drain_tag_write,   // registered: the tag write port takes the dirty bit next
   output logic [5:0]   drain_tag_set,
   output logic [1:0]   drain_tag_way,
   output logic [27:0]  drain_tag_ppn,
@@ -48,7 +49,7 @@ module lsu_bank_arb
   input  logic [1:0]   m1_load_valid,     // loads in M1, for the drain report order
   input  logic [17:0]  m1_load_dw,        // their VA[11:3]
   input  logic         m2_overlap,        // a load gets status 2 in M2 this cycle
-  input  logic         drain_block,       // a two-pass load with status 2 is between its passes
+  input  logic         drain_block,       // a two-pass load may replay on a drain before its one result
 
   // DATA MACROS (index 2w+h)
   output logic [7:0]   data_enable,
@@ -132,8 +133,8 @@ module lsu_bank_arb
   // A line transfer holds only operations that need a half. No pipe reads a tag row while it is written.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      tag_conflict[p] = (engine_tag_busy & (engine_tag_write_set == a_va_low[12*p+6 +: 6])) | (drain_tag_write & (drain_tag_set == a_va_low[12*p+6 +: 6]));
-      go[p] = a_valid[p] & ~hold & ~engine_tag_read & ~(needs_half[p] & engine_macro) & ~(needs_half[p] & half_urgent[half[p]]) & ~tag_conflict[p];
+      tag_conflict[p] = tag_write_now & (tag_write_set == a_va_low[12*p+6 +: 6]);
+      go[p] = a_valid[p] & ~hold & ~tlb_wait & ~engine_tag_read & ~(needs_half[p] & engine_macro) & ~(needs_half[p] & half_urgent[half[p]]) & ~tag_conflict[p];
     end
     if (conflict) begin
       go[0] = go[0] & pipe0_older;

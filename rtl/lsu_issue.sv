@@ -1,4 +1,4 @@
-// Issue registers with one skid entry per pipe, and the registered issue ready.
+// Issue registers with a two-entry skid per pipe, and the registered issue ready.
 module lsu_issue
   import lsu_pkg::*;
 (
@@ -23,7 +23,7 @@ module lsu_issue
   input  logic [1:0]   a_split,        // it is the first pass of a crossing load
   input  logic [95:0]  a_va,           // its full address
 
-  // FLUSH
+  // FLUSH, registered: the flush of the cycle before, which kills everything taken up to that cycle
   input  logic         flush_valid,
   input  logic [4:0]   flush_lq_id,
   input  logic [5:0]   flush_sq_id,
@@ -44,92 +44,116 @@ module lsu_issue
   output logic         idle            // A and skid registers empty
 );
 
-  logic [1:0]   take;
-  logic [1:0]   kill_issue;
-  logic [1:0]   skid_valid;
-  logic [1:0]   skid_store;
-  logic [3:0]   skid_size;
-  logic [1:0]   skid_signed;
-  logic [95:0]  skid_base;
-  logic [23:0]  skid_offset;
-  logic [9:0]   skid_lq_id;
-  logic [11:0]  skid_sq_id;
-  logic [127:0] skid_data;
-  logic [1:0]   skid_valid_next;
-  logic [1:0]   kill_a;
-  logic [1:0]   kill_skid;
-  logic [1:0]   a_free;
+  typedef struct packed {
+    logic        store;
+    logic [1:0]  size;
+    logic        sign;
+    logic [47:0] base;
+    logic [11:0] offset;
+    logic [4:0]  lq_id;
+    logic [5:0]  sq_id;
+    logic [63:0] data;
+  } operation_t;
 
-  // ISSUE TRANSFER
-  // A flush also kills the matching operations taken in its own cycle.
+  operation_t port_op [2];
+  operation_t first_op [2];          // older skid entry
+  operation_t second_op [2];         // younger skid entry
+  operation_t a_op [2];
+  logic [1:0]   take;
+  logic [1:0]   first_valid;
+  logic [1:0]   second_valid;
+  logic [1:0]   first_valid_next;
+  logic [1:0]   second_valid_next;
+  logic [1:0]   kill_a;
+  logic [1:0]   kill_first;
+  logic [1:0]   kill_second;
+  logic [1:0]   a_free;         // A takes the next operation: empty, or moving on
+
+  // A flush kills every operation younger than one it kills, so the valid entries of a pipe always form the
+  // front of its skid, and an operation behind a killed one is killed as well.
+  function automatic logic killed(input operation_t op, input logic valid, input logic [4:0] lq_id,
+                                  input logic [5:0] sq_id);
+    if (op.store) begin
+      return valid & ~sq_older(op.sq_id, sq_id);
+    end
+    return valid & ~lq_older(op.lq_id, lq_id);
+  endfunction
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      if (iss_store[p]) begin
-        kill_issue[p] = flush_valid & ~sq_older(iss_sq_id[6*p +: 6], flush_sq_id);
-      end else begin
-        kill_issue[p] = flush_valid & ~lq_older(iss_lq_id[5*p +: 5], flush_lq_id);
-      end
+      port_op[p].store = iss_store[p];
+      port_op[p].size = iss_size[2*p +: 2];
+      port_op[p].sign = iss_signed[p];
+      port_op[p].base = iss_base[48*p +: 48];
+      port_op[p].offset = iss_offset[12*p +: 12];
+      port_op[p].lq_id = iss_lq_id[5*p +: 5];
+      port_op[p].sq_id = iss_sq_id[6*p +: 6];
+      port_op[p].data = iss_data[64*p +: 64];
     end
   end
-
-  assign take = iss_valid & ~kill_issue & {2{ready & ~rst}};
 
   // FLUSH KILL
+  // Operations taken in the flush cycle itself are in A or the skid one cycle later, where the registered flush
+  // finds them. The operation at the port then was issued after the flush.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      if (a_store[p]) begin
-        kill_a[p] = flush_valid & ~sq_older(a_sq_id[6*p +: 6], flush_sq_id);
-      end else begin
-        kill_a[p] = flush_valid & ~lq_older(a_lq_id[5*p +: 5], flush_lq_id);
-      end
-      if (skid_store[p]) begin
-        kill_skid[p] = flush_valid & ~sq_older(skid_sq_id[6*p +: 6], flush_sq_id);
-      end else begin
-        kill_skid[p] = flush_valid & ~lq_older(skid_lq_id[5*p +: 5], flush_lq_id);
-      end
+      kill_a[p] = killed(a_op[p], flush_valid, flush_lq_id, flush_sq_id);
+      kill_first[p] = killed(first_op[p], flush_valid, flush_lq_id, flush_sq_id);
+      kill_second[p] = killed(second_op[p], flush_valid, flush_lq_id, flush_sq_id);
     end
   end
 
+  assign take = iss_valid & {2{ready & ~rst}};
+
   // A REGISTER FREE
+  // A flush of a waiting A operation only clears its valid bit. The next operation waits in the skid for a
+  // cycle, so the flush compares stay off the wide enables.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      a_free[p] = ~a_valid[p] | kill_a[p] | (a_advance[p] & ~a_split[p]);
+      a_free[p] = ~a_valid[p] | (a_advance[p] & ~a_split[p]);
     end
   end
 
   // SKID OCCUPANCY
+  // A free A register takes the older skid entry, or the port when the skid is empty.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       if (a_free[p]) begin
-        skid_valid_next[p] = skid_valid[p] & ~kill_skid[p] & take[p];
+        first_valid_next[p] = second_valid[p] ? (second_valid[p] & ~kill_second[p]) : (first_valid[p] & take[p]);
+        second_valid_next[p] = second_valid[p] & take[p];
       end else begin
-        skid_valid_next[p] = take[p] | (skid_valid[p] & ~kill_skid[p]);
+        first_valid_next[p] = (first_valid[p] & ~kill_first[p]) | (~first_valid[p] & take[p]);
+        second_valid_next[p] = (second_valid[p] & ~kill_second[p]) | (first_valid[p] & ~second_valid[p] & take[p]);
       end
     end
   end
 
+  // Ready stays high while each pipe has room for one more operation, so a pipe that waits one cycle in A
+  // falls one operation behind instead of stopping the issue.
   always_ff @(posedge clk) begin
     if (rst) begin
-      skid_valid <= 2'b00;
+      first_valid <= 2'b00;
+      second_valid <= 2'b00;
       ready <= 1'b0;
     end else begin
-      skid_valid <= skid_valid_next;
-      ready <= ~block & ~(|skid_valid_next);
+      first_valid <= first_valid_next;
+      second_valid <= second_valid_next;
+      ready <= ~block & ~(|second_valid_next);
     end
   end
 
-  // SKID ENTRY
+  // SKID ENTRIES
+  // An empty entry loads the port in every cycle. Valid bits alone decide what is kept, which keeps the port
+  // compares off the wide enables.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (take[p] & ((a_free[p] & skid_valid[p] & ~kill_skid[p]) | ~a_free[p])) begin
-        skid_store[p] <= iss_store[p];
-        skid_size[2*p +: 2] <= iss_size[2*p +: 2];
-        skid_signed[p] <= iss_signed[p];
-        skid_base[48*p +: 48] <= iss_base[48*p +: 48];
-        skid_offset[12*p +: 12] <= iss_offset[12*p +: 12];
-        skid_lq_id[5*p +: 5] <= iss_lq_id[5*p +: 5];
-        skid_sq_id[6*p +: 6] <= iss_sq_id[6*p +: 6];
-        skid_data[64*p +: 64] <= iss_data[64*p +: 64];
+      if (a_free[p] & second_valid[p]) begin
+        first_op[p] <= second_op[p];
+      end else if (~first_valid[p] | a_free[p]) begin
+        first_op[p] <= port_op[p];
+      end
+      if (~second_valid[p] | a_free[p]) begin
+        second_op[p] <= port_op[p];
       end
     end
   end
@@ -142,8 +166,10 @@ module lsu_issue
     end else begin
       for (int p = 0; p < 2; p++) begin
         if (a_free[p]) begin
-          a_valid[p] <= (skid_valid[p] & ~kill_skid[p]) | take[p];
+          a_valid[p] <= first_valid[p] ? (first_valid[p] & ~kill_first[p]) : take[p];
           a_second[p] <= 1'b0;
+        end else if (kill_a[p]) begin
+          a_valid[p] <= 1'b0;
         end else if (a_advance[p] & a_split[p]) begin
           a_second[p] <= 1'b1;
         end
@@ -153,34 +179,31 @@ module lsu_issue
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (a_free[p] & skid_valid[p] & ~kill_skid[p]) begin
-        a_store[p] <= skid_store[p];
-        a_size[2*p +: 2] <= skid_size[2*p +: 2];
-        a_signed[p] <= skid_signed[p];
-        a_base[48*p +: 48] <= skid_base[48*p +: 48];
-        a_offset[12*p +: 12] <= skid_offset[12*p +: 12];
-        a_lq_id[5*p +: 5] <= skid_lq_id[5*p +: 5];
-        a_sq_id[6*p +: 6] <= skid_sq_id[6*p +: 6];
-        a_data[64*p +: 64] <= skid_data[64*p +: 64];
-      end else if (a_free[p] & take[p]) begin
-        a_store[p] <= iss_store[p];
-        a_size[2*p +: 2] <= iss_size[2*p +: 2];
-        a_signed[p] <= iss_signed[p];
-        a_base[48*p +: 48] <= iss_base[48*p +: 48];
-        a_offset[12*p +: 12] <= iss_offset[12*p +: 12];
-        a_lq_id[5*p +: 5] <= iss_lq_id[5*p +: 5];
-        a_sq_id[6*p +: 6] <= iss_sq_id[6*p +: 6];
-        a_data[64*p +: 64] <= iss_data[64*p +: 64];
-      end else if (~a_free[p] & a_advance[p] & a_split[p]) begin
+      if (a_free[p]) begin
+        a_op[p] <= first_valid[p] ? first_op[p] : port_op[p];
+      end else if (a_advance[p] & a_split[p]) begin
         // Second pass starts at the next doubleword of the first pass.
-        a_base[48*p +: 48] <= {a_va[48*p+3 +: 45], 3'b000};
-        a_offset[12*p +: 12] <= 12'd8;
+        a_op[p].base <= {a_va[48*p+3 +: 45], 3'b000};
+        a_op[p].offset <= 12'd8;
         a_first_offset[3*p +: 3] <= a_va[48*p +: 3];
       end
     end
   end
 
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      a_store[p] = a_op[p].store;
+      a_size[2*p +: 2] = a_op[p].size;
+      a_signed[p] = a_op[p].sign;
+      a_base[48*p +: 48] = a_op[p].base;
+      a_offset[12*p +: 12] = a_op[p].offset;
+      a_lq_id[5*p +: 5] = a_op[p].lq_id;
+      a_sq_id[6*p +: 6] = a_op[p].sq_id;
+      a_data[64*p +: 64] = a_op[p].data;
+    end
+  end
+
   assign a_alive = a_valid & ~kill_a;
-  assign idle = ~(|a_valid) & ~(|skid_valid);
+  assign idle = ~(|a_valid) & ~(|first_valid);
 
 endmodule

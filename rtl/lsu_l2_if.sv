@@ -35,6 +35,7 @@ module lsu_l2_if
   input  logic [33:0]   cmd_read_line,
   input  logic [33:0]   cmd_writeback_line,
   input  logic [1:0]    release_valid,
+  input  logic          read_hold,          // level: the core still owes a writeback
   input  logic          buffer_write_valid,
   input  logic [1:0]    buffer_write_target,
   input  logic          buffer_write_beat,
@@ -179,7 +180,8 @@ module lsu_l2_if
 
   // REQUEST CHOICE
   // Writebacks go first, so a probe acknowledge for a line under writeback follows its last beat. The probe
-  // acknowledge still needs nothing but the request channel. Reads come last.
+  // acknowledge still needs nothing but the request channel. Reads come last, and wait while the core side
+  // still owes a writeback, so no read leaves ahead of any writeback.
   always_comb begin
     launch_source = SOURCE_PROBE;
     next_type = ack_data ? L2_PROBE_ACK_DATA : L2_PROBE_ACK;
@@ -198,7 +200,7 @@ module lsu_l2_if
       next_data = wb_pending[0] ? line_buffer[255:0] : line_buffer[767:512];
     end else if (ack_pending) begin
       launch = 1'b1;
-    end else if (rd_pending[0] | rd_pending[1]) begin
+    end else if ((rd_pending[0] | rd_pending[1]) & ~read_hold) begin
       launch = 1'b1;
       launch_source = rd_pending[0] ? SOURCE_RD0 : SOURCE_RD1;
       next_id = {1'b0, ~rd_pending[0]};

@@ -25,7 +25,6 @@ module lsu_miss_ctrl
   input  logic [511:0]  data_read,
 
   // TAGS AND REPLACEMENT
-  output logic          engine_tag_busy,    // a tag write to engine_tag_set may happen this cycle
   output logic          engine_tag_write,
   output logic [5:0]    engine_tag_set,
   output logic [1:0]    engine_tag_way,
@@ -43,7 +42,8 @@ module lsu_miss_ctrl
   input  logic [3:0]    victim_committed,
   input  logic [3:0]    victim_uncommitted,
   input  logic [1:0]    victim_lru_way,
-  input  logic          tag_port_busy,      // a drain writes the tag copies this cycle
+  input  logic          tag_port_busy,      // a drain owns the tag write port next cycle
+  input  logic          tag_write_now,      // the tag write port writes a row this cycle
 
   // STORE AND LOAD QUEUES
   output logic          surrender_valid,
@@ -79,6 +79,7 @@ module lsu_miss_ctrl
   output logic [33:0]   cmd_read_line,
   output logic [33:0]   cmd_writeback_line,
   output logic [1:0]    release_valid,
+  output logic          read_hold,          // a writeback is owed but not handed yet: no read may leave
   output logic          buffer_write_valid,
   output logic [1:0]    buffer_write_target, // 0, 1 entries, 2 probe buffer
   output logic          buffer_write_beat,
@@ -130,6 +131,8 @@ module lsu_miss_ctrl
   localparam logic [4:0] E_MAINT_NEXT = 5'd21;
   localparam logic [4:0] E_VICTIM_CHOOSE = 5'd22;
   localparam logic [4:0] E_VICTIM_RESERVE = 5'd23;
+  localparam logic [4:0] E_FILL_DONE = 5'd24;
+  localparam logic [4:0] E_MAINT_CHOOSE = 5'd25;
 
   // JOBS
   localparam logic [1:0] JOB_PROBE = 2'd0;
@@ -208,6 +211,8 @@ module lsu_miss_ctrl
   logic [1:0]   probe_hit_way;
   logic [1:0]   first_valid_way;
   logic [1:0]   wb_pending_other;   // the other entry still owes the writeback of this entry's line
+  logic [1:0]   wb_unsent_other;    // the other entry holds a writeback not yet handed to the L2 side
+  logic         surrender_victim;   // the engine reads out or invalidates a victim line
   logic [1:0]   send_ready;
   logic         send_pick;
   logic [511:0] fill_line;
@@ -312,7 +317,7 @@ module lsu_miss_ctrl
       if (probe_hit[w]) begin
         probe_hit_way = w[1:0];
       end
-      if (row_valid[w]) begin
+      if (row_valid_q[w]) begin
         first_valid_way = w[1:0];
       end
     end
@@ -329,13 +334,30 @@ module lsu_miss_ctrl
   end
 
   // COMMAND HAND-OFF
-  // A read waits while the other entry still owes the writeback of the same line.
+  // No read leaves while a writeback is still owed: the L2 side sends handed writebacks before reads, and a read
+  // is not handed while the other entry holds a writeback that is not handed yet (its victim is being read out,
+  // or it waits in SEND). An entry with a writeback of its own goes anyway, because the other's writeback is
+  // handed at the next common edge, before its own writeback's second beat has left. A read of a line still
+  // owed by the other entry also waits for that writeback's ack.
+  assign surrender_victim = (job == JOB_VICTIM) & (state >= E_S_HOLD) & (state <= E_S_TAIL2);
+
   always_comb begin
     for (int e = 0; e < 2; e++) begin
       wb_pending_other[e] = ((entry_state[1-e] == ENTRY_SEND) | (entry_state[1-e] == ENTRY_WAIT_FILL) | (entry_state[1-e] == ENTRY_WAIT_ACK)) & entry_has_wb[1-e] & ~writeback_acked[1-e] & (entry_wb_line[1-e] == entry_line[e]);
-      send_ready[e] = (entry_state[e] == ENTRY_SEND) & ~(entry_read[e] & wb_pending_other[e]);
+      wb_unsent_other[e] = (surrender_victim & (job_entry != e[0])) | (~entry_has_wb[e] & (entry_state[1-e] == ENTRY_SEND) & entry_has_wb[1-e]);
+      send_ready[e] = (entry_state[e] == ENTRY_SEND) & ~(entry_read[e] & (wb_pending_other[e] | wb_unsent_other[e]));
     end
     send_pick = ~send_ready[0];
+  end
+
+  // Reads handed earlier wait on the L2 side as well. This level is sampled on clk_l2 edges, a timed
+  // single-cycle path like the commands.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_hold <= 1'b0;
+    end else begin
+      read_hold <= surrender_victim | ((entry_state[0] == ENTRY_SEND) & entry_has_wb[0]) | ((entry_state[1] == ENTRY_SEND) & entry_has_wb[1]);
+    end
   end
 
   assign cmd_valid = l2_phase & (|send_ready);
@@ -385,9 +407,6 @@ module lsu_miss_ctrl
 
   assign fill_line = job_entry ? line_buffer[1023:512] : line_buffer[511:0];
 
-  // Pipes reading the set wait in these states, so no tag row is read in the cycle it is written.
-  assign engine_tag_busy = (state == E_VICTIM_RESERVE) | (state == E_S_INVALIDATE) | ((state == E_FILL) & (step[1:0] == 2'd3));
-
   // ENGINE OUTPUTS
   always_comb begin
     engine_macro = 1'b0;
@@ -397,7 +416,8 @@ module lsu_miss_ctrl
     engine_write_data = fill_line[128*step[1:0] +: 128];
     engine_tag_read = 1'b0;
     engine_tag_read_set = job_set;
-    // The registered drain tag write owns the tag port in its cycle: tag reads and writes of the engine wait.
+    // Tag writes reach the macros through a register. A drain's tag write registered last cycle takes that
+    // port next, so engine writes wait for it, and engine reads wait while the port writes a row.
     engine_tag_write = 1'b0;
     engine_tag_set = job_set;
     engine_tag_way = job_way;
@@ -436,11 +456,11 @@ module lsu_miss_ctrl
         end
       end
       E_PROBE_READ, E_VICTIM_READ, E_MAINT_READ: begin
-        engine_tag_read = ~tag_port_busy;
+        engine_tag_read = ~tag_write_now;
       end
       E_S_REREAD: begin
         commit_hold = 1'b1;
-        engine_tag_read = ~tag_port_busy;
+        engine_tag_read = ~tag_write_now;
       end
       E_PROBE_DECIDE, E_MAINT_DECIDE: begin
         engine_row_check = 1'b1;
@@ -599,12 +619,17 @@ module lsu_miss_ctrl
             step <= step + 3'd1;
           end
           if ((step[1:0] == 2'd3) & ~tag_port_busy) begin
-            state <= E_IDLE;
-            if (~entry_has_wb[job_entry] | writeback_acked[job_entry]) begin
-              entry_state[job_entry] <= ENTRY_RELEASE;
-            end else begin
-              entry_state[job_entry] <= ENTRY_WAIT_ACK;
-            end
+            state <= E_FILL_DONE;
+          end
+        end
+        E_FILL_DONE: begin
+          // The tag write lands in this cycle. The entry keeps matching its line until operations that read
+          // the row before it have passed M2.
+          state <= E_IDLE;
+          if (~entry_has_wb[job_entry] | writeback_acked[job_entry]) begin
+            entry_state[job_entry] <= ENTRY_RELEASE;
+          end else begin
+            entry_state[job_entry] <= ENTRY_WAIT_ACK;
           end
         end
 
@@ -621,7 +646,7 @@ module lsu_miss_ctrl
           end
         end
         E_PROBE_READ: begin
-          if (~tag_port_busy) begin
+          if (~tag_write_now) begin
             state <= E_PROBE_DECIDE;
           end
         end
@@ -642,7 +667,7 @@ module lsu_miss_ctrl
 
         // VICTIM
         E_VICTIM_READ: begin
-          if (~tag_port_busy) begin
+          if (~tag_write_now) begin
             state <= E_VICTIM_DECIDE;
           end
         end
@@ -697,12 +722,18 @@ module lsu_miss_ctrl
 
         // MAINTENANCE
         E_MAINT_READ: begin
-          if (~tag_port_busy) begin
+          if (~tag_write_now) begin
             state <= E_MAINT_DECIDE;
           end
         end
         E_MAINT_DECIDE: begin
-          if (~(|row_valid)) begin
+          // The row is registered first, so the macro output stays off the entry registers.
+          row_valid_q <= row_valid;
+          row_ppn_q <= row_ppn;
+          state <= E_MAINT_CHOOSE;
+        end
+        E_MAINT_CHOOSE: begin
+          if (~(|row_valid_q)) begin
             maint_set <= maint_set + 6'd1;
             if (maint_set == 6'd63) begin
               maint_active <= 1'b0;
@@ -712,12 +743,12 @@ module lsu_miss_ctrl
             state <= E_IDLE;
           end else begin
             job_way <= first_valid_way;
-            job_line <= {row_ppn[28*first_valid_way +: 28], job_set};
+            job_line <= {row_ppn_q[28*first_valid_way +: 28], job_set};
             if (maint_clean) begin
               job_entry <= first_free;
               entry_state[first_free] <= ENTRY_MAINT;
-              entry_wb_line[first_free] <= {row_ppn[28*first_valid_way +: 28], job_set};
-              entry_line[first_free] <= {row_ppn[28*first_valid_way +: 28], job_set};
+              entry_wb_line[first_free] <= {row_ppn_q[28*first_valid_way +: 28], job_set};
+              entry_line[first_free] <= {row_ppn_q[28*first_valid_way +: 28], job_set};
               entry_has_wb[first_free] <= 1'b0;
               entry_read[first_free] <= 1'b0;
             end
@@ -747,7 +778,7 @@ module lsu_miss_ctrl
           end
         end
         E_S_REREAD: begin
-          if (~tag_port_busy) begin
+          if (~tag_write_now) begin
             state <= E_S_INVALIDATE;
           end
         end
@@ -755,12 +786,14 @@ module lsu_miss_ctrl
           if (tag_port_busy) begin
             // The row read is lost if the pipes read the copy meanwhile, so it is read again.
             state <= E_S_REREAD;
-          end else if (job == JOB_MAINT) begin
-            job_need_data <= maint_clean & row_valid[job_way] & row_dirty[job_way];
           end else begin
-            job_need_data <= row_valid[job_way] & row_dirty[job_way];
+            if (job == JOB_MAINT) begin
+              job_need_data <= maint_clean & row_valid[job_way] & row_dirty[job_way];
+            end else begin
+              job_need_data <= row_valid[job_way] & row_dirty[job_way];
+            end
+            state <= E_S_WAIT1;
           end
-          state <= E_S_WAIT1;
         end
         E_S_WAIT1: begin
           state <= E_S_WAIT2;

@@ -20,12 +20,12 @@ module lsu_pipe
   input  logic [2:0]   a_first_offset,
   input  logic         a_cross,
 
-  // FLUSH
+  // FLUSH, registered: the flush of the cycle before
   input  logic         flush_valid,
   input  logic [4:0]   flush_lq_id,
   input  logic [5:0]   flush_sq_id,
 
-  // M1: MICRO-TLB
+  // A: MICRO-TLB, registered into M1
   output logic         lookup_valid,
   output logic [35:0]  lookup_vpn,
   input  logic         lookup_hit,
@@ -36,6 +36,7 @@ module lsu_pipe
   // M1: TAG COMPARE
   output logic         m1_tag_valid,
   output logic [5:0]   m1_set,
+  output logic [27:0]  m1_ppn,
   input  logic [3:0]   m1_way_hit,
   input  logic         m1_hit,
   input  logic [1:0]   m1_state,
@@ -114,7 +115,7 @@ module lsu_pipe
   logic [4:0]   m1_lq_id;
   logic [5:0]   m1_sq_id;
   logic [63:0]  m1_data;
-  logic [47:0]  m1_va;
+  logic [11:0]  m1_va;
   logic         m1_first;
   logic         m1_second;
   logic [2:0]   m1_first_offset;
@@ -126,6 +127,9 @@ module lsu_pipe
   logic [255:0] m1_half_data;
   logic [63:0]  m1_cache_dw;
   logic [1:0]   m1_way;
+  logic         m1_tlb_hit;
+  logic         m1_read_ok;
+  logic         m1_write_ok;
 
   // M2 REGISTERS
   logic         m2_valid;
@@ -173,20 +177,24 @@ module lsu_pipe
     end
   end
 
+  // M1 fields load in every cycle, since m1_valid alone says whether they hold an operation. This keeps the
+  // A-stage grant off their enables.
   always_ff @(posedge clk) begin
-    if (a_advance) begin
-      m1_store <= a_store;
-      m1_size <= a_size;
-      m1_signed <= a_signed;
-      m1_lq_id <= a_lq_id;
-      m1_sq_id <= a_sq_id;
-      m1_data <= a_data;
-      m1_va <= a_va;
-      m1_first <= a_split;
-      m1_second <= a_second;
-      m1_first_offset <= a_first_offset;
-      m1_cross <= a_cross;
-    end
+    m1_store <= a_store;
+    m1_size <= a_size;
+    m1_signed <= a_signed;
+    m1_lq_id <= a_lq_id;
+    m1_sq_id <= a_sq_id;
+    m1_data <= a_data;
+    m1_va <= a_va[11:0];
+    m1_first <= a_split;
+    m1_second <= a_second;
+    m1_first_offset <= a_first_offset;
+    m1_cross <= a_cross;
+    m1_tlb_hit <= lookup_hit;
+    m1_ppn <= lookup_ppn;
+    m1_read_ok <= lookup_read_ok;
+    m1_write_ok <= lookup_write_ok;
   end
 
   // M1 FLUSH
@@ -198,9 +206,12 @@ module lsu_pipe
     end
   end
 
-  // M1 TRANSLATION AND TAGS
-  assign lookup_valid = m1_valid;
-  assign lookup_vpn = m1_va[47:12];
+  // TRANSLATION IN A, TAGS IN M1
+  // The micro-TLB is looked up in the last A cycle and its answer registered, so M1 starts the tag compare
+  // from flops. A refill reaches the lookups one cycle earlier than with an M1 lookup, and A waits one cycle
+  // after each refill so that the cycle an operation sees it in stays the same.
+  assign lookup_valid = a_alive;
+  assign lookup_vpn = a_va[47:12];
   assign m1_tag_valid = m1_valid;
   assign m1_set = m1_va[11:6];
 
@@ -260,10 +271,10 @@ module lsu_pipe
     m2_bytes <= m1_bytes;
     m2_lanes <= m1_lanes;
     m2_cache_dw <= m1_cache_dw;
-    m2_tlb_hit <= lookup_hit;
-    m2_ppn <= lookup_ppn;
-    m2_read_ok <= lookup_read_ok;
-    m2_write_ok <= lookup_write_ok;
+    m2_tlb_hit <= m1_tlb_hit;
+    m2_ppn <= m1_ppn;
+    m2_read_ok <= m1_read_ok;
+    m2_write_ok <= m1_write_ok;
     m2_hit <= m1_hit;
     m2_way <= m1_way;
     m2_state <= m1_state;
@@ -349,9 +360,12 @@ module lsu_pipe
     end
   end
 
-  assign drain_block = first_pending & first_overlap;
-  assign release_block = first_pending & first_miss;
-  assign overlap = m2_alive & ((r_status == STATUS_OVERLAP) | (m2_second & first_overlap));
+  // A first pass in M1 or M2 may still replay on a drain or a fill of this cycle, and its result waits for the
+  // second pass, so those wait from then on as well.
+  assign drain_block = (first_pending & first_overlap) | (m1_valid & m1_first) | (m2_valid & m2_first);
+  assign release_block = (first_pending & first_miss) | (m2_valid & m2_first);
+  // Status 2 without the miss decision, which the drain report does not need.
+  assign overlap = m2_valid & ((~m2_store & m2_tlb_hit & m2_read_ok & sq_m2_partial) | (m2_second & first_overlap));
 
   assign lq_load_done = load_done & ~m2_first & (~m2_second | first_done);
   assign cross_record = load_done & m2_second & first_done;

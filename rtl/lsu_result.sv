@@ -24,7 +24,7 @@ module lsu_result
   // M3 FORWARD DATA FROM THE STORE QUEUE
   input  logic [63:0]  forward_data,
 
-  // FLUSH
+  // FLUSH, registered: a result in the cycle after a flush may belong to a killed operation
   input  logic         flush_valid,
   input  logic [4:0]   flush_lq_id,
   input  logic [5:0]   flush_sq_id,
@@ -145,7 +145,7 @@ module lsu_result
 
   // Fields are zero without a result, so no output is unknown after reset.
   always_ff @(posedge clk) begin
-    if (~m3_valid | m3_kill | m3_first) begin
+    if (~m3_valid | m3_first) begin
       res_store <= 1'b0;
       res_lq_id <= 5'd0;
       res_sq_id <= 6'd0;

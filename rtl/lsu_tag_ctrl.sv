@@ -48,6 +48,8 @@ module lsu_tag_ctrl
   input  logic [5:0]   drain_tag_set,
   input  logic [1:0]   drain_tag_way,
   input  logic [27:0]  drain_tag_ppn,
+  output logic         tag_write_now,     // the registered port writes a row this cycle
+  output logic [5:0]   tag_write_set,
   output logic [1:0]   tag_write_enable,  // per macro k, same for both pipes
   output logic [5:0]   tag_write_address,
   output logic [63:0]  tag_write_data,
@@ -59,6 +61,13 @@ module lsu_tag_ctrl
 );
 
   logic [5:0]   walk_set;
+  logic         write_next;
+  logic [5:0]   write_set_next;
+  logic [31:0]  write_entry_next;
+  logic [3:0]   write_ways_next;
+  logic [3:0]   write_ways;
+  logic [5:0]   write_set;
+  logic [31:0]  write_entry;
   logic         bist_done_seen;
   logic [2:0]   lru [64];
   logic [2:0]   lru_victim_bits;
@@ -103,24 +112,51 @@ module lsu_tag_ctrl
   end
 
   // TAG WRITE PORT
+  // Every write is registered here and reaches the macros one cycle after it is chosen, so the macro pins see
+  // flops only. The pipes and the engine check the registered write for row conflicts.
   always_comb begin
-    tag_write_enable = 2'b00;
-    tag_write_address = engine_tag_set;
-    tag_write_data = {2{engine_tag_entry}};
-    tag_write_mask = 128'd0;
+    write_next = 1'b1;
+    write_set_next = engine_tag_set;
+    write_entry_next = engine_tag_entry;
+    write_ways_next = 4'd0;
+    write_ways_next[engine_tag_way] = 1'b1;
     if (walk_active) begin
-      tag_write_enable = {2{~bist_running}};
-      tag_write_address = walk_set;
-      tag_write_data = 64'd0;
-      tag_write_mask = {128{1'b1}};
+      write_next = ~bist_running;
+      write_set_next = walk_set;
+      write_entry_next = 32'd0;
+      write_ways_next = 4'hF;
     end else if (drain_tag_write) begin
-      tag_write_address = drain_tag_set;
-      tag_write_data = {2{tag_entry(drain_tag_ppn, TAG_MODIFIED, 1'b1)}};
-      tag_write_enable[drain_tag_way[1]] = 1'b1;
-      tag_write_mask[64*drain_tag_way[1] + 32*drain_tag_way[0] +: 32] = 32'hFFFF_FFFF;
-    end else if (engine_tag_write) begin
-      tag_write_enable[engine_tag_way[1]] = 1'b1;
-      tag_write_mask[64*engine_tag_way[1] + 32*engine_tag_way[0] +: 32] = 32'hFFFF_FFFF;
+      write_set_next = drain_tag_set;
+      write_entry_next = tag_entry(drain_tag_ppn, TAG_MODIFIED, 1'b1);
+      write_ways_next = 4'd0;
+      write_ways_next[drain_tag_way] = 1'b1;
+    end else if (~engine_tag_write) begin
+      write_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ways <= 4'd0;
+    end else begin
+      write_ways <= write_ways_next & {4{write_next}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_set <= write_set_next;
+    write_entry <= write_entry_next;
+  end
+
+  assign tag_write_now = |write_ways;
+  assign tag_write_set = write_set;
+  assign tag_write_enable = {write_ways[3] | write_ways[2], write_ways[1] | write_ways[0]};
+  assign tag_write_address = write_set;
+  assign tag_write_data = {2{write_entry}};
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      tag_write_mask[32*w +: 32] = {32{write_ways[w]}};
     end
   end
 
