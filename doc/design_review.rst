@@ -4,7 +4,8 @@ Saltmarsh-LSU design review
 The architecture plan was reviewed before any design work by readers given only the requirements and the plan, each
 working concrete cases through it to find faults they could show. Findings R1 to R10 came from that review. A second
 review of the design decisions found S1 to S6. M1 to M7 are faults that the Murphi models of the L2 protocol and the
-pipeline found or ruled out while the rules were settled. Every fix below is part of the specification.
+pipeline found or ruled out while the rules were settled. B1 and B2 are faults that bench runs found on the RTL.
+Every fix below is part of the specification.
 
 Bench runs are named as in the testbench (workload, bist, resets, probes, misaligned, store_merge, eviction, random,
 maintenance, tlb, scan), Murphi runs as in the specification, section Findings of the protocol models, and signoff
@@ -12,15 +13,15 @@ checks by their own names. A broken-rule run is a Murphi run with the fix remove
 check that does not exist yet. The model tests are the pytest cases of the Python reference model, which pass (46 of
 46).
 
-At the time of writing, on the working RTL and testbench, every bench run passes except two:
+Before the RTL changes for B1 and B2, every bench run passed on the working RTL and testbench except two:
 
 - resets: an ID read while the ``clk`` domain is in reset takes one wait state,
 - misaligned: a reissued two-pass load gets status 2 in the same cycle as the drain pulse of its blocking store, and
   no drain follows for it to wait on (M5).
 
-The workload run gives ``dual_load_pct`` 100.0, ``load_store_pct`` 90.3 against a goal of 95, and
-``hit_latency_cycles`` 5. The Murphi run results are those of the specification, section Findings of the protocol
-models.
+The workload run then gave ``dual_load_pct`` 100.0, ``load_store_pct`` 90.3 against a goal of 95, and
+``hit_latency_cycles`` 5. With those changes, ``load_store_pct`` is 92.8 at ``SQ_DEPTH`` 16 and 96.8 at 20 (B2). The
+Murphi run results are those of the specification, section Findings of the protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +63,7 @@ models.
      - high
      - Each half drains separately from its oldest committed store in its own free cycles. Probes wait for committed
        stores, so the cross-half order cannot be seen.
-     - workload (goals ``bench_load_store_pct``, not met, and ``bench_dual_load_pct``), Murphi pipe_halves
+     - workload (goals ``bench_load_store_pct`` and ``bench_dual_load_pct``), Murphi pipe_halves
    * - R5
      - ``rst_n`` held low during an APB write. The acknowledge never returns and the SoC's APB stalls. ``presetn``
        alone can change the command while the ``clk`` side samples it.
@@ -183,8 +184,9 @@ models.
      - high
      - ``res_drain_valid`` and ``res_fill_done`` come strictly after every result that named the store or entry. A
        drain is reported one cycle after it, or up to four while a load that may replay on it is in flight, and a
-       fill done three cycles after the entry is released.
-     - store_merge, misaligned (fails at the time of writing), Murphi broken-rule run pipe_lost_wakeup. The model
+       fill done four cycles after the entry is released. Drains and fill releases wait while the first pass of a
+       two-pass load is in flight.
+     - store_merge, misaligned (failing in the list above), Murphi broken-rule run pipe_lost_wakeup. The model
        checks a core that retries on a pulse seen in flight, not the delayed pulses.
    * - M6
      - The flags of a surrender are taken two cycles after the tag invalidation. A store that read the tag in the
@@ -200,3 +202,17 @@ models.
      - high
      - An eviction waits for the committed stores of its line, as a probe does.
      - eviction, random, Murphi pipe_evict_0 and pipe_evict_1. There is no broken-rule run for it.
+   * - B1
+     - Stores drain out of order between the halves, so the oldest queued store still holds the index that the next
+       store id names, in the other phase. A load carrying that next id meets the store at the same index. The old
+       age rule (index(a) > index(b) across phases) takes the store as younger, and the load ignores it.
+     - high
+     - The same index in the other phase is older (index(a) >= index(b) across phases), in every age compare and in
+       the flush.
+     - misaligned, which failed with the old rule
+   * - B2
+     - At ``SQ_DEPTH`` 16 the workload run gives ``load_store_pct`` 92.8 against the goal of 95.
+     - medium
+     - ``SQ_DEPTH`` 20, and a two-entry skid a pipe, so that a pipe that waits one cycle in A falls one operation
+       behind instead of stopping issue.
+     - workload (goal ``bench_load_store_pct``)

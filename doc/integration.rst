@@ -121,7 +121,7 @@ The L2 must keep these rules on the channels:
 - Expect reads that no operation of the core waits for, because the block starts a read on a load's tag miss alone.
 - Apply no time limit to a probe's answer. The block may wait for committed stores of the line to drain first.
 
-The block keeps its side: no read while a writeback of either entry is unsent, a probe acknowledge after the
+The block keeps its side: no read while any writeback is owed, a probe acknowledge after the
 writeback of the same line, the two beats of its own data messages consecutive, and ``l2_req_valid`` low in reset.
 
 Core obligations

@@ -18,10 +18,12 @@ Conventions
 - Virtual addresses are 48 bits and physical addresses 40 bits, with 4 KB pages. A line is 64 bytes and a doubleword
   8 bytes. The half of an access is VA[3] (0 even, 1 odd).
 - Load queue ids are 5 bits (phase, index[3:0]). Store queue ids are 6 bits (phase, index[4:0]) with an index below
-  ``SQ_DEPTH`` (16 by default). The core allocates ids in program order, circularly, and flips the phase bit at each
+  ``SQ_DEPTH`` (20 in this design). The core allocates ids in program order, circularly, and flips the phase bit at each
   wrap.
-- Id a is older than id b when their phases are equal and index(a) < index(b), or when their phases differ and
-  index(a) > index(b). "At or younger" includes equality.
+- Id a is older than id b when their phases are equal and index(a) < index(b), or when their phases differ and index(a)
+  >= index(b). "At or younger" includes equality. An id with the same index in the other phase is therefore older, by a
+  full lap. Because the halves drain separately, the oldest queued store can still hold the index that the next store id
+  names, and it is then older than an operation that carries that id.
 - A load carries its own LQ id and, in ``iss_sq_id``, the SQ id that the next store will get. Every store with an id
   older than that is older than the load. A store carries its own SQ id and, in ``iss_lq_id``, the LQ id that the next
   load will get. Every load at or younger than that is younger than the store.
@@ -121,10 +123,11 @@ Issue port
      - 128
      - store data, 64 bits a pipe, with the operand in the low bytes (bits [8*bytes-1:0])
 
-``iss_ready`` is registered. Each pipe has one skid entry, so an operation offered while ``iss_ready`` is 1 is always
-taken, even in a cycle in which the pipe starts to wait. ``iss_ready`` falls no later than the cycle after the one in
-which a skid entry fills. It is low during reset, during the tag reset walk that follows every reset and every BIST
-run, while BIST or cache maintenance runs, and for single cycles in which a two-pass load takes its second pass.
+``iss_ready`` is registered. Each pipe has a two-entry skid, and an operation offered while ``iss_ready`` is 1 is always
+taken. ``iss_ready`` stays 1 while each pipe holds at most one operation waiting behind A, so a pipe that waits a cycle
+in A can fall one operation behind the other without stopping issue. It is 0 in every cycle in which a pipe holds two
+waiting operations. It is also low during reset, during the tag reset walk that follows every reset and every BIST run,
+while BIST or cache maintenance runs, and for single cycles in which a two-pass load takes its second pass.
 
 Either pipe can hold the older operation of a pair, and the unit takes their order from the ids. The core may offer
 two loads, a load and a store, or two stores in one cycle. It issues a store only into an SQ index that is free
@@ -132,9 +135,7 @@ two loads, a load and a store, or two stores in one cycle. It issues a store onl
 be issued again from cycle X+1.
 
 The core holds at most ``SQ_DEPTH`` - 1 stores (from issue until drain or flush) and 15 loads (from issue until commit
-or flush) at a time. With every entry of a queue in use, the next id that an operation carries has the index of the
-oldest entry and the other phase bit, and by the age rule above that entry is then not older than the operation or
-than a flush id.
+or flush) at a time, so at least one entry of each queue is always free.
 
 Loads need no alignment. A load that crosses a doubleword or a line takes two passes through its pipe and returns one
 result. A store must not cross a doubleword (it gets status 5), but needs no other alignment.
@@ -211,11 +212,12 @@ Results
      - 6
      - the oldest flagged store
 
-Every result output leaves a register. Each operation that is not killed by a flush gets exactly one result, on the
-pipe it was issued on. An aligned load that hits the cache, or is fully forwarded, and does not wait in A has its
-result in cycle N+5. A wait in A adds its cycles, and a two-pass load takes at least one more cycle. The pipes never
-stall after A, so the result comes exactly three cycles after the operation's M1 cycle and two after its M2 cycle.
-The rules below that name M1 and M2 can be checked at the ports through this relation.
+Every result output leaves a register. While ``res_valid[p]`` is 0 the other fields of pipe p have no meaning, and they
+can carry the echo of a killed operation. Each operation that is not killed by a flush gets exactly one result, on the
+pipe it was issued on. An aligned load that hits the cache, or is fully forwarded, and does not wait in A has its result
+in cycle N+5. A wait in A adds its cycles, and a two-pass load takes at least one more cycle. The pipes never stall
+after A, so the result comes exactly three cycles after the operation's M1 cycle and two after its M2 cycle. The rules
+below that name M1 and M2 can be checked at the ports through this relation.
 
 .. list-table:: Result status
    :header-rows: 1
@@ -254,14 +256,16 @@ When more than one status applies, the first of 5, 3, 6, 2 decides. A load that 
 its line misses. Otherwise a miss gives 1 or 4. A store with a status other than 0 does not enter the queue. A two-pass
 load reports the first status other than 0 of its two passes, and the fill id of the pass that missed.
 
-Wake-ups. ``res_drain_valid`` for a store and ``res_fill_done`` for an entry come strictly after every result that
-named them (status 2 on that store, status 1 with that entry), so a core that waits for a pulse after the result
-never misses it. The drain of a store is reported one cycle after it is written into the cache, or up to four cycles
-after it while a load that may replay on that store is in flight (a load to its doubleword in M1, or a status 2 result
-in M2 or M3). ``res_fill_done`` pulses three cycles after the entry is released, which happens once its line is
-written and the writeback acknowledge, if any, has arrived. Only one entry is released per ``clk_l2`` edge, so two
-pulses are never merged. ``res_fill_done`` is also given for entries started by killed operations and for maintenance
-writebacks.
+Wake-ups. ``res_drain_valid`` for a store and ``res_fill_done`` for an entry come strictly after every result that named
+them (status 2 on that store, status 1 with that entry), so a core that waits for a pulse after the result never misses
+it. The drain of a store is reported one cycle after it is written into the cache, or up to four cycles after it while a
+load that may replay on that store is in flight (a load to its doubleword in M1, or a status 2 result in M2 or M3).
+``res_fill_done`` pulses four cycles after the entry is released, which happens once its line is written and the
+writeback acknowledge, if any, has arrived. Only one entry is released per ``clk_l2`` edge, so two pulses are never
+merged. A two-pass load returns one result after its second pass, so no store drains while the first pass of such a load
+is in M1 or M2, and no entry is released while it is in M2. The same holds after the first pass while it waits for the
+second with status 2 (for drains) or status 1 or 4 (for releases). ``res_fill_done`` is also given for entries started
+by killed operations and for maintenance writebacks.
 
 Loads are returned in the low bytes of ``res_data``, zero-extended or sign-extended to 64 bits. Bytes are
 little-endian, so a load of size s at VA returns the bytes VA to VA+s-1 with VA in bits [7:0].
@@ -366,10 +370,10 @@ Micro-TLB refill
      - stores are permitted
 
 The micro-TLB has 16 entries and is empty after reset. A refill replaces an entry with the same VPN if one exists,
-and otherwise the next entry in round-robin order. A refill or invalidate taken in cycle M is seen by every lookup in
-an M1 cycle of M+2 or later and by none in M or earlier. A lookup in M+1 may see either contents. An operation that
-does not wait in A has its M1 cycle two cycles after issue, so the change applies in full to operations issued from
-cycle M on.
+and otherwise the next entry in round-robin order. An operation looks it up in its last A cycle. Every operation in A
+waits in the cycle after a refill or invalidate is taken, so a change taken in cycle M is seen by every lookup from
+cycle M+2 on and by none in M or earlier. It therefore applies in full to operations issued from cycle M on, and
+each refill or invalidate can add one cycle to the latency of the operations in A at the time.
 
 Store queue, drain and ordering
 -------------------------------
@@ -388,8 +392,9 @@ address and its way. The unit keeps program order for every byte as seen by load
   not own them, unless a store between the two owns them. A store therefore reads the old doubleword from the
   youngest older executed store to that doubleword, or from the cache.
 
-Committed stores drain to the cache, each half separately and in program order within a half. A drain writes the
-whole merged doubleword and sets the line's dirty bit. Stores to one doubleword drain in program order. Stores to
+Committed stores drain to the cache, each half separately and in program order within a half. A drain writes the whole
+merged doubleword and sets the line's dirty bit. A committed store can be granted its half from the second cycle after
+its commit, and each half can drain one store every cycle. Stores to one doubleword drain in program order. Stores to
 different halves may reach the cache in either order, which no other agent can see, because a probe waits until the
 committed stores of its line have drained. ``res_drain_valid[h]`` in cycle X means that the store named by
 ``res_drain_sq_index`` for half h was written into the cache before cycle X. Loads issued in cycle X or later read it
@@ -402,9 +407,11 @@ from it instead. ``res_violation`` shows the oldest flagged load no later than t
 flagged load stays flagged until it is flushed. The same flag is raised for a load whose line is probed away or
 evicted, as described below.
 
-The first doubleword of a two-pass load is checked on PA[20:3] only. Such a load is also flagged by a store that
-matches it in those bits with an overlapping byte, or by the surrender of a line that matches it in PA[20:6]. The
-flag is then not needed, but it is safe and costs a flush.
+The first doubleword of a two-pass load is checked on PA[20:3] only, in one of four entries that is held from the
+load's second pass until its commit. Such a load is also flagged by a store that matches it in those bits with an
+overlapping byte, or by the surrender of a line that matches it in PA[20:6]. A two-pass load that finds all four
+entries held is flagged on ``res_violation`` at once. These flags are not needed for correct values, but they are
+safe and cost a flush.
 
 The queue drains committed stores with priority, ahead of the pipes in the same half, when two or fewer entries are
 free, when a probe or an eviction waits for the committed stores of its line, when a load replayed with status 2 on
@@ -621,9 +628,10 @@ The L2 keeps these rules, and the testbench checks that the unit keeps its own s
   its probe buffer is busy, from the ``clk_l2`` cycle after a probe is taken until the cycle after its acknowledge is
   taken. In that time no response of any type is taken, fills included.
 - Probes invalidate. The unit answers every probe once, with data when its copy is dirty, without data otherwise.
-- The unit sends no read while either entry holds a writeback not yet sent, so a writeback goes ahead of every read
-  that follows it, its own entry's included. The acknowledge of a probe to a line under writeback follows the
-  writeback's last beat. The order of all other messages of different entries and the probe buffer is free.
+- The unit sends no read while any writeback is owed, including one whose line is still being read out of the cache, so
+  a writeback goes ahead of every read that follows it, its own entry's included. The acknowledge of a probe to a line
+  under writeback follows the writeback's last beat. The order of all other messages of different entries and the probe
+  buffer is free.
 - The L2 treats a writeback as the latest data of the line, including a writeback that arrives after the L2 has sent a
   probe for the line. The L2 does not depend on the unit reporting the eviction of a clean line, which it never does.
 

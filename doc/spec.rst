@@ -7,8 +7,9 @@ Design
 Saltmarsh-LSU (top module ``lsu``) is the load-store unit of one application core of an automotive zonal SoC. Each of
 the four cores carries one instance. The unit takes up to two decoded memory operations a cycle from the issue queue,
 translates them in a 16-entry micro-TLB, reads a 16 KB 4-way data cache, forwards from a store queue, checks load
-ordering in a 16-entry load queue, and exchanges 64-byte lines with an inclusive L2 over two 256-bit channels. It is
-one flat hardened block in ASAP7 at 900 MHz, with about 50,000 placed cells and twelve SRAM macros.
+ordering in a 16-entry load queue, and exchanges 64-byte lines with an inclusive L2 over two 256-bit channels. It is one
+flat hardened block in ASAP7 at 900 MHz with twelve SRAM macros. The planned 50,000 placed cells are exceeded at every
+legal store queue depth (see Sizes and margins).
 
 The ports, registers, result codes and the outcomes that the testbench checks are given in the interface
 specification. Here we give the design behind them and derive its main sizes and margins.
@@ -33,7 +34,7 @@ Main figures:
    * - tag macros
      - 4 x ``fakeregfile_64x64``, one copy a pipe, two ways a macro
    * - store queue
-     - ``SQ_DEPTH`` entries, 16 by default, 12 to 24 legal
+     - ``SQ_DEPTH`` entries, 20 chosen, 12 to 24 legal
    * - load queue, micro-TLB
      - 16 entries each
    * - fill and evict buffer
@@ -115,9 +116,11 @@ access in progress.
 Floorplan
 ---------
 
-The core is a rectangle about 135 um wide and 215 um tall (1.6:1, west and east edges long) at 50% utilization. The
-placement follows the data flow from west to east: the core's issue queue and retire logic sit beyond the west edge,
-the L2 beyond the east edge, and the APB and test controller to the south.
+The core is a rectangle with an aspect of 1.6:1 (west and east edges long) at 50% utilization, and its outline is
+computed by the flow from the synthesized area (see Sizes and margins). The coordinates below are for the planned
+outline of about 135 um by 215 um and keep their order and sides on a larger core. The placement follows the data flow
+from west to east: the core's issue queue and retire logic sit beyond the west edge, the L2 beyond the east edge, and
+the APB and test controller to the south.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +162,7 @@ The coordinates are a first plan. The flow places the macros by query and keeps 
 - Scan groups are four regions of the floorplan with flop counts within 10% of each other, group 3 at the south end
   with the APB and pclk flops.
 
-For a die of the core's size, 12 VDD bumps (x 25, 75, 125 and y 25, 75, 125, 175) and 15 VSS bumps (x 0, 50, 100 and y
+For the planned outline, 12 VDD bumps (x 25, 75, 125 and y 25, 75, 125, 175) and 15 VSS bumps (x 0, 50, 100 and y
 0, 50, 100, 150, 200, those at x 0 and y 0 over the die in part) feed the grid. No point of the core is more than
 47 um from a VDD bump (the north edge at x 100) or 43 um from a VSS bump (the east edge at y 175).
 
@@ -177,14 +180,15 @@ Each pipe has the same stages. An operation accepted in cycle N is registered at
      - work
    * - I
      - N
-     - issue registers and one skid entry a pipe
+     - issue registers and a two-entry skid a pipe
    * - A
      - N+1
      - low 12 bits of the address add, cross-pair compare of VA[11:3], half grant and arbitration with drains and line
-       transfers, SRAM address and enables to the data and tag macros. The full 48-bit sum is registered for M1.
+       transfers, SRAM address and enables to the data and tag macros, micro-TLB lookup in the last A cycle. The
+       address and the lookup result are registered for M1.
    * - M1
      - N+2
-     - data and tag macro read, micro-TLB lookup, tag compare and way select, store queue compare on VA[11:3]
+     - data and tag macro read, tag compare against the registered PPN and way select, store queue compare on VA[11:3]
        (including the stores in M2 of both pipes in the same cycle)
    * - M2
      - N+3
@@ -198,8 +202,16 @@ Each pipe has the same stages. An operation accepted in cycle N is registered at
      - result on ``res_*``
 
 Only A can wait. M1, M2 and M3 never stall, and replays are reported as results, so the issue queue reissues them and
-the pipes keep moving. A wait in A is absorbed by the skid entry, and ``iss_ready`` falls one cycle later. A flush
-clears the valid bit of an operation in A but does not remove it, so a killed operation still uses its A cycle.
+the pipes keep moving. The skid holds up to two operations a pipe, so a wait of one cycle in one pipe, from the pair
+rule for example, leaves that pipe one operation behind the other without stopping issue. Every operation in A waits in
+the cycle after a micro-TLB refill or invalidate is taken. The refill request is registered before its VPN compare, so
+the change is visible only from the second cycle after it is taken, and the wait keeps the interface rule that an
+operation issued in the cycle of a refill sees it.
+
+The issue registers, pipes and result stage take a flush from a register, one cycle after ``cmt_flush``, while the
+queues take it at once. An operation taken in the flush cycle is then still in A or the skid, where the registered flush
+finds it. A flush clears the valid bit of an operation in A but does not remove it, so a killed operation still uses its
+A cycle.
 
 Pair rule in A. The pair proceeds together when the two use different halves, or when both are loads of the same
 doubleword. A pair that touches one doubleword and includes a store, or two narrow accesses to one half in different
@@ -224,13 +236,13 @@ Units
    * - module
      - function
    * - ``lsu_issue``
-     - issue registers and skid entry a pipe, ``iss_ready``
+     - issue registers and two-entry skid a pipe, ``iss_ready``
    * - ``lsu_agu``
      - address add, low 12 bits in A for the compare and macro address
    * - ``lsu_bank_arb``
      - cross-pair compare, half grant, and arbitration of the macros between pipes, drains and line transfers
    * - ``lsu_tlb``
-     - 16 entries in flops, two combinational lookup ports in M1, round-robin refill
+     - 16 entries in flops, two lookup ports in A, round-robin refill
    * - ``lsu_tag_ctrl``
      - tag compare, parity, hit and state, reset walk, maintenance walk, pseudo-LRU and victim choice
    * - ``lsu_pipe``
@@ -240,7 +252,7 @@ Units
    * - ``lsu_ldq``
      - load queue and ordering checks, one doubleword an entry
    * - ``lsu_cross_check``
-     - ordering check of the first doubleword of two-pass loads
+     - ordering check of the first doubleword of two-pass loads, four entries and a spill slot
    * - ``lsu_result``
      - M3 forwarding mux, alignment, extension and result registers
    * - ``lsu_miss_ctrl``
@@ -302,15 +314,20 @@ Ordering. A store in M2 sends its doubleword and bytes to the load queue, which 
 finished M2 in an earlier cycle and overlaps it in at least one byte. Loads behind the store in the pipes find it by
 forwarding. Since a pair never shares a doubleword when a store is in it, the other pipe's M2 load needs no check.
 
-A load queue entry holds one doubleword, the second one for a two-pass load. The first doubleword of a two-pass load
-is checked by ``lsu_cross_check``, which keeps only PA[20:3] to halve its comparators. A store that aliases in those
-bits, or the surrender of a line that matches in PA[20:6], flags such a load as well. This costs a flush and a
-reissue, never a wrong value.
+A load queue entry holds one doubleword, the second one for a two-pass load. The first doubleword of a two-pass load is
+checked by ``lsu_cross_check``, which keeps only PA[20:3] to halve its comparators. Each such load takes one of its four
+entries when its second pass completes and holds it until commit. A load that finds all four held goes into the spill
+slot and is flagged at once, and a store that aliases in PA[20:3], or the surrender of a line that matches in PA[20:6],
+flags such a load as well. These flags cost a flush and a reissue, never a wrong value.
 
-Drain (R4, S3). Each half drains separately, from its oldest committed entry. A drain writes the merged doubleword,
-and when the line's dirty bit is clear both tag copies are written with dirty set one cycle later, from a register.
-That tag write owns the tag port in its cycle. Each half is granted in this order of priority: an urgent drain, a
-fill write, the pipes, an ordinary drain. A drain is urgent when:
+Drain (R4, S3). Each half drains separately, from its oldest committed entry. The candidate of each half is chosen from
+a register, so a committed store can be granted its half two cycles after its commit, and a half can then drain one
+store every cycle. A drain writes the merged doubleword, and when the line's dirty bit is clear both tag copies are
+written with dirty set two cycles after the drain, through the registered tag write port. That tag write owns the port
+in its cycle. Drains wait while the first pass of a two-pass load is in M1 or M2, or waits for its second pass after
+finding a partial overlap, because that load's one result must come before the drain report that could wake it. Each
+half is granted in this order of priority: an urgent drain, a fill write, the pipes, an ordinary drain. A drain is
+urgent when:
 
 - the queue has two or fewer free entries (from a registered count, so one cycle late),
 - a surrender waits for committed stores of its line,
@@ -382,15 +399,18 @@ Fill and evict entries. Each of the two entries handles one miss from allocation
 2. Victim choice reserves a way. A valid victim is surrendered as above, and a dirty one is then read out of the
    macros into the entry's line buffer in four cycles (two doublewords a cycle, one from each half).
 3. The entry hands its writeback (two beats) and its read to the ``clk_l2`` side together. ``lsu_l2_if`` sends
-   writebacks first, then the probe acknowledge, then reads, and sends no read while either entry holds an unsent
-   writeback. Otherwise a read of the line just evicted could reach the L2 ahead of its writeback and be filled from
-   stale data. A clean victim is dropped without a message.
+   writebacks first, then the probe acknowledge, then reads. No read is handed over or sent while any writeback is
+   owed, which includes a writeback whose victim is still being read out of the macros. Otherwise a read of the
+   line just evicted could reach the L2 ahead of its writeback and be filled from stale data. A clean victim is
+   dropped without a message.
 4. Fill beats land in the line buffer. When both are there, the line is written into the reserved way in four cycles,
-   doublewords 2k and 2k+1 in cycle k, and both tag copies are written with the granted state in the last cycle.
-5. The entry is released once the line is written and the writeback acknowledge, if any, has arrived. Only one
-   entry is released per common edge, so each release has its own ``res_fill_done`` pulse, three cycles later. The
-   delay places the pulse after the result of every operation that named the entry and no later than the first
-   result that can name its next use. The pulse is also given for entries started by flushed operations and for
+   doublewords 2k and 2k+1 in cycle k, and both tag copies are written with the granted state one cycle after the
+   last, through the registered tag write port.
+5. The entry is released once the line is written and the writeback acknowledge, if any, has arrived. Only one entry is
+   released per common edge, so each release has its own ``res_fill_done`` pulse, four cycles later. The delay places
+   the pulse after the result of every operation that named the entry and no later than the first result that can name
+   its next use. Releases wait while the first pass of a two-pass load is in M2, or waits for its second pass after a
+   miss, for the same reason as drains. The pulse is also given for entries started by flushed operations and for
    maintenance writebacks.
 
 Probe buffer (S4). With only two entries, a probe answered from a fill entry deadlocks as soon as both entries hold
@@ -485,19 +505,90 @@ the walk.
 Sizes and margins
 -----------------
 
-Core size. The cell area is estimated from the planned cell count and an average ASAP7 cell area of about 0.16 um2
-for a netlist of this flop share (estimate).
+Store queue depth. ``SQ_DEPTH`` sets the store queue and is the one setting that moves the load-and-store throughput
+of the workload run. We measured ``load_store_pct`` on the workload run with the depth taken from ``lsu_pkg``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30
+
+   * - ``SQ_DEPTH``
+     - ``load_store_pct``
+   * - 12
+     - 85.3
+   * - 16
+     - 92.8
+   * - 20
+     - 96.8
+   * - 24
+     - 99.1
+
+The goal is 95, so 20 is the smallest depth that meets it, and the design uses 20. The block is above the planned 50,000
+placed cells at every legal depth (about 67,000 synthesized cells at 12). Sizing the queue for the block nearest 50,000
+cells would give 12 and miss the throughput goal by about ten points, so the goal takes precedence.
+
+Cells by unit. The flow's per-module count at depth 16 on the current RTL:
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - item
+   * - unit
+     - cells
+     - planned
+   * - store queue
+     - 21,977
+     - 12,000
+   * - micro-TLB
+     - 6,778
+     - 6,000
+   * - L2 side
+     - 6,181
+     - 5,500 with the fill buffer
+   * - miss control
+     - 5,799
+     -
+   * - load queue
+     - 5,649
+     - 4,000
+   * - pipes (both)
+     - 3,712
+     - 6,000
+   * - issue
+     - 3,456
+     -
+   * - tag control
+     - 3,217
+     -
+   * - result (both)
+     - 2,972
+     -
+   * - cross check
+     - 1,738
+     -
+   * - bank arbitration
+     - 855
+     -
+   * - address generators
+     - 560
+     -
+
+The APB, control registers, BIST and test logic are not in the list. The store queue takes about 1,374 cells an
+entry against the planned 750 (R10), so depth 20 adds about 5,500 cells to the count at 16 and brings the store
+queue to about 27,500.
+
+Core size. No synthesized area at depth 20 is recorded in this document, so we do not derive the outline here. The
+flow computes it in its floorplan step from the synthesized cell area and the macro area at 50% utilization and
+1.6:1, with the width rounded to whole M7 reservation periods and the height to whole rows. The macros take a fixed
+area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - macro
      - count
      - area (um2)
-   * - standard cells
-     - 50,000
-     - 8,000 (estimate)
    * - ``fakeram_256x64``, 16.72 x 42 um
      - 8
      - 5,618
@@ -506,18 +597,10 @@ for a netlist of this flop share (estimate).
      - 936
    * - total
      -
-     - 14,554
-   * - core at 50% utilization
-     -
-     - 29,108
-   * - core at 1.6:1
-     -
-     - 134.9 x 215.8 um
+     - 6,554
 
-Planned cells by unit (estimates): store queue 12,000 at 16 entries (about 750 an entry, R10), micro-TLB 6,000, the
-two pipes 6,000, fill buffer and L2 registers 5,500, load queue 4,000, and about 16,500 for tag control, arbitration,
-results, miss control, APB, BIST and test logic. At ``SQ_DEPTH`` 24 the queue grows by about 6,000 cells, the core by
-about 1,900 um2, to about 139 um by 222 um. The core is sized again from the first synthesis.
+The planned outline of about 135 um by 215 um came from 50,000 cells at an estimated 0.16 um2 each (8,000 um2), which
+with the macros gives 29,108 um2 of core at 50% utilization. The flow's outline replaces it.
 
 Stage budgets at the slow corner (SS, 0.63 V, 100 C). A path of delay d, from the launching clock pin to the capture
 pin, meets setup when 1.05 d + 33 ps + 25 ps <= 1111 ps, with the 5% OCV derate on the data path, 33 ps setup
@@ -548,13 +631,14 @@ uncertainty and about 25 ps flop setup (estimate). The limit is d <= 1003 ps.
      - 0.95 ns
      - 53 ps
 
-M1 is the tightest stage and misses by about 60 ps in RVT alone, so its logic is planned in LVT. With M1 in LVT, M2
-has the smallest margin and is the first place we look after synthesis. The M2 row predates the move of the age
-selection into M1 (see Store queue), which leaves M2 with a page compare and one AND, and has not been estimated
-again. SLVT is kept for repair, within the
-specification's limit of 25% of instances. The macro figures are the typical-only fakeram view derated by 10%
-(218 ps clock-to-output to 240 ps, 50 ps setup and hold to 55 ps), so every budget that contains a macro is an
-estimate until a slow-corner macro model exists.
+M1 is the tightest stage and misses by about 60 ps in RVT alone, so its logic is planned in LVT. With M1 in LVT, M2 has
+the smallest margin and is the first place we look after synthesis. The M2 row predates the move of the age selection
+into M1 (see Store queue), which leaves M2 with a page compare and one AND, and has not been estimated again. The A and
+M1 rows likewise predate the move of the micro-TLB lookup from M1 into A. The address generator forms the page number
+beside the low sum for that lookup, and M1 starts from a registered PPN. SLVT is kept for repair, within the
+specification's limit of 25% of instances. The macro figures are the typical-only fakeram view derated by 10% (218 ps
+clock-to-output to 240 ps, 50 ps setup and hold to 55 ps), so every budget that contains a macro is an estimate until a
+slow-corner macro model exists.
 
 Port budgets. Outside delays are taken from the clock period, with the setup uncertainty, to give the time inside the
 block:

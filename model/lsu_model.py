@@ -33,7 +33,7 @@ def is_older(a, b, bits):
     index_mask = phase_bit - 1
     if (a & phase_bit) == (b & phase_bit):
         return (a & index_mask) < (b & index_mask)
-    return (a & index_mask) > (b & index_mask)
+    return (a & index_mask) >= (b & index_mask)
 
 
 def oldest(ids, bits):

@@ -58,7 +58,7 @@ module lsu_ldq (
   logic [1:0]              load_write;
 
   for (genvar p = 0; p < 2; p++) begin : g_write
-    assign load_write[p] = m2_load_done[p] & ~(flush_valid & ((load_id_pipe[p][4] == flush_lq_id[4]) ? (load_id_pipe[p][3:0] >= flush_lq_id[3:0]) : (load_id_pipe[p][3:0] <= flush_lq_id[3:0])));
+    assign load_write[p] = m2_load_done[p] & ~(flush_valid & ((load_id_pipe[p][4] == flush_lq_id[4]) ? (load_id_pipe[p][3:0] >= flush_lq_id[3:0]) : (load_id_pipe[p][3:0] < flush_lq_id[3:0])));
   end
 
   // ENTRIES

@@ -1,7 +1,7 @@
 // Sizes, codes and small helpers shared by the load-store unit.
 package lsu_pkg;
 
-  localparam int SQ_DEPTH_DEFAULT = 16;
+  localparam int SQ_DEPTH_DEFAULT = 20;
 
   // RESULT STATUS
   localparam logic [2:0] STATUS_DONE = 3'd0;
@@ -29,19 +29,20 @@ package lsu_pkg;
   localparam logic [1:0] L2_WRITEBACK_ACK = 2'd2;
   localparam logic [1:0] L2_PROBE = 2'd3;
 
-  // Age compare of circular ids: the phase bit flips at each wrap.
+  // Age compare of circular ids: the phase bit flips at each wrap. An entry at the same index in the
+  // other phase is a lap older, since a next id can meet the oldest entry of a full lap.
   function automatic logic lq_older(input logic [4:0] a, input logic [4:0] b);
     if (a[4] == b[4]) begin
       return a[3:0] < b[3:0];
     end
-    return a[3:0] > b[3:0];
+    return a[3:0] >= b[3:0];
   endfunction
 
   function automatic logic sq_older(input logic [5:0] a, input logic [5:0] b);
     if (a[5] == b[5]) begin
       return a[4:0] < b[4:0];
     end
-    return a[4:0] > b[4:0];
+    return a[4:0] >= b[4:0];
   endfunction
 
   // Tag way entry with even parity over all 32 bits.

@@ -113,8 +113,8 @@ module lsu_stq #(
   // STORE WRITE CONDITION
   // The commit flag carries the pipe's late flush compare, so it only gates the final writes. The
   // valid bit also checks a flush of this cycle itself: every entry younger than a killed store
-  // is killed by the same flush, so merges need not wait for it. The check is the pipes' (an id
-  // a full lap from the flush id is killed), while entries a full lap older survive a flush at the tail.
+  // is killed by the same flush, so merges need not wait for it. An id a full lap older than the
+  // flush id survives it, as entries do.
   logic [1:0]              m2_enter;
   logic [1:0]              m2_kill;
   logic [1:0]              m2_write;
@@ -122,7 +122,7 @@ module lsu_stq #(
   assign m2_enter = m2_store_q & m2_valid & ~m2_load & m2_store_commit_ok;
 
   for (genvar p = 0; p < 2; p++) begin : g_write
-    assign m2_kill[p]  = flush_valid & ((m2_id_q[p][5] == flush_sq_id[5]) ? (m2_id_q[p][4:0] >= flush_sq_id[4:0]) : (m2_id_q[p][4:0] <= flush_sq_id[4:0]));
+    assign m2_kill[p]  = flush_valid & ((m2_id_q[p][5] == flush_sq_id[5]) ? (m2_id_q[p][4:0] >= flush_sq_id[4:0]) : (m2_id_q[p][4:0] < flush_sq_id[4:0]));
     assign m2_write[p] = m2_enter[p] & ~m2_kill[p];
   end
 

@@ -140,13 +140,14 @@ package lsu_tb_pkg;
       program_memory[translate(va + 48'(b))] = data[8*b +: 8];
   endfunction
 
-  // Ids are {phase, index}; a is older than b in the same phase by index, across a wrap the other way round.
+  // Ids are {phase, index}; a is older than b in the same phase by index, across a wrap the other way round,
+  // and the same index in the other phase is a lap older.
   function automatic logic lq_older(logic [4:0] a, logic [4:0] b);
-    return (a[4] == b[4]) ? (a[3:0] < b[3:0]) : (a[3:0] > b[3:0]);
+    return (a[4] == b[4]) ? (a[3:0] < b[3:0]) : (a[3:0] >= b[3:0]);
   endfunction
 
   function automatic logic sq_older(logic [5:0] a, logic [5:0] b);
-    return (a[5] == b[5]) ? (a[4:0] < b[4:0]) : (a[4:0] > b[4:0]);
+    return (a[5] == b[5]) ? (a[4:0] < b[4:0]) : (a[4:0] >= b[4:0]);
   endfunction
 
   function automatic logic [4:0] lq_next(logic [4:0] id);
