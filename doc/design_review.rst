@@ -184,7 +184,7 @@ Murphi run results are those of the specification, section Findings of the proto
      - high
      - ``res_drain_valid`` and ``res_fill_done`` come strictly after every result that named the store or entry. A
        drain is reported one cycle after it, or up to four while a load that may replay on it is in flight, and a
-       fill done four cycles after the entry is released. Drains and fill releases wait while the first pass of a
+       fill done three cycles after the entry is released. Drains and fill releases wait while the first pass of a
        two-pass load is in flight.
      - store_merge, misaligned (failing in the list above), Murphi broken-rule run pipe_lost_wakeup. The model
        checks a core that retries on a pulse seen in flight, not the delayed pulses.

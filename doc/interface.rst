@@ -260,7 +260,7 @@ Wake-ups. ``res_drain_valid`` for a store and ``res_fill_done`` for an entry com
 them (status 2 on that store, status 1 with that entry), so a core that waits for a pulse after the result never misses
 it. The drain of a store is reported one cycle after it is written into the cache, or up to four cycles after it while a
 load that may replay on that store is in flight (a load to its doubleword in M1, or a status 2 result in M2 or M3).
-``res_fill_done`` pulses four cycles after the entry is released, which happens once its line is written and the
+``res_fill_done`` pulses three cycles after the entry is released, which happens once its line is written and the
 writeback acknowledge, if any, has arrived. Only one entry is released per ``clk_l2`` edge, so two pulses are never
 merged. A two-pass load returns one result after its second pass, so no store drains while the first pass of such a load
 is in M1 or M2, and no entry is released while it is in M2. The same holds after the first pass while it waits for the

@@ -407,7 +407,7 @@ Fill and evict entries. Each of the two entries handles one miss from allocation
    doublewords 2k and 2k+1 in cycle k, and both tag copies are written with the granted state one cycle after the
    last, through the registered tag write port.
 5. The entry is released once the line is written and the writeback acknowledge, if any, has arrived. Only one entry is
-   released per common edge, so each release has its own ``res_fill_done`` pulse, four cycles later. The delay places
+   released per common edge, so each release has its own ``res_fill_done`` pulse, three cycles later. The delay places
    the pulse after the result of every operation that named the entry and no later than the first result that can name
    its next use. Releases wait while the first pass of a two-pass load is in M2, or waits for its second pass after a
    miss, for the same reason as drains. The pulse is also given for entries started by flushed operations and for
