@@ -14,7 +14,7 @@ all: place
 ci: ci-bench ci-model-tests ci-flow ci-floorplan flow-check-fault ci-early
 
 ci-bench:
-	$(SIGNOFF) --only lock,design,bench
+	$(SIGNOFF) --only lock,design,bench,mutants
 
 ci-model-tests:
 	python3 -m pytest -q tests/model
