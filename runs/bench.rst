@@ -1,0 +1,50 @@
+Bench runs and the store queue's depth
+======================================
+
+All figures are from ``signoff run signoff/lsu.toml --only lock,design,bench,mutants`` unless a row says otherwise.
+
+Throughput. The workload run issues one load and one whole-doubleword store a cycle with the halves drawn at random.
+On commit 8712a5e it gave load_store_pct 89.9 against the goal of 95, with dual_load_pct 100 and
+hit_latency_cycles 5. Two causes were found by counting cycles in the run:
+
+- ``iss_ready`` was low in 149 of 1,673 cycles. When a store waited for a free store-queue index, the core issued one
+  operation alone, its pairs slipped, and two loads then met in one half on different doublewords about half the
+  time. The one-entry skid turned each such wait into a cycle without ``iss_ready``. A two-entry skid per pipe
+  removed all of them.
+- The rest is the life of a store-queue index: from issue through the result, commit, drain and the drain report
+  before the core can reuse it. At one store a cycle the queue must hold that many stores.
+
+Depth against throughput, measured on the workload run with the two-entry skid (private builds, the bench taking the
+depth from lsu_pkg):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SQ_DEPTH
+     - 12
+     - 16
+     - 20
+     - 24
+   * - load_store_pct
+     - 85.3
+     - 92.8
+     - 96.8
+     - 99.1
+
+We chose 20, the smallest depth that meets the goal. Commit 3ae2a1b with SQ_DEPTH 20 gives::
+
+    PASS  bench        18 of 18 items passed, 140 s
+    figures: bench_dual_load_pct=100 bench_load_store_pct=96.9 bench_hit_latency_cycles=5
+
+Age rule. Before commit 3ae2a1b the misaligned run failed under the sign-off command's seed::
+
+    load #256 va face00002904 size 8 lq 0c sq 24 replayed with status 2, and no older overlapping store is left to
+    drain after it
+
+The halves drain out of order, so the oldest queued store can still hold the index that a load's next store id
+names, with the other phase bit. The old rule called that store younger; the store queue's search already treated it
+as older. The rule now makes the same index in the other phase a lap older, in the package, the queues' flush checks,
+the bench and the reference model, and the run passes.
+
+Mutants on commit f350ea1: 25 of 30 caught over all modules (bar 26) and 19 of 20 in control logic (bar 14). The
+survivors are listed in tb/pending.
