@@ -1096,6 +1096,7 @@ module lsu
     .m1_dw_offset(sq_m1_dw_offset),
     .m1_bytes(sq_m1_bytes),
     .m1_sq_id(sq_m1_sq_id),
+    .m1_ppn(m1_ppn),
     .m2_valid(sq_m2_valid),
     .m2_load(sq_m2_load),
     .m2_ppn(sq_m2_ppn),

@@ -148,6 +148,8 @@ module lsu_pipe
   logic [63:0]  m2_cache_dw;
   logic         m2_tlb_hit;
   logic [27:0]  m2_ppn;
+  logic [27:0]  m2_store_ppn;                   // store queue copy
+  logic [27:0]  m2_load_ppn;                    // load queue copy
   logic         m2_read_ok;
   logic         m2_write_ok;
   logic         m2_hit;
@@ -281,6 +283,17 @@ module lsu_pipe
     m2_dirty <= m1_dirty;
   end
 
+  // Queue copies of the page. Each loads only for the operations its queue takes, so synthesis keeps it apart
+  // from m2_ppn, and the wide queue logic comes off m2_ppn.
+  always_ff @(posedge clk) begin
+    if (m1_valid & m1_store) begin
+      m2_store_ppn <= m1_ppn;
+    end
+    if (m1_valid) begin
+      m2_load_ppn <= m1_ppn;
+    end
+  end
+
   // M2 FLUSH
   always_comb begin
     if (m2_store) begin
@@ -296,7 +309,7 @@ module lsu_pipe
   assign store_ok = m2_store & ~m2_cross & m2_tlb_hit & m2_write_ok & m2_hit & (m2_state == TAG_MODIFIED);
   assign sq_m2_valid = m2_alive;
   assign sq_m2_load = ~m2_store;
-  assign sq_m2_ppn = m2_ppn;
+  assign sq_m2_ppn = m2_store_ppn;
   assign sq_m2_store_commit_ok = m2_alive & store_ok;
   assign sq_m2_way = m2_way;
   assign sq_m2_line_dirty = m2_dirty;
@@ -372,11 +385,11 @@ module lsu_pipe
   assign cross_dw = first_dw;
   assign cross_bytes = first_bytes;
   assign lq_load_lq_id = m2_lq_id;
-  assign lq_load_dw = {m2_ppn, m2_offset[11:3]};
+  assign lq_load_dw = {m2_load_ppn, m2_offset[11:3]};
   assign lq_load_bytes = m2_bytes;
   assign lq_store_check = sq_m2_store_commit_ok;
   assign lq_store_lq_id = m2_lq_id;
-  assign lq_store_dw = {m2_ppn, m2_offset[11:3]};
+  assign lq_store_dw = {m2_load_ppn, m2_offset[11:3]};
   assign lq_store_bytes = m2_bytes;
 
   // M2 TO RESULT

@@ -11,6 +11,7 @@ module lsu_stq #(
   input  logic [2*9-1:0]       m1_dw_offset,
   input  logic [2*8-1:0]       m1_bytes,
   input  logic [2*6-1:0]       m1_sq_id,
+  input  logic [2*28-1:0]      m1_ppn,
 
   input  logic [1:0]           m2_valid,
   input  logic [1:0]           m2_load,
@@ -65,6 +66,7 @@ module lsu_stq #(
   logic [1:0][8:0]         m1_offset_pipe;
   logic [1:0][7:0]         m1_bytes_pipe;
   logic [1:0][5:0]         m1_id_pipe;
+  logic [1:0][27:0]        m1_ppn_pipe;
   logic [1:0][27:0]        m2_ppn_pipe;
   logic [1:0][1:0]         m2_way_pipe;
   logic [1:0][7:0][7:0]    m2_store_data_pipe;
@@ -74,6 +76,7 @@ module lsu_stq #(
   assign m1_offset_pipe     = m1_dw_offset;
   assign m1_bytes_pipe      = m1_bytes;
   assign m1_id_pipe         = m1_sq_id;
+  assign m1_ppn_pipe        = m1_ppn;
   assign m2_ppn_pipe        = m2_ppn;
   assign m2_way_pipe        = m2_way;
   assign m2_store_data_pipe = m2_store_data;
@@ -107,8 +110,8 @@ module lsu_stq #(
   logic [1:0][1:0][DEPTH-1:0] m2_shadow_q;      // candidates hidden by the store then in M2 of pipe q
   logic [1:0][DEPTH-1:0]   m2_filled_q;         // entry filled by the store in M2 last cycle
   logic [1:0]              m2_entered_q;        // and whether that store entered
-
-  logic [1:0][DEPTH-1:0]   page_match;
+  logic [1:0][DEPTH-1:0]   page_match;          // entry holds the page of the operation in M2
+  logic                    pipes_same_page;
 
   // STORE WRITE CONDITION
   // The commit flag carries the pipe's late flush compare, so it only gates the final writes. The
@@ -144,14 +147,29 @@ module lsu_stq #(
     assign view_phase[i]  = filling[0][i] ? m2_id_q[0][5] : (filling[1][i] ? m2_id_q[1][5] : entry_phase[i]);
   end
 
+  // M1 PAGE COMPARE
+  // The page is compared in M1 and registered, so every M2 use of it starts from flops. An entry
+  // filled in M2 this cycle is compared with the page of the store filling it, which is exactly
+  // what the entry holds in the next cycle.
+  logic [1:0][DEPTH-1:0]   m1_page_match;
+
+  for (genvar p = 0; p < 2; p++) begin : g_m1_page
+    logic [1:0] new_page;
+
+    for (genvar q = 0; q < 2; q++) begin : g_new
+      assign new_page[q] = m2_ppn_pipe[q] == m1_ppn_pipe[p];
+    end
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      assign m1_page_match[p][i] = filling[0][i] ? new_page[0] : (filling[1][i] ? new_page[1] : (entry_ppn[i] == m1_ppn_pipe[p]));
+    end
+  end
+
   // SAME-PAGE RELATION BETWEEN ENTRIES
-  // A pair is compared when its later entry is filled, reusing the M2 page compare of that store.
+  // A pair is compared when its later entry is filled, reusing the page match of that store.
   // This lets M1 order the candidates of each page, so M2 only has to pick the page.
-  logic                        pipes_same_page;
   logic [DEPTH-1:0][DEPTH-1:0] same_page;
   logic [DEPTH-1:0][DEPTH-1:0] entry_older;      // row i older than column j
-
-  assign pipes_same_page = m2_ppn_pipe[0] == m2_ppn_pipe[1];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_pair_row
     for (genvar j = 0; j < DEPTH; j++) begin : g_pair
@@ -285,10 +303,12 @@ module lsu_stq #(
   end
 
   always_ff @(posedge clk) begin
-    m2_id_q     <= m1_id_pipe;
-    m2_offset_q <= m1_offset_pipe;
-    m2_bytes_q  <= m1_bytes_pipe;
-    m2_cover_q  <= m1_cover;
+    m2_id_q         <= m1_id_pipe;
+    m2_offset_q     <= m1_offset_pipe;
+    m2_bytes_q      <= m1_bytes_pipe;
+    m2_cover_q      <= m1_cover;
+    page_match      <= m1_page_match;
+    pipes_same_page <= m1_ppn_pipe[0] == m1_ppn_pipe[1];
     if (rst) begin
       m2_store_q        <= '0;
       m2_older_first_q  <= '0;
@@ -308,7 +328,7 @@ module lsu_stq #(
     end
   end
 
-  // M2 PAGE COMPARE AND YOUNGEST OLDER ENTRY
+  // M2 YOUNGEST OLDER ENTRY
   // Entries seen in M1 are still there, except an entry whose store did not enter. A drained
   // entry still forwards, because the load's cache data was read before the drain wrote it.
   logic [1:0][DEPTH-1:0]   older_select;
@@ -323,10 +343,6 @@ module lsu_stq #(
     logic [DEPTH-1:0] dropped;
     logic [DEPTH-1:0] hidden;
     logic             source_hit;
-
-    for (genvar i = 0; i < DEPTH; i++) begin : g_page
-      assign page_match[p][i] = entry_ppn[i] == m2_ppn_pipe[p];
-    end
 
     // a store in M2 last cycle hides the older candidates of its page if it entered, else itself
     assign dropped = (m2_filled_q[0] & {DEPTH{~m2_entered_q[0]}}) | (m2_filled_q[1] & {DEPTH{~m2_entered_q[1]}});
