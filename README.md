@@ -27,11 +27,11 @@ The placed block of commit 7ef25e2 (runs/placement-7ef25e2.rst), drawn by script
 | shift stagger | 2 ns or more between groups at the flops | not measured: no clock tree | signoff/pending |
 | static IR drop | 3% per rail at 1.25 times the worst mode's power | not measured: not routed | signoff/pending |
 | memory BIST | passes on the final netlist | passes on the RTL (bench run `bist`); no netlist simulation yet | `make ci-bench` |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30, 19 of 20 | `make ci-bench`, signoff/pending |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic (sign-off bars) | 25 of 30, 19 of 20 | `make ci-bench`, signoff/pending |
 | sign-off | SIGNOFF PASS at every mode and corner | not run: the block is not routed | |
 
 
-The block is **not signed off**. Open items stand in signoff/pending and tb/pending; the list of what is closed and
+The block is **not signed off**. Open items stand in signoff/pending; the list of what is closed and
 what is open follows the table.
 
 Closed:
