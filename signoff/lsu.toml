@@ -1,6 +1,8 @@
 include = "signoff/lsu.limits.toml"
 design = "design.json"
 patience = 4
+# clk_l2 rises with every second rising edge of clk, and paths between them are timed as synchronous.
+related_clocks = [["clk", "clk_l2"]]
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -200,6 +202,61 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after placement"
+
+# STRUCTURE
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another; they hold the last bit of the earlier segment through the low phase of its clock"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "APB registers are 32-bit words, so the byte offset within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[2]", "pwdata[3]", "pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]",
+         "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]",
+         "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]",
+         "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]",
+         "pwdata[31]"]
+reason = "the writable fields are MAINT[1:0], ERR_STATUS[0] and BIST_CTRL[0]; the other bits of a write are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["l2_rsp_id[1]"]
+reason = "responses name one of the two fill entries, ids 0 and 1; id 2 is the probe buffer, which takes no fill or writeback acknowledge"
+
+# CLOCK DOMAIN CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through a two-flop synchronizer in each of the clk and clk_l2 domains, and held into pclk through a third"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "presetn is asserted asynchronously and released through a two-flop synchronizer in the pclk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_ctrl_regs.ack"]
+reason = "request and acknowledge of the APB handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.word_address", "u_apb.write", "u_apb.write_data"]
+reason = "the APB command, address and data are held in pclk registers from the request until the acknowledge, and the clk side reads them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl_regs.read_data"]
+reason = "read data is held in a clk register from before the acknowledge until the next request, and pclk loads it only after the synchronized acknowledge"
 
 # COVERAGE
 
