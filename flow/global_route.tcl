@@ -3,7 +3,7 @@ source [file join $flow_root flow checks.tcl]
 set_thread_count $flow_threads
 set flow_corners $route_corners
 source [file join $flow_root flow libraries.tcl]
-set route_input [file join $build_dir 4_2_repair.odb]
+set route_input [file join $build_dir 4_8_repair.odb]
 if {[info exists ::env(FLOW_ROUTE_INPUT)]} { set route_input [file normalize $::env(FLOW_ROUTE_INPUT)] }
 read_db $route_input
 source [file join $flow_root flow parasitics.tcl]

@@ -143,22 +143,6 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "REPAIR after the enable chains:[slacks]"
 
-# SETUP
-if {$repair_setup} {
-    repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $repair_max_utilization \
-        -repair_tns $repair_tns_percent -skip_last_gasp
-    puts "REPAIR after setup repair:[slacks]"
-}
-set cells_setup [llength [$block getInsts]]
-
-# HOLD
-if {$repair_hold} {
-    repair_timing -hold -hold_margin $repair_hold_margin -max_utilization $repair_max_utilization \
-        -max_buffer_percent $repair_max_buffer_percent
-    puts "REPAIR after hold repair:[slacks]"
-}
-set cells_hold [llength [$block getInsts]]
-
 # LEGALIZATION
 detailed_placement
 check_placement -verbose
@@ -176,8 +160,8 @@ foreach corner $cts_corners {
         [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
 }
 puts $report ""
-puts $report [format "cells added: %d by electrical repair, %d by setup repair, %d hold buffers" \
-    [expr {$cells_design - $cells_before}] [expr {$cells_setup - $cells_design}] [expr {$cells_hold - $cells_setup}]]
+puts $report [format "cells added: %d by electrical repair, %d in scan enable delay chains" \
+    [expr {$cells_design - $cells_before}] [expr {[llength [$block getInsts]] - $cells_design}]]
 puts $report [format "repair time: %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
 puts $report ""
 sta::redirect_string_begin
@@ -188,9 +172,4 @@ foreach corner $cts_corners {
 puts $report [sta::redirect_string_end]
 close $report
 
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 \
-    >> [file join $build_dir cts_timing.txt]
-report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 \
-    >> [file join $build_dir cts_timing.txt]
-
-write_db [file join $build_dir 4_2_repair.odb]
+write_db [file join $build_dir 4_2_design.odb]

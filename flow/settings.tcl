@@ -121,7 +121,9 @@ set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_setup_margin 0.0
 set route_hold_margin 10.0            ;# ps
 set route_max_utilization 70
-set route_repair 1
+# Repair with the flow SDC, which holds every mode's clocks, took about 30 s an iteration on the block. Timing is
+# repaired a mode at a time before routing, and after it on the routed database.
+set route_repair 0
 if {[info exists ::env(FLOW_ROUTE_REPAIR)]} { set route_repair $::env(FLOW_ROUTE_REPAIR) }
 
 # DETAILED ROUTING
@@ -152,14 +154,23 @@ set scan_no_chain_end {*.stage1*}         ;# synchronizers' first stages
 
 # CLOCK TREE
 set cts_corners {SS FF}                   ;# slow first: it sets the session's units
-set cts_buffers {BUFx12_ASAP7_75t_R}
-set cts_root_buffer BUFx12_ASAP7_75t_R
+# LVT tree buffers. With RVT ones the flops' clock arrived 463 to 597 ps after the port at SS, and the 5% derate
+# on the branches that two flops don't share cost each path tens of ps; LVT gave 380 to 479 ps.
+set cts_buffers {BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
 
 # TIMING REPAIR
-set repair_setup 1
-if {[info exists ::env(FLOW_REPAIR_SETUP)]} { set repair_setup $::env(FLOW_REPAIR_SETUP) }
-set repair_hold 1
-if {[info exists ::env(FLOW_REPAIR_HOLD)]} { set repair_hold $::env(FLOW_REPAIR_HOLD) }
+# Setup at the slow corner only, where the fast one has 200 ps to spare. Hold in the test modes one corner at a
+# time: with both loaded, the shift clocks, which are divided from test_clk, took the slow corner's latency at the
+# fast one too, and capture showed -323 ps of hold at FF where FF alone gave -99 ps.
+set repair_steps {
+    setup            {setup func    SS      4_2_design.odb          4_3_setup.odb}
+    hold_func        {hold  func    {SS FF} 4_3_setup.odb           4_4_hold_func.odb}
+    hold_capture_ff  {hold  capture FF      4_4_hold_func.odb       4_5_hold_capture_ff.odb}
+    hold_capture_ss  {hold  capture SS      4_5_hold_capture_ff.odb 4_6_hold_capture_ss.odb}
+    hold_shift_ff    {hold  shift   FF      4_6_hold_capture_ss.odb 4_7_hold_shift_ff.odb}
+    hold_shift_ss    {hold  shift   SS      4_7_hold_shift_ff.odb   4_8_repair.odb}
+}
 set repair_setup_margin 0
 set repair_tns_percent 30                 ;# of the violating endpoints, worst first
 set repair_hold_margin 5                  ;# ps
