@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $flow_threads
-read_db [file join $build_dir 5_1_global_route.odb]
-if {![grt::have_routes]} { error "5_1_global_route.odb holds no global routes" }
+read_db [file join $build_dir 5_1_setup.odb]
+if {![grt::have_routes]} { error "5_1_setup.odb holds no global routes" }
 
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -22,6 +22,7 @@ views: $(foreach corner,$(ROUTE_CORNERS),$(VIEWS_DIR)/lsu_$(corner).lib)
 	cp constraints/*.sdc constraints/*.tcl $(VIEWS_DIR)/constraints/
 
 STAMP_GLOBAL_ROUTE := $(call flow_stamp,global_route,flow/global_route.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+STAMP_GLOBAL_ROUTE_REPAIR := $(call flow_stamp,global_route_repair,flow/global_route_repair.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
 STAMP_DETAILED_ROUTE := $(call flow_stamp,detailed_route,flow/detailed_route.tcl $(FLOW_SETTINGS))
 STAMP_FINISH := $(call flow_stamp,finish,flow/finish.tcl scripts/stream_gds.py $(FLOW_SETTINGS))
 STAMP_VIEWS := $(call flow_stamp,views,flow/views.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
@@ -29,7 +30,10 @@ STAMP_VIEWS := $(call flow_stamp,views,flow/views.tcl $(FLOW_SETTINGS) $(FLOW_SD
 $(FLOW_DIR)/5_1_global_route.odb: $(ROUTE_INPUT) $(STAMP_GLOBAL_ROUTE)
 	$(call route_openroad,flow/global_route.tcl,$(FLOW_DIR)/5_1_global_route.log,$(ROUTE_THREADS))
 
-$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(STAMP_DETAILED_ROUTE)
+$(FLOW_DIR)/5_1_setup.odb: $(FLOW_DIR)/5_1_global_route.odb $(STAMP_GLOBAL_ROUTE_REPAIR)
+	$(call route_openroad,flow/global_route_repair.tcl,$(FLOW_DIR)/5_1_setup.log,$(ROUTE_THREADS))
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_setup.odb $(STAMP_DETAILED_ROUTE)
 	$(call route_openroad,flow/detailed_route.tcl,$(FLOW_DIR)/5_2_route.log,$(DETAILED_ROUTE_THREADS))
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds &: \
