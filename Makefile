@@ -3,7 +3,7 @@ BUILD := build
 THREADS ?= 8
 SIGNOFF := signoff run signoff/lsu.toml
 
-.PHONY: all ci ci-bench ci-model-tests ci-early ci-floorplan signoff model clean picture
+.PHONY: all ci ci-bench ci-model-tests ci-early ci-floorplan signoff model clean picture picture-routed
 
 all: place
 
@@ -35,7 +35,11 @@ clean:
 	rm -rf $(BUILD)/*
 
 # PICTURES
-# Drawn from the placed database by scripts/layout_picture.py and committed under runs/pictures/.
+# Drawn from the placed and the final database by scripts/layout_picture.py and committed under runs/pictures/.
 picture: $(BUILD)/flow/3_2_detailed_place.odb
 	mkdir -p runs/pictures
 	openroad -python -exit scripts/layout_picture.py $< runs/pictures/lsu_placed.png > $(BUILD)/flow/picture.log 2>&1
+
+picture-routed: $(BUILD)/flow/6_final.odb
+	mkdir -p runs/pictures
+	openroad -python -exit scripts/layout_picture.py $< runs/pictures/lsu_routed.png > $(BUILD)/flow/picture.log 2>&1

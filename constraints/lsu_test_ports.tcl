@@ -1,4 +1,14 @@
-if {$lsu_mode eq "func"} return
+# SCAN PORTS IN FUNCTIONAL MODE
+# Nothing samples the chains in func mode, but the last flop of each chain still drives its scan_out. The scan
+# ports take the west pins' budgets against clk there, so that no port is left without a delay.
+if {$lsu_mode eq "func"} {
+    set outside [at_mean_arrival clk]
+    set_input_delay {*}$outside -max 500 [get_ports scan_in*]
+    set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+    set_output_delay {*}$outside -max 555 [get_ports scan_out*]
+    set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+    return
+}
 
 # SCAN ENABLE (phase 0)
 # scan_en is registered on phase 0 and retimed for each group inside the unit.

@@ -109,3 +109,23 @@ clocks. DRC here is the detailed router's marker count.
      - 5,107 markers after pass 3
      - 1,077,867 um of wire
      - layout-bfbb363.rst
+   * - first routed pass
+     - bfbb363, flow 4176a56
+     - GDS; whole sign-off run (d1c2084)
+     - -281 ps (sign-off, func SS)
+     -
+     - -95 ps func SS; -205 ps capture and shift
+     - 0
+     - 0 router violations; sign-off drc pass (72 windows)
+     - 55.45%, 80,225 cells
+     - routed-bfbb363.rst
+   * - second pass, repair
+     - bfbb363, flow 600bcd0
+     - global route with setup repair
+     - -99.8 ps (func SS, global route)
+     - -3.6 ns
+     - +3.1 ps func FF, +5.0 ps capture and shift FF (placement)
+     - 0
+     - not routed
+     - 2,165 hold cells in func
+     - routed-bfbb363.rst
