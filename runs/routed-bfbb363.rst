@@ -1,10 +1,11 @@
-First routed block of the frozen RTL
-====================================
+Routed passes of the frozen RTL
+===============================
 
 The database of the first layout pass (runs/layout-bfbb363.rst: frozen RTL bfbb363, scan stitching, clock trees
 and repair without setup and hold repair) was routed to the end, finished and streamed, and the whole sign-off run
-was made on it. The same placement then went through the clock tree and repair stages of the flow as it now stands
-(commits d1c2084 and 600bcd0) for a second routed pass, whose figures are given where they exist.
+was made on it. The same placement then went through the clock tree and repair stages of commits d1c2084 and
+600bcd0 (LVT tree, repair a mode and a corner at a time, repair on global-route parasitics) and was routed,
+finished and signed off as the second pass. The second pass is the better block, and the README reports it.
 
 Detailed routing and finish
 ---------------------------
@@ -21,9 +22,9 @@ Detailed routing ran on 12 threads with the stage script of commit 4176a56 from 
     ROUTE 0 router violations
     RUN elapsed 6710.28 s, peak memory 34172968 kB
 
-The first three passes took 19, 31 and 29 minutes, and the last four about 25 minutes together. The finish stage
-placed 112,900 fill cells, removed 27 M7 to M8 vias at strap ends and streamed the GDS (134 MB); both SRAMs have
-no layout in the kit and stay empty cells. The routed block has 905,357 um of wire.
+The passes took 19, 31, 29, 18, 5, 1 and 6 minutes. The finish stage placed 112,900 fill cells, removed 27 M7
+to M8 vias at strap ends and streamed the GDS (134 MB); both SRAMs have no layout in the kit and stay empty cells.
+The routed block has 905,357 um of wire.
 
 Timing of the hand-off views, RCX parasitics, func mode, one corner a session::
 
@@ -132,9 +133,9 @@ Findings for the next pass
 - 178 pins exceed the slew limit after routing; no repair runs after the tree's placement parasitics.
 - In capture mode the group 3 scan enable misses setup at SS by 0.575 ns. Its delay chain was sized in the flow
   mode with both corners loaded, where the divided shift clocks take the slow latency at the fast corner too. In
-  shift mode alone, one corner at a time, the scan enable pins keep 190 ps of hold at FF and 477 ps at SS on the
-  second pass's database, so the chains are longer than shift needs, but trimming them alone cannot give capture
-  the 441 ps it lacks there without taking shift hold at FF below zero.
+  shift mode alone, one corner at a time, the scan enable pins keep at least 190 ps of hold at FF and 463 ps at
+  SS on the second pass's database, so the chains are longer than shift needs, but trimming them alone cannot
+  give capture the 441 ps it lacks there without taking shift hold at FF below zero.
 - The shift stagger between groups 2 and 3 is 1.946 ns at SS, under the 2 ns target.
 - Clock pins below the store queue's clock gates see 233 ps of slew at TT; the gates drive their flops through a
   tree that the builder did not size for the 60 ps limit.
@@ -210,10 +211,88 @@ starts from the late-derated arrival of the mean register (500.8 ps) while the c
 (429.0 ps), so about 70 ps of the miss is derate on latency. Capture setup at SS stays at -440.8 ps on the group 3
 scan enable, as above.
 
+Second routed pass
+------------------
+
+Detailed routing (commit 600bcd0, 10 threads, build/flow_c2) took 7,362 s; its first run on 12 threads was killed
+by the kernel's OOM killer 20 minutes in, beside the first pass's sign-off run::
+
+    [INFO DRT-0199]   Number of violations = 31968.
+    [INFO DRT-0199]   Number of violations = 6456.
+    [INFO DRT-0199]   Number of violations = 5313.
+    [INFO DRT-0199]   Number of violations = 131.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    ROUTE   1 Metal Spacing
+    RUN elapsed 7361.96 s, peak memory 33643016 kB
+
+The one marker is on M3 between net ``_024102_`` and a VDD rail at (99.17, 67.79) um. The block has 922,494 um
+of wire, 84,851 cells before fill and 112,669 fill cells. Timing of the hand-off views::
+
+    TIMING views_func_SS  setup WNS -77.7 ps TNS -8965.6 ps  hold WNS -33.6 ps TNS -4233.4 ps
+    TIMING views_func_FF  setup WNS 232.8 ps TNS 0.0 ps  hold WNS -23.4 ps TNS -3356.5 ps
+
+Own scripts on its final database, all passing::
+
+    PASS ir_drop_shift VDD 0.38%, VSS 0.32% at TT, 1.25 times 14.26 mW (limit 3.0%)
+    PASS m7_reservation 0 signal shapes on reserved M7 tracks, 0 above M7, 0 supply shapes on reserved tracks
+    PASS reset_xcheck no control output of build/flow_c2/6_final.v is unknown after reset
+    PASS scan_chains every chain of build/flow_c2/scan_chains.json shifts its pattern through build/flow_c2/6_final.v
+    PASS shift_stagger 2.002 ns least gap between neighbouring groups at SS; FF 2.207 ns
+    PASS slvt_share 0.00% of 84851 cells (limit 25%)
+    PASS utilization_outline 56.52% utilization, aspect 1.600, core 143.42 x 229.50 um, die 146.66 x 232.74 um
+
+``signoff run signoff/lsu.toml -j 12 --record`` at commit 3ba3e5f, build/flow pointing at build/flow_c2. Against
+the first pass, func setup at SS went from -0.281 to -0.091 ns (5,160 to 602 endpoints) and func hold from -95 to
+-15 ps at worst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first pass
+     - second pass
+   * - setup/func/SS
+     - -0.281 ns, 5,160 endpoints
+     - -0.091 ns, 602 endpoints (``iss_base[51]`` to ``u_issue.a_op[1][118]``)
+   * - setup/func/TT
+     - -0.005 ns
+     - met
+   * - setup/capture/SS
+     - -0.575 ns
+     - -0.503 ns (group 3 scan enable)
+   * - hold/func SS, TT, FF
+     - -95, -67, -55 ps
+     - -13.5, -12.1, -14.9 ps (23, 83, 237 endpoints)
+   * - hold/capture SS, TT, FF
+     - -205, -151, -120 ps
+     - -74, -64, -58 ps (346, 891, 1,676 endpoints)
+   * - hold/shift SS, TT, FF
+     - -205, -151, -120 ps
+     - -6.4, -8.7, -14.9 ps (3, 15, 84 endpoints)
+   * - output_hold (scan_out[7])
+     - -97 ps
+     - met
+   * - electrical
+     - 178 slew pins at SS, port buffers
+     - 347 slew pins at SS (worst 0.664 ns), one pin at 24.4 fF against 23.04, port buffers
+   * - routing
+     - pass
+     - the one M3 spacing marker
+   * - crossings
+     - pass
+     - ``u_apb.prdata[29]`` to ``scan_out[7]`` unlisted, which the func scan port delays brought in; the entry
+       for it is in signoff/lsu.toml since, and a crossings run on this database passes with it (12 of 12)
+
+The hold misses that remain are a few picoseconds on the scan inputs and chains at each corner, where the repair
+ran on placement parasitics with a 5 ps margin, and capture hold between the issue registers and into the data
+macros' write data, where capture clocks every group on one edge. No repair ran after routing.
+
 What was not run or not checked
 -------------------------------
 
 - The drc check ran on 72 of the 360 windows, its default sample.
 - The first pass had no setup or hold repair, so its slack figures say nothing about the repair stages.
 - The clock gate split was judged after the tree only, before any repair.
-- No ECO has been run on a routed database.
+- No ECO has been run on a routed database, so the second pass keeps its one router marker and its hold misses.

@@ -129,3 +129,13 @@ clocks. DRC here is the detailed router's marker count.
      - not routed
      - 2,165 hold cells in func
      - routed-bfbb363.rst
+   * - second routed pass
+     - bfbb363, flow 600bcd0
+     - GDS; whole sign-off run (3ba3e5f)
+     - -91 ps (sign-off, func SS)
+     - -10.5 ns
+     - -15 ps func; -74 ps capture
+     - 0
+     - 1 router marker; sign-off drc pass (72 windows)
+     - 56.52%, 84,851 cells
+     - routed-bfbb363.rst

@@ -258,6 +258,13 @@ scheme = "qualified"
 from = ["u_ctrl_regs.read_data"]
 reason = "read data is held in a clk register from before the acknowledge until the next request, and pclk loads it only after the synchronized acknowledge"
 
+[[crossing]]
+scheme = "other"
+from = ["u_apb.prdata*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "in func mode scan_out only carries the last bit of each chain and nothing samples it; the chain of group 3 can end on an APB register of pclk while the port is timed against clk"
+
 # COVERAGE
 
 [[coverage.exclude]]

@@ -7,9 +7,9 @@ exchanges 64-byte lines with the L2 over two 256-bit channels. It is one flat bl
 
 ![routed block](runs/pictures/lsu_routed.png)
 
-The first routed pass of the frozen RTL (bfbb363, runs/routed-bfbb363.rst), drawn from its final database by
-scripts/layout_picture.py: data macros in two columns with the even half west, each pipe's tag macros west of
-them, cells in blue (flops darker), fill left out.
+The second routed pass of the frozen RTL (bfbb363, flow 600bcd0, runs/routed-bfbb363.rst), drawn from its final
+database by scripts/layout_picture.py: data macros in two columns with the even half west, each pipe's tag macros
+west of them, cells in blue (flops darker), fill left out.
 
 ## Targets and measured results
 
@@ -19,26 +19,26 @@ The RTL is frozen at commit bfbb363 (doc/spec.rst, RTL freeze). Its outline at 5
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, placed | `clk` 900 MHz (1.111 ns) at SS 0.63 V 100 C, 33 ps setup uncertainty, 5% OCV; WNS no worse than -55 ps at placement | func WNS **-28.7 ps**, TNS -0.30 ns (ideal clocks, placement parasitics) | bfbb363, runs/timing-round-three.rst |
-| clock, after the tree | setup met at SS and FF in every mode | first routed pass (no setup repair): func **-281 ps** at SS in sign-off. Second pass, placement parasitics: func -77.6 ps at SS after setup repair, -99.8 ps (TNS -3.6 ns) at global route after its repair; FF +158.5 ps routed. Capture at SS: -575 ps routed, -440.8 ps in the second pass (group 3 scan enable) | first pass: bfbb363, flow 4176a56, signoff run at d1c2084 (runs/routed-bfbb363.rst); second pass: flow 600bcd0, build/flow_c2 |
-| hold | closed in func and shift, at SS and FF, 8 ps uncertainty | first routed pass (no hold repair): func **-95 ps** at SS (1,807 endpoints), capture and shift -205 ps (APB request synchronizer). Second pass, placement parasitics, one mode a step: func +6.3 ps SS and +3.1 ps FF, capture +5.0 ps FF, shift +4.7 ps FF and +21.1 ps SS | same |
+| clock, after the tree | setup met at SS and FF in every mode | func **-91 ps** at SS (602 endpoints, issue port into the A register), met at TT and FF; capture **-503 ps** at SS on the group 3 scan enable | second routed pass: bfbb363, flow 600bcd0, signoff run at 3ba3e5f (runs/routed-bfbb363.rst) |
+| hold | closed in func and shift, at SS and FF, 8 ps uncertainty | func **-15 ps** (237 endpoints at FF), shift -15 ps (84 at FF), capture -74 ps (346 at SS); no repair after routing | same |
 | load hit latency | at most 5 cycles | 5 (bench_hit_latency_cycles) | 4176a56, `make ci-bench` |
 | dual-load throughput | 95% of two loads a cycle | 100 (bench_dual_load_pct) | same |
 | load and store throughput | 95% of two operations a cycle | 96.9 (bench_load_store_pct) at SQ_DEPTH 20 | same |
 | coverage | 90% of lines and branches | 99.19% of lines, 98.74% of branches, tag parity logic excluded | same |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 18 of 20 | same |
-| cells | about 50,000 placed, ceiling 100,000 | 75,951 synthesized, 77,183 placed; 80,225 in the first routed pass (tree, repair and enable chains); the second pass adds 2,165 hold cells in func mode | bfbb363, runs/timing-round-three.rst, runs/routed-bfbb363.rst |
-| outline | 1.6:1, west and east edges long, 50% starting utilization | core 143.424 x 229.500 um, aspect 1.600; 55.45% utilization in the first routed pass | bfbb363, `make check-utilization-outline` on the first routed pass |
+| cells | about 50,000 placed, ceiling 100,000 | 75,951 synthesized, 77,183 placed, 84,851 routed (tree, repair, 2,165 hold cells, scan enable chains) | bfbb363, runs/timing-round-three.rst, runs/routed-bfbb363.rst |
+| outline | 1.6:1, west and east edges long, 50% starting utilization | core 143.424 x 229.500 um, aspect 1.600; 56.52% utilization routed | `make check-utilization-outline` on the second routed pass |
 | pins | issue and results west, L2 east, APB and scan south | all on their edges | a4507b1, `make ci-floorplan` |
-| routing layers | M1 to M7, one M7 track in three left free | first routed pass: 0 router violations after 7 passes (6,710 s on 12 threads), 905,357 um; M7 reservation kept (0 signal shapes on reserved tracks); sign-off routing 6 of 6, drc pass on its 72-window sample | runs/routed-bfbb363.rst |
+| routing layers | M1 to M7, one M7 track in three left free | 1 router marker left (M3 spacing to a VDD rail) after 7 passes, 922,494 um; M7 reservation kept; sign-off drc passes on its 72-window sample, routing fails on that marker. The first pass routed with 0 markers | second routed pass: bfbb363, flow 600bcd0, signoff run at 3ba3e5f (runs/routed-bfbb363.rst) |
 | port budgets | west 500 ps in, 555 ps out; L2 445 ps; APB and scan 4 ns | in the SDC by mode, counted from the mean clock arrival after the tree; sign-off's early sdc check passes | a4507b1, `make ci-early` |
 | scan | full scan, 8 chains in 4 stagger groups within 10% | groups of 2,624, 2,746, 2,523 and 2,601 flops (8.8% apart), chains of 1,261 to 1,371 flops, 4 lockup latches | bfbb363 with the flow of a4507b1, runs/layout-bfbb363.rst |
-| scan shift simulation | every chain shifts from test_mode rising | passes on the final netlist of the first routed pass | `make check-scan-chains` (scripts of 95b5cd8), runs/routed-bfbb363.rst |
-| four-state reset | no control output unknown after reset | passes on the final netlist of the first routed pass | `make check-reset-xcheck`, same |
-| SLVT share | at most 25% of instances | 0.00% of 80,225 cells in the first routed pass; the second pass swaps 864 cells to LVT, none to SLVT | `make check-slvt-share`, same |
-| shift stagger | 2 ns or more between groups at the flops | **1.946 ns** at SS between groups 2 and 3 in the first routed pass (SPEF of the views), 2.190 ns at FF | `make check-shift-stagger`, same |
-| static IR drop | 3% per rail at 1.25 times the worst mode's power | shift: 0.38% VDD, 0.32% VSS on the first routed pass; sign-off ir passes in func | `make check-ir-drop-shift`, same |
+| scan shift simulation | every chain shifts from test_mode rising | passes on the final netlist | `make check-scan-chains` (scripts of 95b5cd8) on the second routed pass |
+| four-state reset | no control output unknown after reset | passes on the final netlist | `make check-reset-xcheck`, same |
+| SLVT share | at most 25% of instances | 0.00% of 84,851 cells | `make check-slvt-share`, same |
+| shift stagger | 2 ns or more between groups at the flops | 2.002 ns at SS between groups 2 and 3, 2.207 ns at FF (SPEF of the views); 1.946 ns in the first pass | `make check-shift-stagger`, same |
+| static IR drop | 3% per rail at 1.25 times the worst mode's power | shift: 0.38% VDD, 0.32% VSS; sign-off ir passes in func | `make check-ir-drop-shift` and sign-off ir, same |
 | memory BIST | passes on the final netlist | the `bist` run on the final netlist reports only the `pready` reset error below (sign-off gatesim) | runs/routed-bfbb363.rst |
-| sign-off | SIGNOFF PASS at every mode and corner | **SIGNOFF FAIL** on the first routed pass: gatesim, rtl, slack, clocks, electrical and constrained fail, 22 checks pass and 6 do not apply | `signoff run signoff/lsu.toml -j 4 --record` at d1c2084 on build/flow_p1, runs/routed-bfbb363.rst |
+| sign-off | SIGNOFF PASS at every mode and corner | **not signed off**: slack, electrical, routing, gatesim, rtl and crossings fail (see Open); lvs, drc, equiv, bench, coverage, mutants, power, ir, grid, placement and the others pass | second routed pass: bfbb363, flow 600bcd0, signoff run at 3ba3e5f (runs/routed-bfbb363.rst); first pass at d1c2084 |
 
 The block is **not signed off**. Every miss stands in signoff/pending with its figure.
 
@@ -50,31 +50,33 @@ Closed:
 - Placed func timing at SS within the -55 ps target of the trial netlist (-28.7 ps).
 - The flow from placement to GDS by `make`: scan stitching into eight chains in four stagger groups, clock trees,
   timing repair one mode and corner a step, repair on global-route parasitics, routing, fill, GDS and hand-off
-  views. The frozen RTL has been routed with no router violation, streamed, and signed off in one whole run with
-  its misses listed (runs/routed-bfbb363.rst).
+  views. The frozen RTL has been routed twice and streamed, and each pass has had a whole sign-off run with its
+  misses listed (runs/routed-bfbb363.rst). Lvs, drc on its sample, equiv, bench, coverage, mutants, power, ir and
+  the grid pass on both.
 - The project's own checks: scan shift simulation, four-state reset simulation, shift stagger, SLVT share, M7
   reservation, shift IR drop, utilization and outline, each seen to fail on its case in tests/cases/
-  (`make check-fault`, scan-sim-fault, reset-xcheck-fault). All but the shift stagger pass on the first routed
-  pass.
+  (`make check-fault`, scan-sim-fault, reset-xcheck-fault). All pass on the second routed pass.
 
 Open:
 
-- The first routed pass carries no setup or hold repair, so its sign-off slack fails in every mode. The second
-  pass repairs setup and hold a mode at a time and reaches func setup of -99.8 ps at global route with hold met
-  after placement repair; it was being routed when these records were written.
-- Sign-off electrical fails: 686 ports reach logic without a buffer, and 178 pins exceed the 0.32 ns slew limit
-  after routing. Sign-off clocks fails on 233 ps of clock slew below the store queue's clock gates (60 ps at TT).
-- Sign-off constrained failed on the scan ports, which had no delays in func mode; the SDC now gives them the west
-  budgets, not yet read by a whole run.
+- Timing of the second routed pass misses in func by 91 ps of setup at SS, on the issue port through the address
+  add into the A register, of which about 70 ps is derate on the clock latency that the port budget counts from;
+  and by up to 15 ps of hold in func and shift and 74 ps in capture. No repair has run after routing yet.
+- Capture mode misses setup by 0.503 ns at the group 3 scan enable, whose delay chain, sized for shift hold with
+  both corners loaded, is too long for capture.
+- Sign-off electrical fails: every port reaches logic without a buffer, 347 pins exceed the 0.32 ns slew limit
+  after routing, and one pin drives 24.4 fF against 23.04. Sign-off routing fails on the one M3 spacing marker
+  that the router left.
 - Sign-off gatesim fails on every run: from a random or all-ones start, `pready` stays high while `presetn` is
   low until the first `pclk` edge. It needs the reset synchronizer gate that the other ready outputs have, an RTL
   change after the freeze.
 - Sign-off rtl fails because synthesis recodes three state machines one-hot under the binary bits' names; a
   synthesis with `-nofsm` passed the check.
-- Capture mode misses setup by 0.575 ns at the group 3 scan enable, whose delay chain, sized for shift hold, is
-  too long for capture. The shift stagger between groups 2 and 3 is 1.946 ns against 2 ns.
-- The worst func path is the issue port through the address add into the A register (-77.6 ps at placement in the
-  second pass), of which about 70 ps is derate on the clock latency that the port budget counts from.
+- Sign-off crossings failed on `u_apb.prdata[29]` to `scan_out[7]`, brought in by the func scan port delays; the
+  configuration now lists it and a crossings run on the same database passes.
+- The first pass failed sign-off clocks on 233 ps of clock slew under the store queue's clock gates (60 ps at TT).
+  The clocks, sdc, constrained and exceptions checks of the second pass were still running when these records
+  were written.
 - Weaknesses left in the frozen RTL are listed in doc/spec.rst, RTL freeze.
 
 The block is one flat level, so the flat timing check across a hierarchy does not apply.
