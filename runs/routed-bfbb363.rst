@@ -243,9 +243,10 @@ Own scripts on its final database, all passing::
     PASS slvt_share 0.00% of 84851 cells (limit 25%)
     PASS utilization_outline 56.52% utilization, aspect 1.600, core 143.42 x 229.50 um, die 146.66 x 232.74 um
 
-``signoff run signoff/lsu.toml -j 12 --record`` at commit 3ba3e5f, build/flow pointing at build/flow_c2. Against
-the first pass, func setup at SS went from -0.281 to -0.091 ns (5,160 to 602 endpoints) and func hold from -95 to
--15 ps at worst:
+``signoff run signoff/lsu.toml -j 12 --record`` at commit 3ba3e5f, build/flow pointing at build/flow_c2, ended in
+``SIGNOFF FAIL`` after about 55 minutes, 19 checks passing; crossings, routing, slack, electrical, sdc and
+constrained failed, and gatesim, rtl and clocks stayed open on their pending rows. Against the first pass, func
+setup at SS went from -0.281 to -0.091 ns (5,160 to 602 endpoints) and func hold from -95 to -15 ps at worst:
 
 .. list-table::
    :header-rows: 1
@@ -284,6 +285,10 @@ the first pass, func setup at SS went from -0.281 to -0.091 ns (5,160 to 602 end
      - pass
      - ``u_apb.prdata[29]`` to ``scan_out[7]`` unlisted, which the func scan port delays brought in; the entry
        for it is in signoff/lsu.toml since, and a crossings run on this database passes with it (12 of 12)
+
+Clock slew under the store queue's gates is 219 ps at TT on 103 pins (233 ps on 180 in the first pass). The sdc
+check found the func-mode scan port delays without a [[timing.port]] budget, and constrained failed only because
+its pending row had nothing left under it; the budgets are in signoff/lsu.toml since, unread by a whole run.
 
 The hold misses that remain are a few picoseconds on the scan inputs and chains at each corner, where the repair
 ran on placement parasitics with a 5 ps margin, and capture hold between the issue registers and into the data

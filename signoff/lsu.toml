@@ -55,8 +55,23 @@ name = "test_*"
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_en"
 modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# In func mode nothing samples the chains; the scan ports take the west pins' budgets against clk there.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.555]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

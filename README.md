@@ -38,7 +38,7 @@ The RTL is frozen at commit bfbb363 (doc/spec.rst, RTL freeze). Its outline at 5
 | shift stagger | 2 ns or more between groups at the flops | 2.002 ns at SS between groups 2 and 3, 2.207 ns at FF (SPEF of the views); 1.946 ns in the first pass | `make check-shift-stagger`, same |
 | static IR drop | 3% per rail at 1.25 times the worst mode's power | shift: 0.38% VDD, 0.32% VSS; sign-off ir passes in func | `make check-ir-drop-shift` and sign-off ir, same |
 | memory BIST | passes on the final netlist | the `bist` run on the final netlist reports only the `pready` reset error below (sign-off gatesim) | runs/routed-bfbb363.rst |
-| sign-off | SIGNOFF PASS at every mode and corner | **not signed off**: slack, electrical, routing, gatesim, rtl and crossings fail (see Open); lvs, drc, equiv, bench, coverage, mutants, power, ir, grid, placement and the others pass | second routed pass: bfbb363, flow 600bcd0, signoff run at 3ba3e5f (runs/routed-bfbb363.rst); first pass at d1c2084 |
+| sign-off | SIGNOFF PASS at every mode and corner | **SIGNOFF FAIL** on the second routed pass: slack, electrical, routing, crossings, sdc and constrained fail, gatesim, rtl and clocks stay open in signoff/pending; lvs, drc, equiv, bench, coverage, mutants, power, ir, grid, placement and 9 more pass | second routed pass: bfbb363, flow 600bcd0, signoff run at 3ba3e5f (runs/routed-bfbb363.rst); first pass at d1c2084 |
 
 The block is **not signed off**. Every miss stands in signoff/pending with its figure.
 
@@ -74,9 +74,10 @@ Open:
   synthesis with `-nofsm` passed the check.
 - Sign-off crossings failed on `u_apb.prdata[29]` to `scan_out[7]`, brought in by the func scan port delays; the
   configuration now lists it and a crossings run on the same database passes.
-- The first pass failed sign-off clocks on 233 ps of clock slew under the store queue's clock gates (60 ps at TT).
-  The clocks, sdc, constrained and exceptions checks of the second pass were still running when these records
-  were written.
+- Sign-off clocks fails on 219 ps of clock slew under the store queue's clock gates (60 ps at TT, 103 pins).
+- Sign-off sdc failed on the func-mode scan port delays, which no [[timing.port]] entry covered, and constrained
+  only on a pending row with nothing left under it. signoff/lsu.toml gives the scan ports their func budgets
+  since; no whole run has read it yet.
 - Weaknesses left in the frozen RTL are listed in doc/spec.rst, RTL freeze.
 
 The block is one flat level, so the flat timing check across a hierarchy does not apply.
