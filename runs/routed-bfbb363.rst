@@ -298,6 +298,10 @@ What was not run or not checked
 -------------------------------
 
 - The drc check ran on 72 of the 360 windows, its default sample.
+- The second pass's stages ran as their scripts with the commands that make gives, not through ``make signoff``
+  from a clean checkout. Its ``4_2_design.odb`` was written by the working copy of flow/repair.tcl right after
+  the scan enable chains, before the legalization that the committed script runs; the setup step legalized it.
+  Its detailed route ran on 10 threads, where mk/route.mk gives 8.
 - The first pass had no setup or hold repair, so its slack figures say nothing about the repair stages.
 - The clock gate split was judged after the tree only, before any repair.
 - No ECO has been run on a routed database, so the second pass keeps its one router marker and its hold misses.
