@@ -1604,7 +1604,9 @@ module lsu_tb;
     // permissions
     map_page(VPN_BASE + 36'(20), PPN_BASE + 28'(20 * 3), 1, 0);
     map_page(VPN_BASE + 36'(21), PPN_BASE + 28'(21 * 3), 0, 1);
-    earlier = core.replays[STATUS_FAULT];
+    // An operation that faults in the cycle of an older fault is flushed with it and faults again when reissued,
+    // so the faults the core raises are counted, not the status 6 results.
+    earlier = core.faults;
     for (int i = 0; i < 4; i++) begin
       op = core.store(va_of(20, i * 8), 3, random64());
       op.expect_fault = 1;
@@ -1614,8 +1616,8 @@ module lsu_tb;
       void'(core.store(va_of(21, i * 8 + 64), 3, random64()));
     end
     core.wait_idle();
-    if (core.replays[STATUS_FAULT] != earlier + 8)
-      fail($sformatf("%0d page faults, 8 expected", core.replays[STATUS_FAULT] - earlier));
+    if (core.faults != earlier + 8)
+      fail($sformatf("%0d page faults, 8 expected", core.faults - earlier));
     map_page(VPN_BASE + 36'(20), PPN_BASE + 28'(20 * 3));
     map_page(VPN_BASE + 36'(21), PPN_BASE + 28'(21 * 3));
     core.tlb_flush_all();

@@ -100,6 +100,7 @@ module lsu_tb_core
   int       violations;
   int       violation_serials[$];       // load named by each violation flush, in order
   int       reissues;
+  int       faults;                     // faulting operations dropped by their flush
   int       replays [8];
   int       results_done [8];           // per phase
   longint   first_result [8];
@@ -535,6 +536,7 @@ module lsu_tb_core
       end
     end else if (op == fault_op) begin
       ops.delete(position);
+      faults++;
     end
     split_op = null;
     fault_op = null;
