@@ -2,6 +2,7 @@ SHELL := /bin/bash
 BUILD := build
 THREADS ?= 8
 SIGNOFF := signoff run signoff/lsu.toml
+SIGNOFF_CORES ?= 6
 
 .PHONY: all ci ci-bench ci-model-tests ci-rtl-tests ci-early ci-floorplan signoff model clean picture picture-routed
 
@@ -31,7 +32,7 @@ ci-early: $(BUILD)/flow/3_place.odb
 
 signoff: final
 	@rm -f $(BUILD)/signoff.failed
-	$(SIGNOFF) || touch $(BUILD)/signoff.failed
+	$(SIGNOFF) -j $(SIGNOFF_CORES) --record || touch $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory signoff-scripts
 	@test ! -f $(BUILD)/signoff.failed || { echo "the signoff command failed"; exit 1; }
 

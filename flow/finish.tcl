@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $flow_threads
-read_db [file join $build_dir 5_3_eco.odb]
+read_db [file join $build_dir $::env(FLOW_FINISH_INPUT)]
 
 # POWER GRID ENDS
 # Where an M8 strap ends together with the M7 strap under it, at the north and south core edges, the M7 to M8 via

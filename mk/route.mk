@@ -20,7 +20,6 @@ final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 STAMP_GLOBAL_ROUTE := $(call flow_stamp,global_route,flow/global_route.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
 STAMP_GLOBAL_ROUTE_REPAIR := $(call flow_stamp,global_route_repair,flow/global_route_repair.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
 STAMP_DETAILED_ROUTE := $(call flow_stamp,detailed_route,flow/detailed_route.tcl $(FLOW_SETTINGS))
-STAMP_FINISH := $(call flow_stamp,finish,flow/finish.tcl scripts/stream_gds.py $(FLOW_SETTINGS))
 
 $(FLOW_DIR)/5_1_global_route.odb: $(ROUTE_INPUT) $(STAMP_GLOBAL_ROUTE)
 	$(call route_openroad,flow/global_route.tcl,$(FLOW_DIR)/5_1_global_route.log,$(ROUTE_THREADS))
@@ -58,6 +57,14 @@ $(FLOW_DIR)/eco_timing.txt: $(foreach step,$(addprefix before_,$(ECO_SCENES)) $(
 		$(addprefix check_,$(ECO_SCENES)) route $(addprefix final_,$(ECO_SCENES)),$(FLOW_DIR)/eco_$(step).txt)
 	cat $^ > $@
 
+# FINISH
+# The ECO route, read back from the database, met about 1.5 million markers in the router's first pass, both when
+# every net kept its guides and when only the changed nets had guides. Until it routes clean, the final database
+# comes from the detailed route, and ECO=1 takes it from the ECO stage.
+ECO ?= 0
+FINISH_INPUT := $(if $(filter 1,$(ECO)),5_3_eco.odb,5_2_route.odb)
+STAMP_FINISH := $(call flow_stamp,finish_$(basename $(FINISH_INPUT)),flow/finish.tcl scripts/stream_gds.py $(FLOW_SETTINGS))
+
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds &: \
-		$(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/eco_timing.txt $(STAMP_FINISH)
-	$(call route_openroad,flow/finish.tcl,$(FLOW_DIR)/6_final.log,$(ROUTE_THREADS))
+		$(FLOW_DIR)/$(FINISH_INPUT) $(if $(filter 1,$(ECO)),$(FLOW_DIR)/eco_timing.txt) $(STAMP_FINISH)
+	FLOW_FINISH_INPUT=$(FINISH_INPUT) $(call route_openroad,flow/finish.tcl,$(FLOW_DIR)/6_final.log,$(ROUTE_THREADS))
