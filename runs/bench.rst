@@ -46,5 +46,35 @@ names, with the other phase bit. The old rule called that store younger; the sto
 as older. The rule now makes the same index in the other phase a lap older, in the package, the queues' flush checks,
 the bench and the reference model, and the run passes.
 
-Mutants on commit f350ea1: 25 of 30 caught over all modules (bar 26) and 19 of 20 in control logic (bar 14). The
-survivors are listed in tb/pending.
+Mutants on commit f350ea1: 25 of 30 caught over all modules (bar 26) and 19 of 20 in control logic (bar 14).
+
+Mutant survivors
+----------------
+
+The sign-off mutant check on 06dc8e8 passed its bars with four survivors. Two of them got a test, and two cannot
+be seen at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - result
+   * - 1: ``fill_way[1]`` stuck at 1 in the pseudo-LRU update of ``lsu_tag_ctrl``
+     - caught by test=eviction, which now fills every set four times with no hit between the fills (the second
+       passes of crossing loads whose first pass replays with status 2) and requires each of the set's four dirty
+       lines to be written back once. The mutant fails in set 0 when applied to every set and in set 62 alone
+   * - 103: the arm of ``a_pipe0_older`` for a new operation on pipe 0 alone, in ``lsu_issue``
+     - caught by test=store_merge, which issues a store that waits in A behind an older load to its half and, a
+       cycle later, a younger load of the store's bytes on the other pipe; the load must forward without a
+       violation. The mutant is flagged in each pipe 0 round
+   * - 20: the shift hold of one data macro's chip enable stuck off
+     - not seen at the ports: the write enable is still held, so shift only reads that macro, and reset and the
+       tag walk follow every shift. The macro enable checker (``make macro-hold-rtl``) fails on it
+   * - 101: ``walk_set`` loaded with 4 instead of 0 while BIST runs
+     - equivalent at the ports: the first cycle after BIST sets ``walk_set`` to 0 again, so only one tag write of
+       the walk goes to set 4 before set 0, and the walk then writes all 64 sets. Shown by a traced BIST run, not
+       by a proof
+
+With both tests, bench (18 items), coverage (10 items) and mutants (2 items) pass, and survivors 20 and 101 are
+the only ones left. The eviction run takes about 2.2 s of the bench's 40 s. The new tests have not yet run on a
+netlist.

@@ -1278,6 +1278,44 @@ module lsu_tb;
         end
     core.wait_idle();
 
+    // A narrow store waits a cycle in A behind an older load to its half, and a younger load of the store's
+    // bytes follows one cycle later on the pipe that went ahead. The store is the older of the new pair, so
+    // the load waits and forwards from it in M1 without a violation. Both pipe assignments are tried.
+    for (int round = 0; round < 8; round++) begin
+      int pipe = round % 2;
+      int half = round / 2 % 2;
+      logic [47:0] line = va_of(4, 'h200 + round * 64);
+      logic [47:0] target = line + 48'(half * 8 + 2 + round / 4 * 2);
+      operation ahead;
+      operation waiting;
+      operation younger;
+      int earlier;
+      int waited = 0;
+      void'(core.store(line + 48'(half * 8), 3, random64()));
+      void'(core.load(line + 48'(half * 8 + 16), 3));
+      core.wait_idle();
+
+      // the pair, then the load
+      earlier = core.violations;
+      ahead = core.load(line + 48'(half * 8 + 16), 3);
+      waiting = core.store(target, 1, random64());
+      younger = core.load(target, 1);
+      ahead.pipe = pipe;
+      waiting.pipe = 1 - pipe;
+      younger.pipe = pipe;
+      while (younger.issue_cycle < 0 && waited < 50) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waiting.issue_cycle != ahead.issue_cycle || younger.issue_cycle != ahead.issue_cycle + 1)
+        fail($sformatf("bench: issue cycles %0d, %0d and %0d, not a pair and then one load", ahead.issue_cycle,
+                       waiting.issue_cycle, younger.issue_cycle));
+      core.wait_idle();
+      if (core.violations != earlier)
+        fail($sformatf("%s, issued a cycle after the older %s waited in A, was flagged instead of forwarded",
+                       core.describe(younger), core.describe(waiting)));
+    end
+
     // a second virtual page on the same physical page
     map_page(VPN_BASE + 36'(PAGES + 1), PPN_BASE + 28'(2 * 3));
     for (int i = 0; i < 64; i++) begin
@@ -1386,9 +1424,65 @@ module lsu_tb;
     end
   endtask
 
+  // Four fills in a row with no hit between them must replace the four dirty lines of their set, one each,
+  // since a pseudo-LRU choice does not take a line just brought in while older ones stay. Each fill comes from
+  // the second pass of a crossing load whose first pass replays with status 2 on an uncommitted store, so no
+  // operation hits the line after it is written. Every set is tried, because each has replacement bits of
+  // its own.
+  task automatic fills_without_hits(int set);
+    logic [33:0] dirty_lines[$];
+    int earlier[$];
+
+    // dirty lines in the set, and modified lines in the set below for the first passes
+    for (int page = 0; page < 4; page++) begin
+      void'(core.store(va_of(page, set * 64), 3, random64()));
+      dirty_lines.push_back(line_of(page, set * 64));
+    end
+    for (int page = 4; page < 8; page++) void'(core.store(va_of(page, set * 64 - 8), 3, random64()));
+    core.wait_idle();
+    foreach (dirty_lines[i]) earlier.push_back(l2.writebacks_of(dirty_lines[i]));
+
+    // partial stores held uncommitted, then one crossing load at a time
+    core.stop_commit = 1;
+    for (int page = 4; page < 8; page++) void'(core.store(va_of(page, set * 64 - 2), 1, random64()));
+    for (int page = 4; page < 8; page++) begin
+      logic [33:0] filled = line_of(page, set * 64);
+      int reads = l2.reads_of(filled);
+      operation crossing = core.load(va_of(page, set * 64 - 4), 3);
+      int waited = 0;
+      while ((crossing.state != OP_WAIT_DRAIN || l2.reads_of(filled) == reads) && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (crossing.state != OP_WAIT_DRAIN || crossing.replays != 1 || l2.reads_of(filled) != reads + 1)
+        fail($sformatf("bench: %s did not replay once with status 2 and read line %h", core.describe(crossing),
+                       filled));
+      while (!l2.quiet()) @(posedge l2_clk);
+    end
+    foreach (dirty_lines[i])
+      if (l2.writebacks_of(dirty_lines[i]) != earlier[i] + 1)
+        fail($sformatf("line %h of set %0d was written back %0d times over four fills with no hit, not once",
+                       dirty_lines[i], set, l2.writebacks_of(dirty_lines[i]) - earlier[i]));
+    core.stop_commit = 0;
+    core.wait_idle();
+  endtask
+
+  // Set 0 takes its first passes from set 63 of the pages below, so it runs alone on an empty cache. Each later
+  // set then finds the lines of its first passes held from the set before, and its own set still empty. The
+  // pages are refilled first, because a second pass that misses the micro-TLB gives status 3.
+  task automatic replacement_in_every_set();
+    for (int page = 0; page < 8; page++) core.prefill(va_of(page, 0));
+    core.wait_idle();
+    fills_without_hits(0);
+    maintenance(2);
+    for (int set = 1; set < 64; set++) fills_without_hits(set);
+    maintenance(2);
+  endtask
+
   task automatic test_eviction();
     int earlier;
     start_up();
+    replacement_in_every_set();
 
     // four modified lines in set 9, then misses with a store queued on one of them
     for (int page = 0; page < 4; page++) void'(core.store(va_of(page, 'h240), 3, random64()));

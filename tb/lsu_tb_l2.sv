@@ -47,6 +47,7 @@ module lsu_tb_l2
   int           directory [logic [33:0]];
   logic         may_write_back [logic [33:0]];
   int           read_count [logic [33:0]];
+  int           writeback_count [logic [33:0]];
 
   function automatic logic [511:0] line_data(logic [33:0] line);
     logic [511:0] data;
@@ -61,6 +62,10 @@ module lsu_tb_l2
 
   function automatic int reads_of(logic [33:0] line);
     return read_count.exists(line) ? read_count[line] : 0;
+  endfunction
+
+  function automatic int writebacks_of(logic [33:0] line);
+    return writeback_count.exists(line) ? writeback_count[line] : 0;
   endfunction
 
   // Copies the image into the program-order model, for after the unit lost its dirty lines.
@@ -204,6 +209,7 @@ module lsu_tb_l2
         may_write_back[message.line] = 0;
         directory[message.line] = STATE_NONE;
         writebacks++;
+        writeback_count[message.line] = writebacks_of(message.line) + 1;
         ack.kind = RSP_WRITEBACK_ACK;
         ack.id = message.id;
         ack.line = message.line;
