@@ -301,6 +301,35 @@ with nothing left under them, which signoff/pending no longer holds. The func SD
 ``pclk`` scan link was narrowed to the lockup latches after this run (e44131d), because on a placed database it
 matched no path; on the routed block it covers the same link.
 
+Page fault count of test=tlb
+----------------------------
+
+The one gate simulation miss of the third pass (test=tlb from seed 2, "9 page faults, 8 expected") was a bench
+error, not a register that starts at random. The count follows ``+verilator+seed`` alone: on the RTL, seed 2 fails
+with registers from zero, from ones and at random, its traces are the same in each, and seeds 1 and 3 to 12 pass in
+every fill. In the permissions block two loads to the page without read permission issue two cycles apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 5071
+     - load 283 (face00015010) issues on pipe 1; a line fill is in flight
+   * - 5073
+     - load 287 (face00015018) issues on pipe 0
+   * - 5082
+     - both report status 6 in the same cycle; the bench flushes from 283, which kills 287
+   * - 5086, 5091
+     - 287 is reissued and faults again, and its own flush drops it
+
+Each operation that no flush kills gets one result (interface document, Results), so 287 reports twice and
+the design is right. The bench counted status 6 results, so it saw 9. It now counts the faulting operations that
+their own flush drops (06dc8e8), and the check still fails on a fault too many, a fault too few or a faulting
+operation that completes. test=tlb passes from seeds 1 to 12 with registers from zero and at random, and the twelve
+runs of the design file pass with the old and the new bench alike. The gate simulation of the netlist is judged
+again in the release run.
+
 Scan enable pins
 ----------------
 
