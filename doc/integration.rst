@@ -75,6 +75,30 @@ and ``max_clock_tree_path`` arcs of the Liberty models, and ``make views-compare
 SoC's tree must take these as the sink delay of the pin, so that its own registers are clocked together with the
 block's. ``clk`` also reaches the sixteen clock pins of the SRAMs, so its figures are estimates (see Hand-off views).
 
+Release 1.0 measures these insertion delays from each pin to its registers with the SPEF of its views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS (min to max)
+     - FF (min to max)
+   * - ``clk``
+     - 507.7 to 612.7 ps
+     - 288.5 to 371.0 ps
+   * - ``clk_l2``
+     - 514.7 to 558.3 ps
+     - 287.0 to 314.9 ps
+   * - ``pclk``
+     - 97.2 to 98.9 ps
+     - 54.0 to 55.8 ps
+   * - ``test_clk`` to the scan flops, by group
+     - 695.0 to 811.4 ps
+     - 389.6 to 465.6 ps
+
+The late end of ``clk`` is set by the SRAM clock pins and a few store queue flops, which the clock plan does not
+yet meet in this release.
+
 Resets
 ------
 
@@ -400,15 +424,17 @@ chains from the file. ``make views-scan-fault`` must see the comparison fail whe
 Known limits
 ------------
 
-Open items of the sign-off run (the pending list of the sign-off configuration), as they stand for the third
-routed pass:
+Release 1.0 is not signed off. Its open items, as the pending list of the sign-off configuration holds them:
 
-- func setup at SS misses by 119 ps from the issue port through the address add into the A register
-- hold misses of up to 8 ps in func, 25 ps in capture and 1 ps in shift, with no repair after routing
-- 61 pins over the 0.32 ns slew limit at SS
-- one gate simulation run (test=tlb from seed 2) counts one page fault too many, also on the RTL from a random start
-- the stock clock tree of that pass has 188.9 ps of clock slew at TT on 208 store queue flops and misses the project's
-  clock plan on ``clk`` skew (93 ps at SS)
+- func setup at SS misses by 60.9 ps on 412 endpoints, worst from the store queue's drain select into the data
+  macros' write data
+- hold misses of up to 8.9 ps in func and 6.9 ps in capture and shift, into the L2 interface's entry and probe banks,
+  with no repair after routing
+- 81 pins over the 0.32 ns slew limit at SS
+- 68.3 ps of clock slew at TT on 33 store queue flops, and a ``clk`` skew of 105 ps at SS against the clock plan's
+  60 ps
+- the sign-off exceptions check reports the two scan link exceptions as matching no path, while our own timing shows
+  them bounding the ``clk_l2`` to ``pclk`` link
 
 Limits of the views:
 

@@ -169,3 +169,13 @@ clocks. DRC here is the detailed router's marker count.
      - not routed
      - 57%, 18,731 um2
      - closure-passes.rst
+   * - release 1.0
+     - 6deebe6, clean clone, ``make -j2 signoff``
+     - GDS, views, whole sign-off run and own scripts (12,695 s)
+     - -60.9 ps (sign-off, func SS)
+     - -4.65 ns
+     - -8.9 ps func FF; -6.9 ps capture and shift SS
+     - 0
+     - 27,379 first-pass markers, 0 after 5 passes (4,547 s); sign-off drc pass
+     - 56.99%, 85,720 cells
+     - release-1.0.rst
