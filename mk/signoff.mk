@@ -16,10 +16,10 @@ CHECK_IR_SPEF = $(if $(wildcard $(CHECK_SPEF_SS)),CHECK_SPEF=$(CHECK_SPEF_SS))
 check_run = python3 scripts/check_run.py $(1) $(CHECK_DIR) -- $(2)
 
 CHECKS := slvt_share utilization_outline m7_reservation ir_drop_shift shift_stagger reset_xcheck scan_chains \
-	clock_tree
+	clock_tree scan_link
 
 .PHONY: signoff-scripts check-slvt-share check-utilization-outline check-m7-reservation check-ir-drop-shift \
-	check-shift-stagger check-reset-xcheck check-scan-chains check-clock-tree check-fault
+	check-shift-stagger check-reset-xcheck check-scan-chains check-clock-tree check-scan-link check-fault
 
 check-slvt-share:
 	$(call check_run,slvt_share,env $(CHECK_ENV) $(CHECK_OPENROAD) scripts/check_slvt_share.tcl)
@@ -39,6 +39,9 @@ check-shift-stagger:
 
 check-clock-tree:
 	$(call check_run,clock_tree,env $(CHECK_ENV) $(CHECK_SPEF_ENV) $(CHECK_OPENROAD) scripts/check_clock_tree.tcl)
+
+check-scan-link:
+	$(call check_run,scan_link,env $(CHECK_ENV) $(CHECK_SPEF_ENV) $(CHECK_OPENROAD) scripts/check_scan_link.tcl)
 
 check-reset-xcheck:
 	$(call check_run,reset_xcheck,$(MAKE) --no-print-directory reset-xcheck NETLIST=$(CHECK_FLOW)/6_final.v)
@@ -61,13 +64,13 @@ signoff-scripts: final views
 # FAULT CASES
 # Each check must fail on its bad input from tests/cases, written from CHECK_SOURCE: more than a quarter of the
 # cells in SLVT, a square core, a signal wire and a signal via on reserved M7 tracks with a wire on M8, VDD rails
-# without their vias to M3 over the westmost 38 um of the core, a group 2 flop behind thirty clock buffers, and ten
-# buffers between the group 0 clk_l2 mux and its tree.
+# without their vias to M3 over the westmost 38 um of the core, a group 2 flop behind thirty clock buffers, ten
+# buffers between the group 0 clk_l2 mux and its tree, and lockup latches with their outputs cut.
 CHECK_SOURCE ?= $(CHECK_ODB)
 CHECK_FAULT_DIR := $(BUILD)/signoff_scripts_fault
 CHECK_FAULTS := slvt_share:slvt_share_excess utilization_outline:utilization_outline_square \
 	m7_reservation:m7_reservation_faults ir_drop_shift:ir_drop_shift_west_vias shift_stagger:shift_stagger_late_flop \
-	clock_tree:clock_tree_late_l2_group
+	clock_tree:clock_tree_late_l2_group scan_link:scan_link_cut
 
 check-fault:
 	@mkdir -p $(CHECK_FAULT_DIR)
