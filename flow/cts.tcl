@@ -10,6 +10,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $synth_dont_use
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+set started [clock seconds]
+set cells_before [llength [$block getInsts]]
 
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the flops. Their clock
@@ -84,16 +86,23 @@ foreach item $sram_clocks {
 
 # TREE SINKS
 set_propagated_clock [all_clocks]
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
 estimate_parasitics -placement
 set buffer_master [[ord::get_db] findMaster $cts_leaf_buffer]
 set delay_master [[ord::get_db] findMaster $cts_delay_master]
+set trim_master [[ord::get_db] findMaster $cts_trim_master]
 set added_count 0
+
+proc place_at {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
 
 proc new_buffer {master prefix x y} {
     global block added_count
     set inst [odb::dbInst_create $block $master ${prefix}_[incr added_count]]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    place_at $inst $x $y
     return $inst
 }
 
@@ -102,16 +111,25 @@ proc new_net {} {
     return [odb::dbNet_create $block clock_tree_net_[incr added_count]]
 }
 
-# Flop clock pins of the clocks given, with their latency in ps at the slow corner, midway between early and late
+# New and moved cells are legalized before every measurement, so that each one reads the wires it will keep.
+proc legalize {} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Late rising arrival at the slow corner in ps, less the clock's edge, at every edge-triggered register of the
+# clocks given, SRAM clock pins included. The clock tree check reads the same figure.
 proc sink_latencies {clocks} {
     set corner [lindex $::cts_corners 0]
+    sta::worst_slack_cmd max
     set found {}
-    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-        if {$clock ni $clocks} continue
-        dict for {pin corners} $pins {
+    foreach clock $clocks {
+        set key [list $clock $corner rise]
+        foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+            set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+            if {![dict exists $times $key]} continue
             set iterm [sta::sta_to_db_pin $pin]
-            if {![matches_any [[[$iterm getInst] getMaster] getName] $::scan_flop_masters]} continue
-            dict set found $iterm [expr {[dict get $corners $corner] * 1e12}]
+            dict set found $iterm [expr {[dict get $times $key] * 1e12}]
             dict set ::sink_clocks $iterm $clock
         }
     }
@@ -135,19 +153,26 @@ proc root_mux {iterm} {
     }
 }
 
-proc sta_pin {iterm} { return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
-
 proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
+
+proc median {values} { return [lindex [lsort -real $values] [expr {[llength $values] / 2}]] }
+
+proc mean_of {latencies iterms} {
+    return [mean [lmap iterm $iterms { if {![dict exists $latencies $iterm]} continue; dict get $latencies $iterm }]]
+}
 
 # LEAF SLEW
 # Some leaf buffers stand far from their flops (one drove store queue flops 60 to 80 um away, 215 ps of slew at
-# the typical corner). Such a leaf is split by location until each part spans at most cts_leaf_span, and each part
-# gets a buffer of its own at its centre. A second pass catches parts that hold an SRAM clock pin.
-proc split_by_location {iterms} {
+# the typical corner). The sinks of such a leaf are split by pin location until each part spans at most
+# cts_leaf_span, and an SRAM's clock pins make a part of their own. A leaf buffer is cloned, one copy a part at the
+# part's centre, so the flops stay at the tree's depth; a second buffer in series would make them late. Only a leaf
+# driven by a clock gate or a mux takes buffers behind its driver. A slow leaf that needs no split has its buffer
+# moved to its sinks, and upsized on the second pass.
+proc split_sinks {iterms} {
     set xs {}
     set ys {}
     foreach iterm $iterms {
-        lassign [centre [[$iterm getInst] getBBox]] x y
+        lassign [centre [$iterm getBBox]] x y
         lappend xs $x
         lappend ys $y
     }
@@ -161,99 +186,247 @@ proc split_by_location {iterms} {
     foreach iterm $iterms x $xs y $ys { lappend keyed [list [expr {$axis ? $y : $x}] $iterm] }
     set keyed [lsort -integer -index 0 $keyed]
     set half [expr {[llength $keyed] / 2}]
-    return [concat [split_by_location [lmap item [lrange $keyed 0 [expr {$half - 1}]] { lindex $item 1 }]] \
-        [split_by_location [lmap item [lrange $keyed $half end] { lindex $item 1 }]]]
+    return [concat [split_sinks [lmap item [lrange $keyed 0 [expr {$half - 1}]] { lindex $item 1 }]] \
+        [split_sinks [lmap item [lrange $keyed $half end] { lindex $item 1 }]]]
 }
 
-for {set pass 0} {$pass < 2} {incr pass} {
+proc split_by_location {iterms} {
+    set flops {}
+    set macros [dict create]
+    foreach iterm $iterms {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            dict lappend macros [$inst getName] $iterm
+        } else {
+            lappend flops $iterm
+        }
+    }
+    set parts {}
+    dict for {name pins} $macros { lappend parts [lindex [split_sinks $pins] 0] }
+    if {[llength $flops]} { lappend parts {*}[split_sinks $flops] }
+    return $parts
+}
+
+proc drive_part {inst iterms} {
+    set output [new_net]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$inst findITerm Y] connect $output
+}
+
+set resize_master [[ord::get_db] findMaster $cts_leaf_resize]
+for {set pass 0} {$pass < $cts_slew_passes} {incr pass} {
     set slow_nets {}
     foreach pin [all_registers -clock_pins] {
         if {[get_property $pin slew_max] <= $cts_leaf_slew} continue
         set net [[sta::sta_to_db_pin $pin] getNet]
         if {$net ni $slow_nets} { lappend slow_nets $net }
     }
-    set split_count 0
+    set counts [dict create cloned 0 moved 0 resized 0 inserted 0]
     foreach net $slow_nets {
+        set driver [[$net getFirstOutput] getInst]
         set sinks [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
-        foreach part [split_by_location $sinks] {
-            lassign $part iterms x y
-            set inst [new_buffer $buffer_master clock_leaf $x $y]
-            set output [new_net]
-            foreach iterm $iterms {
-                $iterm disconnect
-                $iterm connect $output
+        set parts [split_by_location $sinks]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            foreach part $parts {
+                lassign $part iterms x y
+                set inst [new_buffer $buffer_master clock_leaf $x $y]
+                [$inst findITerm A] connect $net
+                drive_part $inst $iterms
+                dict incr counts inserted
             }
-            [$inst findITerm A] connect $net
-            [$inst findITerm Y] connect $output
-            incr split_count
+            continue
+        }
+        set input [[$driver findITerm A] getNet]
+        foreach part [lrange $parts 1 end] {
+            lassign $part iterms x y
+            set inst [new_buffer [$driver getMaster] clock_leaf $x $y]
+            [$inst findITerm A] connect $input
+            drive_part $inst $iterms
+            dict incr counts cloned
+        }
+        lassign [lindex $parts 0] iterms x y
+        place_at $driver $x $y
+        dict incr counts moved
+        if {$pass > 0 && [llength $parts] == 1 && [$driver getMaster] ne $resize_master} {
+            $driver swapMaster $resize_master
+            dict incr counts resized
         }
     }
-    puts "CTS [llength $slow_nets] leaf nets over $cts_leaf_slew ps of slew, $split_count buffers by their sinks"
-    estimate_parasitics -placement
+    puts "CTS pass $pass: [llength $slow_nets] leaf nets over $cts_leaf_slew ps of slew; [dict get $counts cloned]\
+        buffers cloned, [dict get $counts moved] moved, [dict get $counts resized] resized,\
+        [dict get $counts inserted] inserted behind gates"
+    if {![llength $slow_nets]} break
+    legalize
 }
 
 # DELAY CHAINS
 # A chain of delay buffers goes behind a driver or in front of a load, and every other pin keeps its net.
 proc insert_chain {iterm count {master ""}} {
     if {$master eq ""} { set master $::delay_master }
-    set location [[$iterm getInst] getLocation]
+    lassign [centre [[$iterm getInst] getBBox]] x y
     set net [$iterm getNet]
     set spliced [new_net]
     $iterm disconnect
     $iterm connect $spliced
     lassign [expr {[$iterm isOutputSignal] ? [list $spliced $net] : [list $net $spliced]}] previous last
     for {set k 0} {$k < $count} {incr k} {
-        set inst [new_buffer $master clock_delay {*}$location]
+        set inst [new_buffer $master clock_delay $x $y]
         [$inst findITerm A] connect $previous
         set previous [expr {$k == $count - 1 ? $last : [new_net]}]
         [$inst findITerm Y] connect $previous
     }
 }
 
-# Raises every set of sinks whose mean latency lies more than the tolerance below its target. The first round
-# takes the delay of one buffer from the settings, and later rounds take what the set moved.
-proc balance {label clocks sets tolerance} {
+# The delay buffer next to the pin in a chain of the pin's own, or ""
+proc chain_neighbour {iterm} {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+        set loads [lmap other [$net getITerms] { if {[$other isOutputSignal]} continue; set other }]
+        if {[llength $loads] != 1} { return "" }
+        set inst [[lindex $loads 0] getInst]
+    } else {
+        if {[llength [$net getITerms]] != 2 || [$net getFirstOutput] eq "NULL"} { return "" }
+        set inst [[$net getFirstOutput] getInst]
+    }
+    if {![string match clock_delay_* [$inst getName]]} { return "" }
+    if {[$inst getMaster] ni [list $::delay_master $::trim_master]} { return "" }
+    return $inst
+}
+
+proc chain_of {iterm} {
+    set chain {}
+    set pin $iterm
+    while {[set inst [chain_neighbour $pin]] ne ""} {
+        lappend chain $inst
+        set pin [$inst findITerm [expr {[$iterm isOutputSignal] ? "Y" : "A"}]]
+    }
+    return $chain
+}
+
+proc remove_chain_buffer {iterm} {
+    set inst [chain_neighbour $iterm]
+    if {$inst eq ""} { return 0 }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    lassign [expr {[$iterm isOutputSignal] ? [list $input $output] : [list $output $input]}] spliced kept
+    $iterm disconnect
+    odb::dbInst_destroy $inst
+    $iterm connect $kept
+    odb::dbNet_destroy $spliced
+    return 1
+}
+
+# Offsets under half a delay buffer are trimmed by the threshold of the chain's buffers, cts_trim_step a buffer.
+# A set that is over with no slow buffer left gives back one buffer and slows the rest, if its chain is long enough.
+proc trim_chain {iterm offset step} {
+    set chain [chain_of $iterm]
+    set swaps [expr {int(round($offset / $::cts_trim_step))}]
+    set removed 0
+    if {$swaps < 0 && [lsearch -exact [lmap inst $chain { $inst getMaster }] $::trim_master] < 0} {
+        set swaps [expr {int(round(($offset + $step) / $::cts_trim_step))}]
+        if {![llength $chain] || [llength $chain] - 1 < $swaps} { return 0 }
+        set removed [remove_chain_buffer $iterm]
+        set chain [chain_of $iterm]
+    }
+    set masters [list $::delay_master $::trim_master]
+    lassign [expr {$swaps > 0 ? $masters : [lreverse $masters]}] from to
+    set done 0
+    foreach inst $chain {
+        if {$done >= abs($swaps)} break
+        if {[$inst getMaster] ne $from} continue
+        $inst swapMaster $to
+        incr done
+    }
+    return [expr {$done + $removed}]
+}
+
+# Brings every set of sinks to within the tolerance of its target, the latest set of its group less the margin.
+# The latest set is taken each round from the sets that hold no chain of this balance, since the chains' loads and
+# legalization move the untouched sets too. A set below its target takes a chain and a set above it gives back
+# buffers of its own chain. The first round takes the delay of one buffer from the settings, and later rounds take
+# the median of what the changed sets moved a buffer.
+proc balance {label clocks sets margin tolerance} {
+    set step $::cts_delay_step
     set before [dict create]
-    set count [dict create]
+    set changed [dict create]
+    set touched [dict create]
     for {set round 0} {$round < $::cts_balance_rounds} {incr round} {
         set latencies [sink_latencies $clocks]
-        set added 0
-        set worst 0.0
+        set moves {}
+        set now [dict create]
+        set latest [dict create]
+        set reference [dict create]
         dict for {key item} $sets {
-            lassign $item pin iterms target
-            set now [mean [lmap iterm $iterms { dict get $latencies $iterm }]]
-            set per_buffer $::cts_delay_step
-            if {[dict exists $count $key]} {
-                set per_buffer [expr {($now - [dict get $before $key]) / double([dict get $count $key])}]
-                if {$per_buffer < 1.0} { error "a delay buffer moved $label $key by only $per_buffer ps" }
-                dict unset count $key
+            set group [lindex $item 2]
+            set value [mean_of $latencies [lindex $item 1]]
+            dict set now $key $value
+            if {![dict exists $latest $group] || $value > [dict get $latest $group]} {
+                dict set latest $group $value
             }
-            dict set before $key $now
-            set short [expr {$target - $now}]
-            set worst [expr {max($worst, $short)}]
-            if {$short <= $tolerance} continue
-            set more [expr {max(1, int(round($short / $per_buffer)))}]
-            insert_chain $pin $more
-            dict set count $key $more
-            incr added $more
+            if {[dict exists $changed $key]} {
+                lappend moves [expr {($value - [dict get $before $key]) / double([dict get $changed $key])}]
+            }
+            if {[dict exists $touched $key]} continue
+            if {![dict exists $reference $group] || $value > [dict get $reference $group]} {
+                dict set reference $group $value
+            }
         }
-        puts [format "CTS %s round %d: %.1f ps short at most, %d delay buffers" $label $round $worst $added]
-        if {!$added} break
-        estimate_parasitics -placement
+        set targets [dict merge $latest $reference]
+        if {[llength $moves]} { set step [median $moves] }
+        if {$step < 1.0} { error "a delay buffer moved $label by only $step ps" }
+        set before $now
+        set changed [dict create]
+        set short 0.0
+        set over 0.0
+        set added 0
+        set removed 0
+        set trimmed 0
+        dict for {key item} $sets {
+            lassign $item pin iterms group
+            set offset [expr {[dict get $targets $group] - $margin - [dict get $now $key]}]
+            set short [expr {max($short, $offset)}]
+            set over [expr {max($over, -$offset)}]
+            if {abs($offset) <= $tolerance} continue
+            set count [expr {int(round($offset / $step))}]
+            if {$count > 0} {
+                insert_chain $pin $count
+                dict set changed $key $count
+                dict set touched $key 1
+                incr added $count
+            } elseif {$count < 0} {
+                set taken 0
+                while {$taken < -$count && [remove_chain_buffer $pin]} { incr taken }
+                if {$taken} { dict set changed $key [expr {-$taken}] }
+                incr removed $taken
+            } else {
+                set done [trim_chain $pin $offset $step]
+                if {$done} { dict set touched $key 1 }
+                incr trimmed $done
+            }
+        }
+        puts [format "CTS %s round %d: %.1f ps short and %.1f ps over at most, %.1f ps a buffer, %d delay buffers\
+            added, %d removed, %d trimmed" $label $round $short $over $step $added $removed $trimmed]
+        if {!$added && !$removed && !$trimmed} break
+        legalize
     }
 }
 
 # LEAF BALANCE
-# Each group clock mux starts a tree of its own. Inside a tree, leaves whose flops sit more than the tolerance below
-# the tree's quantile take a chain at their buffer's input, or behind a clock gate that drives flops itself. Leaves
-# above it stay as they are.
+# Each group clock mux starts a tree of its own. Inside a tree, every leaf comes to within the tolerance of the
+# latest leaf less the tolerance, through a chain at its buffer's input, or behind a clock gate that drives flops
+# itself.
 set latencies [sink_latencies $cts_balanced_clocks]
 set roots [dict create]
+set root_clocks [dict create]
 set leaf_members [dict create]
 dict for {iterm latency} $latencies {
     set mux [root_mux $iterm]
     if {$mux eq ""} { error "[[$iterm getInst] getName] is on no group clock mux" }
     dict lappend roots [$mux getName] $iterm
+    dict set root_clocks [$mux getName] [dict get $sink_clocks $iterm]
     dict lappend leaf_members [[$iterm getNet] getName] $iterm
 }
 set leaf_sets [dict create]
@@ -262,27 +435,30 @@ dict for {name iterms} $leaf_members {
     set inst [[[$block findNet $name] getFirstOutput] getInst]
     if {[matches_any [$inst getName] $cts_group_muxes]} continue
     set pin [lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
-    if {[matches_any [[$inst getMaster] getName] [concat $cts_buffers $cts_leaf_buffer]]} { set pin [$inst findITerm A] }
+    if {[string match BUF* [[$inst getMaster] getName]]} { set pin [$inst findITerm A] }
     set root [[root_mux [lindex $iterms 0]] getName]
     dict set leaf_sets $name [list $pin $iterms $root]
-    dict lappend leaf_means $root [list [mean [lmap iterm $iterms { dict get $latencies $iterm }]] [llength $iterms]]
+    dict lappend leaf_means $root [mean_of $latencies $iterms]
 }
-set targets [dict create]
-dict for {root items} $leaf_means {
-    set ranked [lsort -real -index 0 $items]
-    set total [tcl::mathop::+ {*}[lmap item $ranked { lindex $item 1 }]]
-    set counted 0
-    foreach item $ranked {
-        lassign $item target size
-        incr counted $size
-        if {$counted >= $cts_leaf_quantile * $total} break
+
+proc report_leaves {label} {
+    set latencies [sink_latencies $::cts_balanced_clocks]
+    set means [dict create]
+    dict for {name item} $::leaf_sets { dict lappend means [lindex $item 2] [mean_of $latencies [lindex $item 1]] }
+    dict for {root values} $means {
+        set pins [lmap iterm [dict get $::roots $root] { dict get $latencies $iterm }]
+        puts [format "CTS %s %s: %d leaves, leaf means %.1f to %.1f ps, pins %.1f to %.1f ps, mean %.1f ps" $label \
+            $root [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+            [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] [mean $pins]]
     }
-    dict set targets $root $target
-    puts [format "CTS %s: %d flops, %d leaves, leaf means %.1f to %.1f ps, target %.1f ps" $root \
-        [llength [dict get $roots $root]] [llength $items] [lindex $ranked 0 0] [lindex $ranked end 0] $target]
 }
-dict for {name item} $leaf_sets { dict set leaf_sets $name [lreplace $item 2 2 [dict get $targets [lindex $item 2]]] }
-balance leaves $cts_balanced_clocks $leaf_sets $cts_leaf_tolerance
+
+dict for {root values} $leaf_means {
+    puts [format "CTS %s: %d pins, %d leaves, leaf means %.1f to %.1f ps" $root [llength [dict get $roots $root]] \
+        [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+balance leaves $cts_balanced_clocks $leaf_sets $cts_leaf_tolerance $cts_leaf_tolerance
+report_leaves "after leaf balance"
 
 # The mux input whose net comes, through buffers and inverters, from the pin or the flop given
 proc mux_input {inst source} {
@@ -309,23 +485,23 @@ proc mux_input {inst source} {
 set latencies [sink_latencies $cts_synchronous_clocks]
 set means [dict create]
 dict for {root iterms} $roots {
-    set clock [dict get $sink_clocks [lindex $iterms 0]]
-    if {$clock ni $cts_synchronous_clocks} continue
-    dict set means $root [mean [lmap iterm $iterms { dict get $latencies $iterm }]]
+    if {[dict get $root_clocks $root] ni $cts_synchronous_clocks} continue
+    dict set means $root [mean_of $latencies $iterms]
 }
-set target [tcl::mathfunc::max {*}[dict values $means]]
 set input_sets [dict create]
 dict for {root root_mean} $means {
-    set iterms [dict get $roots $root]
-    set pin [mux_input [$block findInst $root] [dict get $sink_clocks [lindex $iterms 0]]]
-    dict set input_sets $root [list $pin $iterms $target]
-    puts [format "CTS %s: %s mean %.1f ps" $root [dict get $sink_clocks [lindex $iterms 0]] $root_mean]
+    set clock [dict get $root_clocks $root]
+    set pin [mux_input [$block findInst $root] $clock]
+    dict set input_sets $root [list $pin [dict get $roots $root] functional]
+    puts [format "CTS %s: %s mean %.1f ps" $root $clock $root_mean]
 }
-balance inputs $cts_synchronous_clocks $input_sets $cts_root_tolerance
+balance inputs $cts_synchronous_clocks $input_sets 0.0 $cts_root_tolerance
 
 # GROUP CLOCK DRIVERS
 # Each group clock flop in the divider drives its inverter across the block with its x1 output (560 ps of slew on
-# the group 0 clock). A tree buffer beside the flop takes that wire.
+# the group 0 clock). Tree buffers take that wire, one every cts_repeater_span on the way to the far loads. A single
+# buffer at the flop left about 100 ps of wire delay on group 0 at every corner, which the other groups' delay
+# buffers matched at SS but not at FF.
 set group_drivers {}
 dict for {root iterms} $roots {
     set net [[mux_input [$block findInst $root] $cts_group_clock_flops] getNet]
@@ -335,9 +511,37 @@ dict for {root iterms} $roots {
     set driver [$net getFirstOutput]
     if {$driver ni $group_drivers} { lappend group_drivers $driver }
 }
-foreach driver $group_drivers { insert_chain $driver 1 $buffer_master }
-puts "CTS [llength $group_drivers] group clock flops buffered"
-estimate_parasitics -placement
+set span [expr {$cts_repeater_span * $units}]
+foreach driver $group_drivers {
+    lassign [centre [[$driver getInst] getBBox]] x y
+    set loads [lmap iterm [[$driver getNet] getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    set far {}
+    foreach iterm $loads {
+        lassign [centre [$iterm getBBox]] load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) > $span / 2} { lappend far $iterm }
+    }
+    if {![llength $far]} { set far $loads }
+    set end_x [expr {round([mean [lmap iterm $far { lindex [centre [$iterm getBBox]] 0 }]])}]
+    set end_y [expr {round([mean [lmap iterm $far { lindex [centre [$iterm getBBox]] 1 }]])}]
+    set distance [expr {abs($end_x - $x) + abs($end_y - $y)}]
+    set count [expr {max(1, int(ceil($distance / $span)))}]
+    set output [new_net]
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    set previous [$driver getNet]
+    for {set k 0} {$k < $count} {incr k} {
+        set inst [new_buffer $buffer_master clock_repeater [expr {$x + ($end_x - $x) * $k / $count}] \
+            [expr {$y + ($end_y - $y) * $k / $count}]]
+        [$inst findITerm A] connect $previous
+        set previous [expr {$k == $count - 1 ? $output : [new_net]}]
+        [$inst findITerm Y] connect $previous
+    }
+    puts [format "CTS %s: %d of %d loads %.1f um away, %d repeaters" [[$driver getInst] getName] [llength $far] \
+        [llength $loads] [expr {$distance / double($units)}] $count]
+}
+legalize
 
 # SHIFT BALANCE
 # Every tree of every group, pclk included, comes up to the latest group clock through a chain at the mux input
@@ -345,36 +549,40 @@ estimate_parasitics -placement
 set latencies [sink_latencies $cts_group_clocks]
 set means [dict create]
 dict for {root iterms} $roots {
-    dict set means $root [mean [lmap iterm $iterms { dict get $latencies $iterm }]]
+    dict set means $root [mean_of $latencies $iterms]
 }
-set target [tcl::mathfunc::max {*}[dict values $means]]
 set group_sets [dict create]
 dict for {root root_mean} $means {
     set iterms [dict get $roots $root]
     set pin [mux_input [$block findInst $root] $cts_group_clock_flops]
-    dict set group_sets $root [list $pin $iterms $target]
-    puts [format "CTS %s: %s mean %.1f ps" $root [dict get $sink_clocks [lindex $iterms 0]] $root_mean]
+    dict set group_sets $root [list $pin $iterms shift]
+    puts [format "CTS %s: shift mean %.1f ps" $root $root_mean]
 }
-balance groups $cts_group_clocks $group_sets $cts_root_tolerance
-puts "CTS $added_count cells added after the tree"
+balance groups $cts_group_clocks $group_sets 0.0 $cts_root_tolerance
 
 # LEGALIZATION
-set_placement_padding -global -left $place_pad_left -right $place_pad_right
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 
+# TREE PROTECTION
+# The later repair steps read these marks from the database, so they cannot resize the tree's buffers or swap their
+# threshold. The group muxes and clock gates stay unmarked: electrical repair buffers their select and enable nets,
+# and stops with RSZ-3006 at a load pin that is dont_touch.
+set protected [get_cells -quiet {clkbuf_* delaybuf_* clock_leaf_* clock_delay_* clock_repeater_*}]
+set_dont_touch $protected
+puts "CTS [llength $protected] clock cells marked dont_touch"
+
 # TREE REPORT
-estimate_parasitics -placement
+report_leaves "final"
 foreach clock [concat $cts_balanced_clocks $cts_group_clocks] {
-    set values {}
-    dict for {clock_name pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-        if {$clock_name ne $clock} continue
-        dict for {pin corners} $pins { lappend values [expr {[dict get $corners [lindex $cts_corners 0]] * 1e12}] }
-    }
-    puts [format "CTS %s at %s: %d sinks, latency %.1f to %.1f ps, mean %.1f ps" $clock [lindex $cts_corners 0] \
-        [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
+    set values [dict values [sink_latencies [list $clock]]]
+    puts [format "CTS %s at %s: %d sinks, late latency %.1f to %.1f ps, skew %.1f ps, mean %.1f ps" $clock \
+        [lindex $cts_corners 0] [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] [mean $values]]
 }
+puts [format "CTS %d cells added, %.1f min" [expr {[llength [$block getInsts]] - $cells_before}] \
+    [expr {([clock seconds] - $started) / 60.0}]]
 report_clock_skew -setup
 report_clock_latency
 report_worst_slack -max

@@ -176,12 +176,16 @@ set cts_group_clock_flops {u_test_clock.*}
 set cts_leaf_slew 60.0                    ;# ps at SS
 set cts_leaf_span 20.0                    ;# um, width plus height of one leaf's sinks
 set cts_leaf_buffer BUFx12_ASAP7_75t_L
+set cts_leaf_resize BUFx16f_ASAP7_75t_L   ;# a slow leaf that needs no split, on the second pass
+set cts_slew_passes 2
 set cts_delay_master BUFx2_ASAP7_75t_L
-set cts_delay_step 19.0                   ;# ps a delay buffer at SS, first guess
-set cts_balance_rounds 3
+set cts_delay_step 20.0                   ;# ps a delay buffer adds at SS, late; later rounds measure it
+set cts_trim_master BUFx2_ASAP7_75t_R
+set cts_trim_step 6.5                     ;# ps the RVT delay buffer adds over the LVT one at SS, late
+set cts_balance_rounds 4
 set cts_root_tolerance 4.0                ;# ps
-set cts_leaf_quantile 0.95                ;# of the flops, by leaf latency
-set cts_leaf_tolerance 8.0                ;# ps
+set cts_leaf_tolerance 5.0                ;# ps
+set cts_repeater_span 50.0                ;# um between group clock repeaters
 
 # TIMING REPAIR
 # Setup at the slow corner only, where the fast one has 200 ps to spare. Hold in the test modes one corner at a

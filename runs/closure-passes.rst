@@ -385,3 +385,81 @@ Run by their ``check-*`` targets on the final database with the SPEF of the view
 The clock tree check judges the plan that the fourth pass builds; the third pass has the stock tree. BIST on the
 final netlist (``make bist-netlist``) passes in 5,121 cycles with ``BIST_STATUS`` 00010000, and with a bit of
 ``u_data_w1_h0`` stuck (``make bist-netlist-fault``) it reads fail bits 000000000100, that macro alone.
+
+Clock tree rework after release 1.0
+-----------------------------------
+
+The tree of the fourth pass and of release 1.0 missed its plan. Read one corner a session on the fourth pass's tree,
+``clk`` spread 473 to 552 ps at SS by the tree's own measure (midway arrival, flops only) and 92 ps by the clock tree
+check's (late arrival, every register pin with the SRAM clock pins). The causes found there:
+
+- The tree balanced to the 95% quantile of leaf latency with delay chains that can only add delay, so a few flops
+  behind two split buffers in series and the tag SRAM clock pins stayed 34 to 40 ps above the target.
+- The second slew pass added a series buffer on each slow leaf net (102 of them), about 20 to 25 ps each.
+- Chains assumed 19 ps a delay buffer where the buffers measure 18.7 to 30 ps at SS, were never shortened, and
+  were stacked at one spot and legalized after the last measurement, so the tree means drifted by 15 ps.
+- SRAM split buffers stood at the macro's centre, 21.5 um from its clock pins (79.5 ps of slew at TT).
+
+flow/cts.tcl now measures what the check measures, clones a slow leaf's buffer per part so its flops stay at the
+tree's depth (an SRAM's clock pins make a part of their own, its buffer at the pins), balances each set against the
+latest untouched set of its group with the measured buffer step, legalizes before every measurement, takes back
+overshoot, trims small offsets by swapping a chain buffer from LVT to RVT, adds a repeater every 50 um on the
+group clocks' long wires, and marks the tree buffers dont-touch. The clock muxes and gates stay unmarked, because
+the electrical repair cannot buffer in front of a dont-touch load (RSZ-3006). On the same placement, one corner a
+session with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth pass tree
+     - reworked tree
+   * - ``clk`` skew SS, FF
+     - 92.3, 64.6 ps
+     - 32.9, 32.4 ps
+   * - ``clk_l2`` skew SS, FF
+     - 45.4, 24.4 ps
+     - 22.1, 14.1 ps
+   * - ``clk_l2`` mean minus ``clk`` mean SS, FF
+     - +8.6, -3.2 ps
+     - +0.9, -9.0 ps
+   * - group means apart (shift) SS, FF
+     - 26.3, 24.0 ps
+     - 6.8, 9.5 ps
+   * - worst group insertion at SS
+     - 811.0 ps
+     - 762.1 ps
+   * - worst clock slew at TT, pins over 60 ps
+     - 79.5 ps, 3
+     - 54.1 ps, 0
+   * - cells, run time
+     - 3,834, 16.2 min
+     - 3,838, 15.3 min, 5.7 GB
+   * - clock tree check
+     - fails on 5 items
+     - passes
+
+The ``clk_l2`` mean sits 9.0 ps from ``clk`` at FF against the plan's 10 ps, because the ``clk_l2`` trees carry
+chains of about 200 ps at their mux inputs that shrink more at FF than the ``clk`` trunk.
+
+We then ran the reworked tree on the placement of release 1.0 through timing repair and the global route stages
+(build folder of its own, 4 threads). The repair figures against release 1.0 on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, func SS
+     - release 1.0
+     - reworked tree
+   * - setup repair at placement
+     - -178.1 -> -22.5 ps
+     - -189.4 -> -17.1 ps
+   * - global route
+     - -133.9 ps, hold -12.7 ps
+     - -82.5 ps, hold -21.3 ps
+   * - global route repair
+     - -51.1 ps (TNS -3.38 ns), hold -12.8 ps
+     - -44.4 ps (TNS -3.08 ns), hold -38.9 ps
+
+Setup gains 6.7 ps after the global route repair and hold at SS loses 26 ps there, which the ECO stage has to take.
+The reworked tree has not been routed, and its clock check has not been run on global-route or routed parasitics.

@@ -179,3 +179,13 @@ clocks. DRC here is the detailed router's marker count.
      - 27,379 first-pass markers, 0 after 5 passes (4,547 s); sign-off drc pass
      - 56.99%, 85,720 cells
      - release-1.0.rst
+   * - reworked tree, repair
+     - release placement, flow/cts.tcl after the release
+     - global route with setup repair
+     - -44.4 ps (func SS, global route)
+     - -3.08 ns
+     - -38.9 ps func SS after the global route repair (release: -12.8 ps)
+     - 0
+     - not routed
+     - clock tree check passes at the tree stage
+     - closure-passes.rst
