@@ -177,10 +177,49 @@ Run in the same clone on the release's final netlist after the sign-off run:
 The chain lengths are 1,302 and 1,301 (group 0), 1,303 and 1,303 (group 1), 1,314 and 1,313 (group 2), and
 1,291 and 1,291 (group 3), with one lockup latch in chains 1, 3 and 5 and two in chain 7.
 
+Timing models against the flat block
+------------------------------------
+
+``make views-compare`` in the same clone (322 s), worst difference model minus flat over every arc:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs
+     - SS
+     - FF
+   * - input setup (709 arcs)
+     - +47.4 ps at ``l2_req_ready``, optimistic
+     - +26.6 ps at ``iss_sq_id[6]``, optimistic
+   * - input hold (705 arcs)
+     - +34.6 ps at ``scan_in[2]``, optimistic
+     - +21.0 ps at ``scan_in[2]``, optimistic
+   * - clock-to-output, late (532 arcs)
+     - -32.9 ps at ``iss_ready``, pessimistic
+     - -19.6 ps at ``iss_ready``, pessimistic
+   * - clock-to-output, early
+     - +270.9 ps at ``iss_ready``, optimistic for hold
+     - +162.9 ps at ``iss_ready``, optimistic for hold
+   * - ``clk`` insertion in the model
+     - 425.3 to 601.3 ps
+     - 254.5 to 356.1 ps
+
+No path runs from an input straight to an output, in the flat block or the model. The optimistic input figures
+are the OCV derates that the models do not carry, and the early clock-to-output is the single arc per output
+(doc/integration.rst, Known limits).
+
+Fault cases of the own scripts
+------------------------------
+
+``make check-fault`` with the release's final database as the source: slvt_share, utilization_outline,
+m7_reservation, shift_stagger, clock_tree and scan_link each fail on their case. **ir_drop_shift passes its case**
+(VDD vias from M2 removed over the westmost 38 um of the core): the drop rises from 0.39% to 2.39%, under the 3%
+limit, so on this grid the case is no longer a bad enough input. Removing them over 76 um instead stopped the drop
+analysis (PSM-0069) before a verdict. The case stays as it is and is listed here as a miss; the check needs a case
+that it fails on this grid.
+
 Not run or not checked
 ----------------------
 
 - The ECO stage did not run: ``make final`` takes the detailed route until the ECO route routes clean.
-- ``make views-compare`` ran after the record was written; its figures are in doc/integration.rst only where they
-  say so.
 - The signoff command's lock check compared nothing in the clone.

@@ -85,8 +85,8 @@ Closed:
   failure and the test=tlb gate simulation run are closed in release 1.0. The issue-port path into the A register,
   which set func setup in the earlier passes (-119 ps), misses by 19.9 ps in release 1.0 (a timing session of our
   own on its database and SPEF).
-- The project's own checks each fail on their case in tests/cases/ (`make check-fault`, scan-sim-fault,
-  reset-xcheck-fault).
+- The project's own checks fail on their cases in tests/cases/ (`make check-fault`, scan-sim-fault,
+  reset-xcheck-fault), all but the IR drop check on release 1.0 (below).
 
 Open:
 
@@ -97,6 +97,8 @@ Open:
 - The release's tree misses its plan (`clk` skew 105 ps). The reworked flow/cts.tcl after the release measures
   32.9 ps at SS on the same placement and passes the clock tree check at the tree stage; it is not routed yet.
 - The exceptions check on the scan link exceptions (a `tool:` row).
+- The IR drop check passes its own fault case on the release's grid (2.39% against 3%), so it has no bad input
+  that it is seen to fail on this grid (runs/release-1.0.rst, Fault cases).
 
 The block is one flat level, so the flat timing check across a hierarchy does not apply.
 
