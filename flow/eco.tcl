@@ -38,28 +38,23 @@ if {$step_kind eq "route"} {
     set block [ord::get_db_block]
     set_routing_layers -signal $signal_layers -clock $clock_layers
 
-    # The routed stage's markers are cleared by routing their signal nets again.
-    set rerouted {}
-    set report [open [file join $build_dir 5_2_route_drc.rpt] r]
-    while {[gets $report line] >= 0} {
-        if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-        foreach source $sources {
-            if {![regexp {^net:(.+)$} $source -> name]} continue
-            set net [$block findNet $name]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                lappend rerouted $name
-            }
-        }
+    # Every signal and clock net is routed again from its guides, which the repair sessions brought up to date for
+    # the nets that they changed. Read back from the database, the router kept the wires of untouched nets but met
+    # about 1.5 million markers in its first pass, with or without their guides, so no wire is kept.
+    set rerouted 0
+    set unguided {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[llength [$net getGuides]] == 0} { lappend unguided [$net getName] }
+        incr rerouted
     }
-    close $report
-    puts "ECO wires removed from the routed stage's marker nets: $rerouted"
+    if {[llength $unguided]} { error "[llength $unguided] nets have no guides: [lrange $unguided 0 9]" }
+    puts "ECO $rerouted nets routed from their guides"
 
     set started [clock seconds]
     set violations_report [file join $build_dir 5_3_eco_drc.rpt]
-    # Nets that kept their wires are not ripped up, but the first passes still visit every clip of the block. At
-    # three threads the session passed 13 GB early in the first pass, in 7-gcell and in 3-gcell clips alike.
     detailed_route -droute_end_iter $droute_end_iteration -output_drc $violations_report -verbose 1
     set markers 0
     set counts [dict create]
@@ -74,7 +69,7 @@ if {$step_kind eq "route"} {
     set routed [design_is_routed]
 
     set report [open [file join $build_dir eco_route.txt] w]
-    puts $report [format "route: %d router markers, %s, %.1f min" $markers \
+    puts $report [format "route: %d nets, %d router markers, %s, %.1f min" $rerouted $markers \
         [expr {$routed ? "every net routed" : "some nets unrouted"}] [expr {([clock seconds] - $started) / 60.0}]]
     dict for {type count} $counts { puts $report "  $count $type" }
     close $report

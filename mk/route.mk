@@ -58,10 +58,9 @@ $(FLOW_DIR)/eco_timing.txt: $(foreach step,$(addprefix before_,$(ECO_SCENES)) $(
 	cat $^ > $@
 
 # FINISH
-# The ECO route, read back from the database, met about 1.5 million markers in the router's first pass, both when
-# every net kept its guides and when only the changed nets had guides. Until it routes clean, the final database
-# comes from the detailed route, and ECO=1 takes it from the ECO stage.
-ECO ?= 0
+# The final database comes from the ECO stage, whose route is a full detailed route from the updated guides (about
+# 100 minutes). ECO=0 takes it from the detailed route instead.
+ECO ?= 1
 FINISH_INPUT := $(if $(filter 1,$(ECO)),5_3_eco.odb,5_2_route.odb)
 STAMP_FINISH := $(call flow_stamp,finish_$(basename $(FINISH_INPUT)),flow/finish.tcl scripts/stream_gds.py $(FLOW_SETTINGS))
 

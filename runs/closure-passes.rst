@@ -463,3 +463,94 @@ We then ran the reworked tree on the placement of release 1.0 through timing rep
 
 Setup gains 6.7 ps after the global route repair and hold at SS loses 26 ps there, which the ECO stage has to take.
 The reworked tree has not been routed, and its clock check has not been run on global-route or routed parasitics.
+
+ECO stage on release 1.0
+------------------------
+
+The ECO route's 1.5 million markers were chased in two more runs on the third pass's database, each judged in the
+router's first pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - first pass
+   * - ECO database, guides kept only on the nets without wires (the others keep their wires)
+     - tracks assigned to the changed nets alone (32,887 vertical wires against 453,265), yet 1,544,793 markers
+       at 30%
+   * - routed database before the ECO, every wire kept, one net routed again
+     - 678 markers after the whole first pass
+
+So the markers come with the ECO's changes and not with reading wires back. Against the routed database the ECO
+database has 885 new cells, 764 resized, 68 moved and 2,999 nets without wires. Which of them the router trips on
+was not found. The route step now removes every signal and clock wire and routes all nets from their guides, which
+the repair sessions keep up to date for the nets that they change. It costs a full detailed route, and the final
+database then comes from the ECO stage.
+
+We ran the repairs and that route on release 1.0's routed database (build folder of its own, repairs at 4 threads,
+route at 8). The repairs, each on extracted parasitics with the changed nets still unwired:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - before
+     - after
+     - cells
+   * - func, SS and FF
+     - setup -60.9 ps at SS (TNS -4.57 ns), hold -7.1 ps at SS and -11.0 ps at FF
+     - setup +0.6 ps, hold +13.2 ps at SS and +5.0 ps at FF
+     - 297
+   * - capture FF
+     - hold -13.2 ps
+     - +5.1 ps
+     - 97
+   * - capture SS
+     - hold -0.9 ps
+     - +10.0 ps
+     - 3
+   * - shift FF
+     - hold +2.1 ps
+     - +5.1 ps
+     - 11
+   * - shift SS
+     - hold +12.0 ps
+     - unchanged
+     - 0
+
+The flow's func SS setup before the repairs equals the sign-off figure of release 1.0 (-60.9 ps).
+
+The route of all 86,482 nets from their guides met 27,429 markers in its first pass and none after the fifth
+(100.5 min at 8 threads, beside a CI run). The ECO stage's report steps on its database, one mode a session, with
+openrcx parasitics:
+
+::
+
+    final_func_ss      setup   -13.6 ps (TNS     -87.2, 20 endpoints)  hold    10.1 ps (TNS       0.0, 0 endpoints)  slew 0  capacitance 0
+    final_func_ff      setup   249.2 ps (TNS       0.0, 0 endpoints)  hold     0.3 ps (TNS       0.0, 0 endpoints)  slew 0  capacitance 0
+    final_capture_ss   setup   484.7 ps (TNS       0.0, 0 endpoints)  hold    13.5 ps (TNS       0.0, 0 endpoints)  slew 0  capacitance 0
+    final_capture_ff   setup   673.9 ps (TNS       0.0, 0 endpoints)  hold     3.0 ps (TNS       0.0, 0 endpoints)  slew 0  capacitance 0
+    final_shift_ss     setup   484.7 ps (TNS       0.0, 0 endpoints)  hold    13.5 ps (TNS       0.0, 0 endpoints)  slew 0  capacitance 0
+    final_shift_ff     setup   673.9 ps (TNS       0.0, 0 endpoints)  hold     3.0 ps (TNS       0.0, 0 endpoints)  slew 0  capacitance 0
+
+The signoff command on the finished database, with ``--only slack,electrical`` (491 s at ``-j 6``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - after the ECO stage
+   * - setup, func SS
+     - -60.9 ps, 412 endpoints, TNS -4.65 ns
+     - -13.6 ps, 22 endpoints, TNS -0.11 ns (``u_stq.m2_select_q[17]`` to ``u_stq.g_entry[4].data_q[23]``)
+   * - hold, every mode and corner
+     - misses of up to 8.9 ps on up to 49 endpoints
+     - passes
+   * - electrical slew
+     - 81 pins over 0.32 ns at SS
+     - passes
+
+Hold and slew are closed by the ECO stage, and ``make final`` now finishes from it (``ECO=0`` for the detailed
+route). The remaining setup miss sits in the store queue's merge select into its entry data. That database has the
+release's tree, not the reworked one, and the rest of the sign-off checks were not run on it; it is not a release.

@@ -189,3 +189,13 @@ clocks. DRC here is the detailed router's marker count.
      - not routed
      - clock tree check passes at the tree stage
      - closure-passes.rst
+   * - ECO stage on release 1.0
+     - 6deebe6 database, flow/eco.tcl with the full route
+     - ECO repairs, full route, fill; signoff ``--only slack,electrical``
+     - -13.6 ps (sign-off, func SS)
+     - -0.11 ns
+     - passes in every mode and corner
+     - 0
+     - 27,429 first-pass markers, 0 after 5 passes (100.5 min)
+     - 408 cells added by the repairs
+     - closure-passes.rst

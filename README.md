@@ -25,7 +25,7 @@ blue (flops darker), fill left out.
 | signed off | nothing as a whole; the passing checks are listed in the record |
 | rebuild | `git checkout v1.0 && make signoff` (threads are pinned in the makefiles) |
 
-Open items of the release, each a row of signoff/pending:
+Open items of release 1.0, each a row of signoff/pending at `v1.0`:
 
 | pending row | figure in release 1.0 |
 |---|---|
@@ -36,8 +36,11 @@ Open items of the release, each a row of signoff/pending:
 | `lsu:exceptions:paths` | tool: the check finds no path under the scan link exceptions, which our own timing session shows bounding the clk_l2 to pclk link (0.872 ns slack); `make check-scan-link` stands in |
 | `clock_tree` (own script) | `clk` skew 105.0 ps at SS and 82.5 ps at FF, group means 29.3 ps apart, two group insertions just over 800 ps |
 
-The ECO stage (flow/eco.tcl) is not in `make final`: its route step, read back from the database, met about 1.5
-million router markers. Commits after the tag are listed in runs/runs.rst.
+Release 1.0 finished from the detailed route, because the ECO stage's route step then met about 1.5 million router
+markers. After the release the ECO route routes every net again from the updated guides. On release 1.0's routed
+database it closed hold and slew and brought func setup to -13.6 ps on 22 endpoints (signoff `--only
+slack,electrical`), and `make final` now finishes from it; the hold and slew rows have left signoff/pending. That
+database is not a release (runs/closure-passes.rst, ECO stage on release 1.0).
 
 ## Targets and measured results
 
@@ -90,10 +93,11 @@ Closed:
 
 Open:
 
-- Func setup at SS (-60.9 ps) on the store queue's drain select into the data macros' write data, through a chain
-  of placement buffers on the long wires to the macro columns.
-- Hold misses of up to 9 ps and 81 slew pins with no repair after routing, because the ECO route does not yet
-  route clean.
+- Func setup at SS: -60.9 ps in release 1.0 on the store queue's drain select into the data macros' write data,
+  through a chain of placement buffers on the long wires to the macro columns; -13.6 ps on 22 endpoints after the
+  ECO stage, in the store queue's merge select into its entry data.
+- Hold misses of up to 9 ps and 81 slew pins in release 1.0, which had no repair after routing. The ECO stage
+  after the release closes both on the same database.
 - The release's tree misses its plan (`clk` skew 105 ps). The reworked flow/cts.tcl after the release measures
   32.9 ps at SS on the same placement and passes the clock tree check at the tree stage; it is not routed yet.
 - The exceptions check on the scan link exceptions (a `tool:` row).
@@ -109,7 +113,7 @@ The block is one flat level, so the flat timing check across a hierarchy does no
 | `make ci` | the CI run: sign-off lock, design, bench, coverage and mutants; the reference model's tests; the test clock and macro hold tests; the flow to global placement; the floorplan and scan target check and its fault case; sign-off's early checks on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan flop swap, global and detailed placement, placed timing report (build/flow/) |
 | `make scan-stitch cts` | stagger groups, chains and scan_chains.json (the scan chain definitions), clock trees, timing repair |
-| `make final` | global and detailed routing, fill, 6_final.odb, .def, .v and .gds; `ECO=1` takes the final database from the ECO stage instead |
+| `make final` | global and detailed routing, the ECO stage (repairs in every mode and corner, then a full route from the updated guides), fill, 6_final.odb, .def, .v and .gds; `ECO=0` finishes from the detailed route, as release 1.0 did |
 | `make views` | hand-off views in build/flow/views: GDS, abstract LEF, netlist, Liberty and SPEF for SS and FF, SDC by mode, scan chain definitions (doc/integration.rst) |
 | `make views-scan-check`, `make views-compare` | the chain definitions shifted through the netlist of the views; the Liberty models timed against the flat block |
 | `make bist-netlist`, `make bist-netlist-fault` | memory BIST over APB on the final netlist, and with a bit stuck in one macro |
