@@ -954,7 +954,8 @@ an ECO after release, and none of these is one.
 
 Known weaknesses left in the RTL:
 
-- the pair age register has one case that no bench run reaches (mutant survivor in ``lsu_issue``),
+- the macro enable hold in shift and the tag walk's start after BIST cannot be seen at the ports, so the bench cannot
+  catch a fault in either (tb/pending),
 - the tag parity and error status logic is excluded from coverage, because no input can make a parity error.
 
 Findings of the protocol models
