@@ -955,7 +955,7 @@ an ECO after release, and none of these is one.
 Known weaknesses left in the RTL:
 
 - the macro enable hold in shift and the tag walk's start after BIST cannot be seen at the ports, so the bench cannot
-  catch a fault in either (tb/pending),
+  catch a fault in either (signoff/pending),
 - the tag parity and error status logic is excluded from coverage, because no input can make a parity error.
 
 Findings of the protocol models

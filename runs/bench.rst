@@ -76,5 +76,5 @@ be seen at the ports:
        by a proof
 
 With both tests, bench (18 items), coverage (10 items) and mutants (2 items) pass, and survivors 20 and 101 are
-the only ones left; tb/pending lists them. The eviction run takes about 2.2 s of the bench's 40 s. The new tests have not yet run on a
+the only ones left; signoff/pending lists them. The eviction run takes about 2.2 s of the bench's 40 s. The new tests have not yet run on a
 netlist.
