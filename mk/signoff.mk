@@ -64,24 +64,39 @@ signoff-scripts: final views
 # FAULT CASES
 # Each check must fail on its bad input from tests/cases, written from CHECK_SOURCE: more than a quarter of the
 # cells in SLVT, a square core, a signal wire and a signal via on reserved M7 tracks with a wire on M8, VDD rails
-# without their vias to M3 over the westmost 38 um of the core, a group 2 flop behind thirty clock buffers, ten
-# buffers between the group 0 clk_l2 mux and its tree, and lockup latches with their outputs cut.
+# between the tag macro pairs fed from their vias to M3 at the last strap before the data macros alone, a group 2
+# flop behind thirty clock buffers, ten buffers between the group 0 clk_l2 mux and its tree, and lockup latches with
+# their outputs cut. Every pair runs, and the target fails if any check passes its bad input or reaches no verdict.
+# A degraded input that stays within its limit is listed under CHECK_WITHIN, and its check must pass it: VDD rails
+# without their vias to M3 over the westmost 38 um of the core read 2.39% against 3% on release 1.0's database.
 CHECK_SOURCE ?= $(CHECK_ODB)
 CHECK_FAULT_DIR := $(BUILD)/signoff_scripts_fault
 CHECK_FAULTS := slvt_share:slvt_share_excess utilization_outline:utilization_outline_square \
-	m7_reservation:m7_reservation_faults ir_drop_shift:ir_drop_shift_west_vias shift_stagger:shift_stagger_late_flop \
-	clock_tree:clock_tree_late_l2_group scan_link:scan_link_cut
+	m7_reservation:m7_reservation_faults ir_drop_shift:ir_drop_shift_rails_fed_one_end \
+	shift_stagger:shift_stagger_late_flop clock_tree:clock_tree_late_l2_group scan_link:scan_link_cut
+CHECK_WITHIN := ir_drop_shift:ir_drop_shift_west_vias
 
 check-fault:
 	@mkdir -p $(CHECK_FAULT_DIR)
-	@for pair in $(CHECK_FAULTS); do \
+	@failed=0; \
+	for pair in $(CHECK_FAULTS) $(foreach pair,$(CHECK_WITHIN),within:$(pair)); do \
+	  expect=fail; case $$pair in within:*) expect=pass; pair=$${pair#within:};; esac; \
 	  name=$${pair%%:*}; case=$${pair#*:}; \
-	  CHECK_SOURCE=$(CHECK_SOURCE) CHECK_ODB=$(CHECK_FAULT_DIR)/$$case.odb $(CHECK_OPENROAD) tests/cases/$$case.tcl \
-	    > $(CHECK_FAULT_DIR)/$$case.make.log 2>&1 || { tail -5 $(CHECK_FAULT_DIR)/$$case.make.log; exit 1; }; \
+	  if ! CHECK_SOURCE=$(CHECK_SOURCE) CHECK_ODB=$(CHECK_FAULT_DIR)/$$case.odb $(CHECK_OPENROAD) tests/cases/$$case.tcl \
+	    > $(CHECK_FAULT_DIR)/$$case.make.log 2>&1; then \
+	    tail -5 $(CHECK_FAULT_DIR)/$$case.make.log; echo "FAIL $$name could not write its input $$case"; \
+	    failed=1; continue; fi; \
 	  if $(MAKE) --no-print-directory check-$$(echo $$name | tr _ -) CHECK_ODB=$(CHECK_FAULT_DIR)/$$case.odb \
-	    CHECK_DIR=$(CHECK_FAULT_DIR)/$$case > /dev/null 2>&1; then \
-	    echo "FAIL $$name passes its bad input $$case"; exit 1; fi; \
-	  grep -q "^FAIL $$name " $(CHECK_FAULT_DIR)/$$case/$$name.log \
-	    || { tail -5 $(CHECK_FAULT_DIR)/$$case/$$name.log; echo "FAIL $$name did not reach its verdict on $$case"; exit 1; }; \
-	  echo "PASS $$name fails on $$case: $$(cut -d' ' -f3- $(CHECK_FAULT_DIR)/$$case/$$name.result)"; \
-	done
+	    CHECK_DIR=$(CHECK_FAULT_DIR)/$$case > /dev/null 2>&1; then verdict=pass; else verdict=fail; fi; \
+	  if ! grep -q "^$$(echo $$verdict | tr a-z A-Z) $$name " $(CHECK_FAULT_DIR)/$$case/$$name.log; then \
+	    tail -5 $(CHECK_FAULT_DIR)/$$case/$$name.log; echo "FAIL $$name did not reach its verdict on $$case"; \
+	    failed=1; continue; fi; \
+	  figure="$$(cut -d' ' -f3- $(CHECK_FAULT_DIR)/$$case/$$name.result)"; \
+	  if [ $$verdict != $$expect ]; then \
+	    if [ $$expect = fail ]; then echo "FAIL $$name passes its bad input $$case: $$figure"; \
+	    else echo "FAIL $$name fails $$case, which stays within its limit: $$figure"; fi; \
+	    failed=1; \
+	  elif [ $$expect = fail ]; then echo "PASS $$name fails on $$case: $$figure"; \
+	  else echo "PASS $$name passes $$case, which stays within its limit: $$figure"; fi; \
+	done; \
+	exit $$failed

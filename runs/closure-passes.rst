@@ -554,3 +554,27 @@ The signoff command on the finished database, with ``--only slack,electrical`` (
 Hold and slew are closed by the ECO stage, and ``make final`` now finishes from it (``ECO=0`` for the detailed
 route). The remaining setup miss sits in the store queue's merge select into its entry data. That database has the
 release's tree, not the reworked one, and the rest of the sign-off checks were not run on it; it is not a release.
+
+Fault case of the shift IR drop check
+-------------------------------------
+
+On release 1.0, ``make check-fault`` saw ``check-ir-drop-shift`` pass its bad input, VDD rails without their vias
+to M3 over the westmost 38 um of the core (2.39% against 3%), and a 76 um variant stopped the analysis with
+PSM-0069, since rows that end at the tag macros were then cut off from the grid. The new case,
+tests/cases/ir_drop_shift_rails_fed_one_end.tcl, takes the rows between the two tag macro pairs, which run unbroken
+from the core's west edge to the data macros, and keeps their VDD rails' vias to M3 only at the last M3 strap before
+the data macros (1,287 of 1,386 vias removed west of x = 72.07 um). ``check-fault`` now runs every pair, fails if
+any check passes its bad input or reaches no verdict, and keeps the 38 um case as an input within the limit that
+the check must pass.
+
+Run on the ECO stage's database from release 1.0 (``make check-fault`` with ``FLOW_DIR`` set to it and the two IR
+pairs alone, no SPEF, so parasitics estimated from placement):
+
+::
+
+    PASS ir_drop_shift fails on ir_drop_shift_rails_fed_one_end: VDD 4.41%, VSS 0.38% at TT, 1.25 times 14.42 mW (limit 3.0%)
+    PASS ir_drop_shift passes ir_drop_shift_west_vias, which stays within its limit: VDD 2.36%, VSS 0.38% at TT, 1.25 times 14.42 mW (limit 3.0%)
+
+The target was also seen to fail when the 38 um case was named as the bad input (``FAIL ir_drop_shift passes its
+bad input ir_drop_shift_west_vias: VDD 2.36%``, exit status 2). The other six pairs were not run again in this
+form; on release 1.0 each failed on its case (runs/release-1.0.rst, Fault cases of the own scripts).
