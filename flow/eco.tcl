@@ -20,6 +20,19 @@ foreach {stage input} {before 5_2_route.odb check 5_3_5_repair.odb final 5_3_eco
         }
     }
 }
+# EXTRACTION SESSION
+# extract_parasitics rewrites the wires of the database that it reads in its own order and drops the router's patch
+# shapes (the RECT entries of a routed net). A database written after it keeps those nets' wires without their
+# patches, and the router's first pass on it met about 1.5 million markers. A repair session therefore reads the
+# SPEF of a session of this kind, which reads the same database, extracts, writes the SPEF and writes no database.
+if {[info exists ::env(FLOW_ECO_EXTRACT_SPEF)]} {
+    read_db $::env(FLOW_ECO_EXTRACT_ODB)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $::env(FLOW_ECO_EXTRACT_SPEF)
+    exit
+}
+
 set step $::env(FLOW_ECO_STEP)
 if {![dict exists $eco_steps $step]} { error "unknown ECO step $step, expected one of [dict keys $eco_steps]" }
 lassign [dict get $eco_steps $step] step_kind mode flow_corners input output
@@ -38,20 +51,24 @@ if {$step_kind eq "route"} {
     set block [ord::get_db_block]
     set_routing_layers -signal $signal_layers -clock $clock_layers
 
-    # Every signal and clock net is routed again from its guides, which the repair sessions brought up to date for
-    # the nets that they changed. Read back from the database, the router kept the wires of untouched nets but met
-    # about 1.5 million markers in its first pass, with or without their guides, so no wire is kept.
+    # The nets that the repair sessions changed lost their wires there and are routed from their updated guides.
+    # With FLOW_ECO_KEEP_WIRES = 1 the other nets keep their wires, patches included (EXTRACTION SESSION). That mode
+    # has not yet routed to the end, so by default every signal and clock net is routed again from its guides.
+    set keep_wires [expr {[info exists ::env(FLOW_ECO_KEEP_WIRES)] && $::env(FLOW_ECO_KEEP_WIRES) eq "1"}]
     set rerouted 0
     set unguided {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        if {[$net getWire] ne "NULL"} {
+            if {$keep_wires} continue
+            odb::dbWire_destroy [$net getWire]
+        }
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
         if {[llength [$net getGuides]] == 0} { lappend unguided [$net getName] }
         incr rerouted
     }
     if {[llength $unguided]} { error "[llength $unguided] nets have no guides: [lrange $unguided 0 9]" }
-    puts "ECO $rerouted nets routed from their guides"
+    puts "ECO $rerouted nets routed from their guides, other wires [expr {$keep_wires ? {kept} : {none}}]"
 
     set started [clock seconds]
     set violations_report [file join $build_dir 5_3_eco_drc.rpt]
@@ -98,11 +115,20 @@ foreach {layer adjustment} $route_layer_adjustments {
 # PARASITICS
 # The repairs work on the extracted parasitics alone. With placement estimates loaded as well, repair_timing went
 # back to them on every net, where hold read about 25 ps better than extracted. Nets without wires, which the
-# repairs changed, carry pin loads only until the ECO route.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
+# repairs changed, carry pin loads only until the ECO route. A session that writes a database takes its SPEF from an
+# extraction session of its own (EXTRACTION SESSION); a report session writes none and extracts here.
 set spef [file join $build_dir eco_$step.spef]
-write_spef $spef
+if {$step_kind eq "report"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $spef
+} else {
+    set extract_log [file join $build_dir eco_${step}_extract.log]
+    if {[catch {exec env FLOW_ECO_EXTRACT_ODB=[file join $build_dir $input] FLOW_ECO_EXTRACT_SPEF=$spef \
+            [info nameofexecutable] -no_init -exit [info script] > $extract_log 2>@1} message]} {
+        error "the extraction session of $input failed ($message), see $extract_log"
+    }
+}
 read_spef $spef
 
 # REPORT

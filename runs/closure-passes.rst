@@ -578,3 +578,39 @@ pairs alone, no SPEF, so parasitics estimated from placement):
 The target was also seen to fail when the 38 um case was named as the bad input (``FAIL ir_drop_shift passes its
 bad input ir_drop_shift_west_vias: VDD 2.36%``, exit status 2). The other six pairs were not run again in this
 form; on release 1.0 each failed on its case (runs/release-1.0.rst, Fault cases of the own scripts).
+
+Cause of the ECO route's markers
+--------------------------------
+
+The ECO repair sessions extracted their parasitics with ``extract_parasitics`` in the session that then wrote the
+database. OpenRCX rewrites the wires of every net it extracts in its own order, and the router's patch shapes (the
+``RECT`` entries of a routed net in DEF) do not survive that. DEF written from release 1.0's databases (one
+``write_def`` session each) shows it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - ``NEW`` wire entries in NETS
+     - net ``_000062_``
+   * - 5_2_route.odb (detailed route)
+     - 2,082,437
+     - 12 entries, patch ``M2 ( 10557 196515 ) RECT ( -23 -9 0 9 )`` among them
+   * - 5_3_1_func.odb (after the func repair session)
+     - 218,414
+     - 3 entries, one path through the same points, no patch
+   * - 5_2_route.odb read, ``extract_parasitics``, written (no repair)
+     - 227,351
+     - the same 3 entries as after the func repair
+
+So every net that kept its wires had lost its patches, and the router's first pass on such a database met about 1.5
+million markers, while one net routed again on the unextracted routed database met 678. The repair sessions now take
+their SPEF from a session of their own that reads the same database, extracts, writes the SPEF and writes no
+database (flow/eco.tcl, EXTRACTION SESSION). The five repair steps on release 1.0's routed database then gave the
+same figures as before, step for step (func: setup +0.6 ps at SS, hold +13.2 ps at SS and +5.0 ps at FF; shift SS
+last, hold +12.0 ps).
+
+A route that keeps the untouched nets' wires (``FLOW_ECO_KEEP_WIRES=1``) was started on that database at 8
+threads: 2,853 nets without wires, 8,810 markers after the first pass (27,429 when every net is routed again), 28
+min for it. The kernel stopped it in the second pass for lack of memory, beside the detailed route of another run,
+so it has not routed to the end; the route step still routes every net again by default.
