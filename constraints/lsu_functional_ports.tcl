@@ -34,10 +34,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # SCAN LINK TO THE PCLK FLOPS
 # In group 3 a chain passes from the clk_l2 flops to the pclk flops through a lockup latch. In functional mode no
-# scan input is selected, so the link only needs the bound of a crossing, and has nothing to hold. The latches
-# exist once the chains are stitched.
-set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
-if {[llength $lockup_outputs]} {
-    set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk_l2] -through $lockup_outputs -to [get_clocks pclk]
-    set_false_path -hold -from [get_clocks clk_l2] -through $lockup_outputs -to [get_clocks pclk]
+# scan input is selected, so the link only needs the bound of a crossing, and has nothing to hold. The bound is
+# written from the latches' clock pins, where the link's paths start; the latches exist once the chains are stitched.
+set lockup_clock_pins [get_pins -quiet scan_lockup_*/CLK]
+if {[llength $lockup_clock_pins]} {
+    set_max_delay -ignore_clock_latency 1111 -from $lockup_clock_pins -to [get_clocks pclk]
+    set_false_path -hold -from $lockup_clock_pins -to [get_clocks pclk]
 }

@@ -614,3 +614,33 @@ A route that keeps the untouched nets' wires (``FLOW_ECO_KEEP_WIRES=1``) was sta
 threads: 2,853 nets without wires, 8,810 markers after the first pass (27,429 when every net is routed again), 28
 min for it. The kernel stopped it in the second pass for lack of memory, beside the detailed route of another run,
 so it has not routed to the end; the route step still routes every net again by default.
+
+Scan link exceptions
+--------------------
+
+Release 1.0's exceptions check failed its paths item: the max delay and the hold false path on the clk_l2 to pclk
+scan link, written ``-from [get_clocks clk_l2] -through [get_pins scan_lockup_*/Q] -to [get_clocks pclk]``, matched
+no path in any mode, while our own OpenSTA session applied them to the link. The check's timing folder for func at
+SS records the link's one path as starting at the latch output (``start clk_l2 pclk u_apb.prdata[29]$_SDFF_PP0_/SI
+scan_lockup_7_4/Q``) and the two exceptions as covering 0 endpoints. A path that starts at a pin does not pass
+through it in the check's count, so the bound is now written from where the path starts. Two forms were tried, each
+in a clone of f4d65ea with that one change, on the ECO stage's database from release 1.0, with ``signoff run
+--only exceptions -j 3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - func SS, endpoints covered by each of the two
+     - exceptions check
+   * - ``-from [get_cells scan_lockup_*] -to [get_clocks pclk]``
+     - 1 (``u_apb.prdata[29]$_SDFF_PP0_/SI``)
+     - passes: reasons, paths (0 of 14 match no path), blanket
+   * - ``-from [get_pins scan_lockup_*/CLK] -to [get_clocks pclk]``
+     - 1 (the same pin)
+     - passes, as above
+
+constraints/lsu_functional_ports.tcl takes the second, the latches' clock pins. ``make check-scan-link`` on the same
+database passes with either (``1 paths from clk_l2 through the lockup latches to pclk, 1 under the max delay``).
+The row ``lsu:exceptions:paths`` leaves signoff/pending. The change reaches every flow stage through the flow SDC,
+so no routed database has been built with it yet.
