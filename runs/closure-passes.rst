@@ -624,7 +624,7 @@ no path in any mode, while our own OpenSTA session applied them to the link. The
 SS records the link's one path as starting at the latch output (``start clk_l2 pclk u_apb.prdata[29]$_SDFF_PP0_/SI
 scan_lockup_7_4/Q``) and the two exceptions as covering 0 endpoints. A path that starts at a pin does not pass
 through it in the check's count, so the bound is now written from where the path starts. Two forms were tried, each
-in a clone of f4d65ea with that one change, on the ECO stage's database from release 1.0, with ``signoff run
+in a clone of 5e7adc6 with that one change, on the ECO stage's database from release 1.0, with ``signoff run
 --only exceptions -j 3``:
 
 .. list-table::
