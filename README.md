@@ -33,7 +33,7 @@ Open items of release 1.0, each a row of signoff/pending at `v1.0`:
 | `lsu:slack:hold/*` | func -8.9 ps at FF (49 endpoints), capture and shift -6.9 ps at SS and -6.4 ps at FF (up to 47 endpoints) |
 | `lsu:electrical:slew/*` | 81 pins over 0.32 ns at SS (worst 0.402 ns), 23 at TT and FF |
 | `lsu:clocks:slew/*` | 68.3 ps at TT on 33 of 10,448 clock pins |
-| `lsu:exceptions:paths` | tool: the check finds no path under the scan link exceptions, which our own timing session shows bounding the clk_l2 to pclk link (0.872 ns slack); `make check-scan-link` stands in |
+| `lsu:exceptions:paths` | the check finds no path under the scan link exceptions, written through the lockup latch outputs; written from the latches' clock pins after the release, they pass, and the row has left signoff/pending |
 | `clock_tree` (own script) | `clk` skew 105.0 ps at SS and 82.5 ps at FF, group means 29.3 ps apart, two group insertions just over 800 ps |
 
 Release 1.0 finished from the detailed route, because the ECO stage's route step then met about 1.5 million router
@@ -89,7 +89,14 @@ Closed:
   which set func setup in the earlier passes (-119 ps), misses by 19.9 ps in release 1.0 (a timing session of our
   own on its database and SPEF).
 - The project's own checks fail on their cases in tests/cases/ (`make check-fault`, scan-sim-fault,
-  reset-xcheck-fault), all but the IR drop check on release 1.0 (below).
+  reset-xcheck-fault). After release 1.0 the IR drop check has a case that it fails on this grid (VDD 4.41% against
+  3%, rails between the tag macro pairs fed at one end), and its old 38 um case stays as an input within the limit
+  (runs/closure-passes.rst, Fault case of the shift IR drop check).
+- The scan link exceptions: written from the lockup latches' clock pins, they match the link's path and the
+  exceptions check passes on the ECO database from release 1.0 (runs/closure-passes.rst, Scan link exceptions).
+- The ECO route's 1.5 million markers: the repair sessions' in-database extraction dropped the routed wires'
+  patch shapes. The repairs now take their SPEF from a session that writes no database (runs/closure-passes.rst,
+  Cause of the ECO route's markers).
 
 Open:
 
@@ -100,9 +107,8 @@ Open:
   after the release closes both on the same database.
 - The release's tree misses its plan (`clk` skew 105 ps). The reworked flow/cts.tcl after the release measures
   32.9 ps at SS on the same placement and passes the clock tree check at the tree stage; it is not routed yet.
-- The exceptions check on the scan link exceptions (a `tool:` row).
-- The IR drop check passes its own fault case on the release's grid (2.39% against 3%), so it has no bad input
-  that it is seen to fail on this grid (runs/release-1.0.rst, Fault cases).
+- The ECO route still routes every net again (about 100 min). Keeping the untouched nets' wires
+  (`FLOW_ECO_KEEP_WIRES=1`) has not yet routed to the end.
 
 The block is one flat level, so the flat timing check across a hierarchy does not apply.
 
@@ -119,7 +125,7 @@ The block is one flat level, so the flat timing check across a hierarchy does no
 | `make bist-netlist`, `make bist-netlist-fault` | memory BIST over APB on the final netlist, and with a bit stuck in one macro |
 | `make test-clock-rtl`, `make macro-hold-rtl` | the scan enable retiming of lsu_test_clock alone, and the macro enable checker in the scan test (both in CI) |
 | `make signoff` | everything above from a clean checkout, then the whole sign-off run and the project's own scripts |
-| `make check-fault` | each own sign-off script on its bad input, which it must fail |
+| `make check-fault` | each own sign-off script on its bad input, which it must fail, and the inputs within a limit, which it must pass; every pair runs |
 | `make check-scan-link` | the clk_l2 to pclk scan link in func at SS, timed under the SDC's max delay (one of the own scripts) |
 | `make model` | the two Murphi models with every checking run and every broken-rule run (outside CI; needs rumur) |
 | `make picture`, `make picture-routed` | redraw the placed and the routed layout pictures |
