@@ -106,7 +106,8 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints [file join $flow_root constraints lsu_$mode.sdc]
 set_propagated_clock [all_clocks]
-set_dont_use $synth_dont_use
+# The repairs here may take SLVT.
+set_dont_use $eco_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

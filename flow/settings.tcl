@@ -12,8 +12,11 @@ if {[info exists ::env(FLOW_HOME)]} { set platform_dir [file join $::env(FLOW_HO
 set lib_dir [file join $platform_dir lib NLDM]
 set lef_dir [file join $platform_dir lef]
 
-# The first threshold gives the flops, ties and clock buffers. SLVT stays out until a path needs it.
-set vt_list {RVT LVT}
+# The first threshold gives the flops, ties and clock buffers. SLVT is kept for the ECO stage's repairs, within the
+# specification's limit of 25% of instances: every database holds its masters and every session reads its Liberty,
+# and synthesis and the stages before the ECO stage hold it dont-use (synth_dont_use). Its masters must be in the
+# database before the Liberty is linked: read into a routed database later, they were marked dont-use on reading.
+set vt_list {RVT LVT SLVT}
 set vt_tag [dict create RVT R LVT L SLVT SL]
 
 proc corner_libs {corner} {
@@ -39,7 +42,8 @@ set cell_lefs [lmap vt $vt_list { file join $lef_dir asap7sc7p5t_28_[dict get $v
 set synth_period_ps 1111
 set synth_corner SS
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN for the swap to SDFH.
-set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set eco_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set synth_dont_use [concat $eco_dont_use {*_ASAP7_75t_SL}]
 # The kit's adders stay out, and ABC runs after the generic synthesis. Its speed script (SOP balancing with &if -g)
 # flattened the queues' age and flush compares better than delay mapping (map), with fewer cells.
 set synth_abc_script "+&get -n;&st;&dch;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&put;buffer -c;topo;stime -c;upsize -c;dnsize -c"

@@ -644,3 +644,37 @@ constraints/lsu_functional_ports.tcl takes the second, the latches' clock pins. 
 database passes with either (``1 paths from clk_l2 through the lockup latches to pclk, 1 under the max delay``).
 The row ``lsu:exceptions:paths`` leaves signoff/pending. The change reaches every flow stage through the flow SDC,
 so no routed database has been built with it yet.
+
+SLVT in the ECO stage
+---------------------
+
+Until now no stage could take SLVT, which the specification allows on up to 25% of instances and the plan keeps
+for repair (release 1.0: 0.00% of 85,720 cells). The ECO stage's func repair was run twice on the routed database
+of the clean run of 5e7adc6 (below), from the same input and with the same settings, once with RVT and LVT and once
+with SLVT as well. The SLVT masters were added to a copy of that database first: read into the session after the
+database, they had been marked dont-use when the Liberty was linked, and the repair took none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - func repair, SS and FF loaded, extracted parasitics
+     - setup at SS
+     - hold at SS / FF
+     - cells resized
+   * - before (the routed database)
+     - -139.8 ps, TNS -17.79 ns
+     - -10.2 / -10.3 ps
+     -
+   * - RVT and LVT (the run's own ECO step)
+     - -14.0 ps, TNS -0.05 ns
+     - +8.8 / +5.0 ps
+     - 854 (117 up, 737 threshold)
+   * - RVT, LVT and SLVT
+     - +7.9 ps, TNS 0
+     - +8.8 / +5.0 ps
+     - 1,223 (22 up, 1,201 threshold); 1,212 SLVT cells of 91,129, 1.3%
+
+The flow now reads the SLVT Liberty and LEF in every session, so every database holds its masters, and keeps SLVT
+dont-use in synthesis and every stage before the ECO stage (flow/settings.tcl, synth_dont_use and eco_dont_use).
+Fill takes SLVT fillers too. No routed database has been built with this yet; the route after the repair, its
+sign-off and the SLVT share check on it are the next run's.
