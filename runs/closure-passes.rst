@@ -642,7 +642,8 @@ in a clone of 5e7adc6 with that one change, on the ECO stage's database from rel
 
 constraints/lsu_functional_ports.tcl takes the second, the latches' clock pins. ``make check-scan-link`` on the same
 database passes with either (``1 paths from clk_l2 through the lockup latches to pclk, 1 under the max delay``).
-The row ``lsu:exceptions:paths`` leaves signoff/pending. The change reaches every flow stage through the flow SDC,
+``signoff run --only constrained,sdc -j 3`` with the clock-pin form on the same database passes both (26 of 26 and
+32 of 32). The row ``lsu:exceptions:paths`` leaves signoff/pending. The change reaches every flow stage through the flow SDC,
 so no routed database has been built with it yet.
 
 SLVT in the ECO stage
