@@ -679,3 +679,77 @@ The flow now reads the SLVT Liberty and LEF in every session, so every database 
 dont-use in synthesis and every stage before the ECO stage (flow/settings.tcl, synth_dont_use and eco_dont_use).
 Fill takes SLVT fillers too. No routed database has been built with this yet; the route after the repair, its
 sign-off and the SLVT share check on it are the next run's.
+
+Clean run of 5e7adc6: reworked tree and ECO stage
+--------------------------------------------------
+
+One ``make -j2 signoff`` of 5e7adc6 in a fresh clone with an empty build folder, threads pinned (8 for the flow, 4
+for global routing and the ECO repairs, 8 for detailed routing, signoff ``-j 6 --record``). Other runs shared the
+machine: the exceptions and SLVT trials above and a CI run of ef7b9a1. This run has the reworked flow/cts.tcl and
+the ECO stage with the full route; it has none of the changes after 5e7adc6 (new IR drop fault case, extraction
+session, scan link exceptions from the clock pins, SLVT).
+
+Tree stage (flow mode, placement parasitics, SS): after the leaf balance every group's leaves lie within 15 to 23 ps
+of each other (``clk`` group means 482.3 to 515.9 ps, ``clk_l2`` 319.2 to 339.8 ps, ``pclk`` 102.0 ps); the
+group trees were balanced in shift to 2.1 ps short and 10.8 ps over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - func setup at SS
+     - hold
+     - note
+   * - after the tree, before repair (placement parasitics)
+     - -188.4 ps, TNS -138.8 ns
+     - -163.2 ps SS, -197.4 ps FF
+     - flow mode
+   * - setup repair (placement parasitics)
+     - -27.5 ps, TNS -1.55 ns
+     - 
+     - 95 cells
+   * - hold repair, func then capture and shift
+     - -31.6 ps
+     - +6.5 ps SS, +4.7 ps FF; capture and shift +5.0 ps and better
+     - 893 cells in func, 101 in capture FF
+   * - global route, before and after its repair
+     - -103.8 ps, then -107.5 ps (TNS -28.9 ns, then -10.9 ns)
+     - -28.0 ps, then -19.2 ps
+     - 111 cells
+   * - detailed route (extracted, the ECO stage's before reports)
+     - -139.8 ps on 744 endpoints, TNS -17.76 ns
+     - func -15.4 ps SS and -10.2 ps FF; capture and shift -12.1 ps SS and -10.8 ps FF
+     - 130 slew pins at SS
+   * - ECO func repair
+     - -14.0 ps, TNS -0.05 ns
+     - +8.8 ps SS, +5.0 ps FF
+     - 298 cells, then 85 in capture FF, none in the other steps
+
+The detailed route met 28,134 markers in its first pass and stopped after its sixth with 6 (2 metal spacing and 1
+short on M3, 3 end-of-line keep-outs on M2), in 7,279 s (release 1.0: 27,379, then 0 after the sixth, 4,547 s).
+The ECO route routes every net again and removes those.
+
+The worst path is the store queue's merge: ``u_stq.m2_select_q`` through the 16-entry source select (AND-OR and two
+OR4 levels) and the byte merge into every entry's data, about 1,000 ps of data path. The launch flop's clock
+arrives at 536 ps (late, at global route) and the capturing entry flops' gated clock at 455 ps (early): the two
+sit in different stagger groups, so the 5% derate acts on almost the whole insertion delay of both, and the common
+path gives back only 10.8 ps. At the tree stage, without derate, the two pins stood at 521 and 510 ps. The path is
+in the RTL's M2 stage and the insertion delay (about 500 ps), not in the tree's skew.
+
+The ECO route (every net again from the updated guides, 85,400 nets) met 29,094 markers in its first pass and none
+after its sixth, in 105.1 min. The ECO stage's reports on its database, one mode a session, with openrcx parasitics:
+
+::
+
+    final_func_ss      setup   -68.9 ps (TNS   -1102.8, 108 endpoints)  hold     7.7 ps (TNS       0.0, 0 endpoints)  slew 5  capacitance 0
+    final_func_ff      setup   258.0 ps (TNS       0.0, 0 endpoints)  hold     0.6 ps (TNS       0.0, 0 endpoints)  slew 0  capacitance 0
+    final_capture_ss   setup   504.4 ps (TNS       0.0, 0 endpoints)  hold    11.9 ps (TNS       0.0, 0 endpoints)  slew 5  capacitance 0
+    final_capture_ff   setup   722.8 ps (TNS       0.0, 0 endpoints)  hold     2.5 ps (TNS       0.0, 0 endpoints)  slew 0  capacitance 0
+    final_shift_ss     setup   504.4 ps (TNS       0.0, 0 endpoints)  hold    11.9 ps (TNS       0.0, 0 endpoints)  slew 5  capacitance 0
+    final_shift_ff     setup   722.8 ps (TNS       0.0, 0 endpoints)  hold     2.5 ps (TNS       0.0, 0 endpoints)  slew 0  capacitance 0
+
+The repairs left func setup at -14.0 ps on the repaired database, whose changed nets carried pin loads only; the full
+route, which also moves the wires of every net that the repairs did not touch, took it to -68.9 ps. The worst path
+after it is the store queue's drain select into a data macro's write data (``u_stq.drain_select_q[30]`` to
+``u_data_w3_h1.u_macro/wd_in[0]``): launch clock 508.3 ps late, the macro's clock 446.1 ps early, and 170 ps in one
+long wire to the macro column. Hold closed in every mode and corner in the flow's own reports.
