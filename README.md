@@ -10,8 +10,8 @@ pins, data slew on 81 pins, and the exceptions check reports the scan link excep
 
 ![routed block](runs/pictures/lsu_routed.png)
 
-The routed block of release 1.0, drawn from its final database by scripts/layout_picture.py (`make
-picture-routed`): data macros in two columns with the even half west, each pipe's tag macros west of them, cells in
+The routed block of the clean run of 5e7adc6 (runs/closure-passes.rst), drawn from its final database by
+scripts/layout_picture.py (`make picture-routed`): data macros in two columns with the even half west, each pipe's tag macros west of them, cells in
 blue (flops darker), fill left out.
 
 ## Release 1.0
