@@ -753,3 +753,47 @@ route, which also moves the wires of every net that the repairs did not touch, t
 after it is the store queue's drain select into a data macro's write data (``u_stq.drain_select_q[30]`` to
 ``u_data_w3_h1.u_macro/wd_in[0]``): launch clock 508.3 ps late, the macro's clock 446.1 ps early, and 170 ps in one
 long wire to the macro column. Hold closed in every mode and corner in the flow's own reports.
+
+Own scripts and their fault cases on the clean run's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views signoff-scripts`` in the run's clone (5e7adc6), beside its signoff command, with the views' SPEF:
+
+::
+
+    PASS slvt_share 0.00% of 85054 cells (limit 25%)
+    PASS utilization_outline 56.74% utilization, aspect 1.600, core 143.42 x 229.50 um (32916 um2), die 146.66 x 232.74 um (34135 um2)
+    PASS m7_reservation 0 signal shapes on reserved M7 tracks, 0 above M7, 0 supply shapes on reserved tracks, 0 reserved tracks unblocked
+    PASS ir_drop_shift VDD 0.38%, VSS 0.32% at TT, 1.25 times 14.44 mW (limit 3.0%)
+    PASS shift_stagger 2.346 ns least gap between neighbouring groups at SS (at least 2.0 ns); SS 2.346 ns (0-1 2.385, 1-2 2.375, 2-3 2.346, 3-0 2.372); FF 2.394 ns (0-1 2.422, 1-2 2.417, 2-3 2.394, 3-0 2.430)
+    PASS reset_xcheck PASS no control output of build/flow/6_final.v is unknown after reset
+    PASS scan_chains PASS every chain of build/flow/scan_chains.json shifts its pattern through build/flow/6_final.v, with every macro enable low
+    FAIL clock_tree clk_l2 mean +10.3 ps from clk at SS
+
+The clock tree check's figures (late rising arrival at the register and SRAM clock pins, SS and FF):
+
+::
+
+    clk       SS  8358 pins  insertion min  479.1 mean  497.4 max  525.1 ps  skew  46.0 ps
+    clk       FF  8358 pins  insertion min  271.1 mean  286.8 max  316.9 ps  skew  45.8 ps
+    clk_l2    SS  2027 pins  insertion min  482.8 mean  507.7 max  525.5 ps  skew  42.7 ps
+    clk_l2    FF  2027 pins  insertion min  268.6 mean  282.6 max  298.3 ps  skew  29.7 ps
+    pclk      SS    53 pins  insertion min   97.2 mean   98.0 max   99.0 ps  skew   1.8 ps
+    pclk      FF    53 pins  insertion min   53.9 mean   54.9 max   56.1 ps  skew   2.2 ps
+    test_clk  SS    12 pins  insertion min   62.7 mean   62.9 max   63.2 ps  skew   0.5 ps
+    test_clk  FF    12 pins  insertion min   35.9 mean   36.0 max   36.2 ps  skew   0.3 ps
+    shift_clk0 SS  2610 pins  insertion min  718.8 mean  731.7 max  747.1 ps  skew  28.3 ps
+    shift_clk1 SS  2609 pins  insertion min  728.8 mean  738.6 max  755.0 ps  skew  26.2 ps
+    shift_clk2 SS  2591 pins  insertion min  726.9 mean  743.6 max  773.0 ps  skew  46.1 ps
+    shift_clk3 SS  2628 pins  insertion min  716.1 mean  732.4 max  753.2 ps  skew  37.1 ps
+    balance   SS clk_l2 mean +10.3 ps from clk, group means within 11.9 ps
+    balance   FF clk_l2 mean -4.2 ps from clk, group means within 10.4 ps
+
+Against release 1.0 (``clk`` skew 105.0 ps at SS, group means 29.3 ps apart), every skew is now under the plan's
+60 ps and the groups within 12 ps; the one miss is the ``clk_l2`` mean, 0.3 ps over its 10 ps from ``clk`` at SS.
+
+``make check-fault`` from f4d65ea's tests/cases with this database as the source (``FLOW_DIR`` set to the run's):
+utilization_outline, m7_reservation, ir_drop_shift (VDD 4.64%), shift_stagger (1.662 ns), clock_tree and
+scan_link each fail on their case, and ir_drop_shift passes the 38 um case (VDD 1.95%). The slvt_share case could
+not write its input: it tried to swap the reworked tree's dont-touch clock buffers (ODB-0368). With those left
+alone (61f57ec) the check fails it: 48.32% of 85,054 cells in SLVT against 25%.
