@@ -792,7 +792,7 @@ The clock tree check's figures (late rising arrival at the register and SRAM clo
 Against release 1.0 (``clk`` skew 105.0 ps at SS, group means 29.3 ps apart), every skew is now under the plan's
 60 ps and the groups within 12 ps; the one miss is the ``clk_l2`` mean, 0.3 ps over its 10 ps from ``clk`` at SS.
 
-``make check-fault`` from f4d65ea's tests/cases with this database as the source (``FLOW_DIR`` set to the run's):
+``make check-fault`` with the cases as they stood before 61f57ec and this database as the source (``FLOW_DIR`` set to the run's):
 utilization_outline, m7_reservation, ir_drop_shift (VDD 4.64%), shift_stagger (1.662 ns), clock_tree and
 scan_link each fail on their case, and ir_drop_shift passes the 38 um case (VDD 1.95%). The slvt_share case could
 not write its input: it tried to swap the reworked tree's dont-touch clock buffers (ODB-0368). With those left
