@@ -797,3 +797,31 @@ utilization_outline, m7_reservation, ir_drop_shift (VDD 4.64%), shift_stagger (1
 scan_link each fail on their case, and ir_drop_shift passes the 38 um case (VDD 1.95%). The slvt_share case could
 not write its input: it tried to swap the reworked tree's dont-touch clock buffers (ODB-0368). With those left
 alone (61f57ec) the check fails it: 48.32% of 85,054 cells in SLVT against 25%.
+
+Sign-off of the clean run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lsu.toml -j 6 --record`` from the run's ``make signoff``, beside the own scripts above and a
+trial route in another folder:
+
+::
+
+    SIGNOFF FAIL lsu (not signed off): 23 passed; failed: electrical; open: slack, clocks, exceptions; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    FAIL  electrical   16 of 19 items passed, 887 s
+            fail slew/func/SS: 5 pins over; worst place10689/A 0.3223 ns (at most 0.32), _099299_/A 0.322 ns (at most 0.32)
+    OPEN  slack        68 of 69 items passed, 890 s
+            fail setup/func/SS: -0.068892 ns (at least 0), u_stq.drain_select_q[30]$_SDFFE_PN0P_/QN to u_data_w3_h1.u_macro/wd_in[0]; 122 of 22101 endpoints miss, by 1.194 ns in all
+    OPEN  exceptions   2 of 3 items passed, 5420 s
+            fail paths: 2 of 14 exceptions match no path in any mode: set_max_delay at constraints/lsu_functional_ports.tcl:41, set_false_path at constraints/lsu_functional_ports.tcl:42
+    OPEN  clocks       42 of 45 items passed, 5420 s
+            fail slew/func/TT: 102.49 ps (at most 60), u_stq.g_entry[10].ppn_q[26]$_DFF_P_/CLK; 43 of 10448 pins over
+
+Passing: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros,
+grid, routing, power, ir, drc, lvs, corners, parasitics, constrained, sdc, goals. Capture and shift setup and hold,
+and func hold, pass at every corner. runs/signoff.csv is from this run.
+
+Against release 1.0: hold closed (was -8.9 ps), data slew from 81 pins to 5, clock skew under the plan; func setup
+-68.9 ps (was -60.9), clock slew at TT 102.5 ps on 43 pins (was 68.3 ps on 33). The clock slew sits behind the
+store queue entries' clock gates, where the tree stage read 54.1 ps at worst; which routed subtree nets lost it was
+not read in this session. The exceptions item fails on the form that 0f2ed5f replaced. Not run on this database:
+memory BIST, views-compare and views-scan-check.

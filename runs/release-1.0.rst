@@ -14,7 +14,7 @@ command failed and one own script failed.
     not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 ``lock`` is not applicable in a clone outside the development tree, where the locked limits are not present for
-comparison. ``record`` only wrote its figures (``--record``), which runs/signoff.csv now holds.
+comparison. ``record`` only wrote its figures (``--record``), which runs/signoff.csv held at v1.0.
 
 Flow
 ----
@@ -92,7 +92,7 @@ delay group under the 1.111 ns max delay, with 0.872 ns of slack, and the constr
 bound on every crossing, passes. The row stays open with a ``tool:`` reason, and ``make check-scan-link`` (added
 after the release) stands in for it.
 
-Figures the run recorded (runs/signoff.csv): 76,152 synthesized cells, 12,025 um2 of cells, die 34,135 um2, core
+Figures the run recorded (runs/signoff.csv at v1.0): 76,152 synthesized cells, 12,025 um2 of cells, die 34,135 um2, core
 aspect 1.600, 957,964 um of wire, 71.1 mW, setup slack -0.0609 ns, hold slack -0.0089 ns, 88,957 timed endpoints.
 
 Own scripts

@@ -199,3 +199,24 @@ clocks. DRC here is the detailed router's marker count.
      - 27,429 first-pass markers, 0 after 5 passes (100.5 min)
      - 408 cells added by the repairs
      - closure-passes.rst
+   * - clean run of 5e7adc6
+     - 5e7adc6, clean clone, ``make -j2 signoff``
+     - GDS, whole sign-off run, views and own scripts; reworked tree and ECO stage with the full route
+     - -68.9 ps (sign-off, func SS)
+     - -1.19 ns
+     - closed in every mode and corner
+     - 0
+     - detailed route 28,134 first-pass markers, 6 after its sixth pass (7,279 s); ECO route 29,094, then 0 after
+       six passes (105.1 min); sign-off drc pass
+     - 56.74%, 85,054 cells
+     - closure-passes.rst
+   * - SLVT in the ECO func repair
+     - the clean run's routed database, flow/eco.tcl with SLVT
+     - ECO func repair, not routed
+     - +7.9 ps (func SS, repaired database, changed nets without wires)
+     - 0
+     - +8.8 ps SS, +5.0 ps FF
+     - 0
+     - not routed
+     - 1,212 SLVT cells, 1.3%
+     - closure-passes.rst

@@ -7,6 +7,11 @@ exchanges 64-byte lines with the L2 over two 256-bit channels. It is one flat bl
 The block is **not signed off**. Release 1.0 (tag `v1.0`, commit 6deebe6) was built by one `make signoff` from a
 clean checkout and ended `SIGNOFF FAIL`: func setup misses by 61 ps at SS, hold by up to 9 ps, clock slew on 33
 pins, data slew on 81 pins, and the exceptions check reports the scan link exceptions as matching no path.
+The latest clean run, one `make -j2 signoff` of 5e7adc6 with the reworked clock tree and the ECO stage, ended
+`SIGNOFF FAIL lsu (not signed off): 23 passed; failed: electrical; open: slack, clocks, exceptions`: func setup
+misses by 68.9 ps at SS on 122 endpoints, 5 pins are up to 2.3 ps over the slew limit at SS, 43 clock pins reach
+102.5 ps of slew at TT, and the scan link exceptions still had the old form. Hold is closed in every mode and
+corner, and DRC, LVS, gate simulation, mutants and the rest pass (runs/closure-passes.rst, Clean run of 5e7adc6).
 
 ![routed block](runs/pictures/lsu_routed.png)
 
@@ -44,34 +49,36 @@ database is not a release (runs/closure-passes.rst, ECO stage on release 1.0).
 
 ## Targets and measured results
 
-Figures are from the release 1.0 run at 6deebe6 (runs/release-1.0.rst) unless the run column says otherwise. The RTL
+Figures are from the clean run of 5e7adc6, one `make -j2 signoff` in a fresh clone with an empty build folder
+(runs/closure-passes.rst, Clean run of 5e7adc6), where the run column says so, and from the release 1.0 run at
+6deebe6 (runs/release-1.0.rst) elsewhere. The RTL
 was frozen at bfbb363 and changed since for closure (doc/spec.rst, RTL freeze). The outline is fixed at a core of
 143.424 x 229.500 um (32,916 um2) in a die of 146.664 x 232.740 um (34,135 um2).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, placed | `clk` 900 MHz (1.111 ns) at SS 0.63 V 100 C, 33 ps setup uncertainty, 5% OCV; WNS no worse than -55 ps at placement | func WNS **-30.1 ps**, TNS -0.54 ns (ideal clocks, placement parasitics) | fourth pass, 38cd86c (runs/closure-passes.rst); the release run writes no placed report |
-| setup | met at SS and FF in every mode | func **-60.9 ps** at SS (412 endpoints), met at TT and FF; capture and shift met | release 1.0, sign-off slack |
-| hold | closed in func and shift, at SS and FF, 8 ps uncertainty | func **-8.9 ps** at FF (49 endpoints), capture **-6.9 ps**, shift **-6.9 ps**; no repair after routing | release 1.0, sign-off slack |
-| load hit latency | at most 5 cycles | 5 (bench_hit_latency_cycles) | release 1.0, sign-off bench (runs/signoff.csv) |
+| setup | met at SS and FF in every mode | func **-68.9 ps** at SS (122 endpoints, TNS -1.19 ns), met at TT and FF; capture and shift met (release 1.0: -60.9 ps) | clean run of 5e7adc6, sign-off slack |
+| hold | closed in func and shift, at SS and FF, 8 ps uncertainty | closed in every mode and corner after the ECO stage (release 1.0, with no repair after routing: -8.9 ps) | clean run of 5e7adc6, sign-off slack |
+| load hit latency | at most 5 cycles | 5 (bench_hit_latency_cycles) | clean run of 5e7adc6, sign-off bench (runs/signoff.csv); the same in release 1.0 |
 | dual-load throughput | 95% of two loads a cycle | 100 (bench_dual_load_pct) | same |
 | load and store throughput | 95% of two operations a cycle | 96.9 (bench_load_store_pct) at SQ_DEPTH 20 | same |
 | coverage | 90% of lines and branches | passes, tag parity logic excluded | release 1.0, sign-off coverage |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | passes; survivors 1 and 103 caught by tests added after the release (f363925), 20 and 101 not visible at the ports | release 1.0, sign-off mutants; runs/bench.rst |
-| cells | about 50,000 placed, ceiling 100,000 | 76,152 synthesized, 85,720 routed | release 1.0, sign-off size and `check-slvt-share` |
-| outline | 1.6:1, west and east edges long, 50% starting utilization | core 143.42 x 229.50 um, aspect 1.600; 56.99% utilization routed; sign-off goals pass | release 1.0, `check-utilization-outline` |
+| cells | about 50,000 placed, ceiling 100,000 | 76,152 synthesized, 85,054 routed | clean run of 5e7adc6, sign-off size and `check-slvt-share` |
+| outline | 1.6:1, west and east edges long, 50% starting utilization | core 143.42 x 229.50 um, aspect 1.600; 56.74% utilization routed; sign-off goals pass | clean run of 5e7adc6, `check-utilization-outline` |
 | pins | issue and results west, L2 east, APB and scan south | all on their edges, a buffer at every switching port; sign-off electrical port buffers pass | release 1.0 |
-| routing layers | M1 to M7, one M7 track in three left free | 0 router markers after 5 passes (4,547 s), M7 reservation kept; sign-off drc and routing pass | release 1.0, `check-m7-reservation` |
+| routing layers | M1 to M7, one M7 track in three left free | 0 router markers after the ECO stage's full route (29,094 in its first pass, 105.1 min), M7 reservation kept; sign-off drc and routing pass | clean run of 5e7adc6, `check-m7-reservation` |
 | port budgets | west 500 ps in, 555 ps out; L2 445 ps; APB and scan 4 ns | in the SDC by mode, counted from the mean clock arrival after the tree; sign-off sdc and constrained pass | release 1.0 |
 | scan | full scan, 8 chains in 4 stagger groups within 10% | groups of 2,607, 2,606, 2,627 and 2,586 flops, chains of 1,291 to 1,314 flops, 5 lockup latches | release 1.0 |
-| scan shift simulation | every chain shifts from test_mode rising | passes on the final netlist and on the views' netlist from the chain definitions, every macro enable low in shift | release 1.0, `check-scan-chains`, `make views-scan-check` |
-| four-state reset | no control output unknown after reset | passes on the final netlist | release 1.0, `check-reset-xcheck` |
-| SLVT share | at most 25% of instances | 0.00% of 85,720 cells | release 1.0, `check-slvt-share` |
-| shift stagger | 2 ns or more between groups at the flops | 2.302 ns at SS, 2.384 ns at FF (SPEF of the views) | release 1.0, `check-shift-stagger` |
-| clock tree | clock-pin slew at most 60 ps at TT; the project's plan (doc/spec.rst, Clock trees) | **68.3 ps** of slew at TT on 33 pins; `clk` skew **105.0 ps** at SS against 60 | release 1.0, sign-off clocks and `check-clock-tree` |
-| static IR drop | 3% per rail at 1.25 times the worst mode's power | shift: 0.39% VDD, 0.39% VSS; sign-off ir passes in func | release 1.0, `check-ir-drop-shift` and sign-off ir |
+| scan shift simulation | every chain shifts from test_mode rising | passes on the final netlist, every macro enable low in shift; on the views' netlist from the chain definitions in release 1.0 | clean run of 5e7adc6, `check-scan-chains`; release 1.0, `make views-scan-check` |
+| four-state reset | no control output unknown after reset | passes on the final netlist | clean run of 5e7adc6, `check-reset-xcheck` |
+| SLVT share | at most 25% of instances | 0.00% of 85,054 cells; the flow after the run lets the ECO stage take SLVT (1.3% in its func repair) | clean run of 5e7adc6, `check-slvt-share` |
+| shift stagger | 2 ns or more between groups at the flops | 2.346 ns at SS, 2.394 ns at FF (SPEF of the views) | clean run of 5e7adc6, `check-shift-stagger` |
+| clock tree | clock-pin slew at most 60 ps at TT; the project's plan (doc/spec.rst, Clock trees) | **102.5 ps** of slew at TT on 43 pins behind the store queue clock gates (release 1.0: 68.3 ps on 33); `clk` skew 46.0 ps at SS and 45.8 ps at FF, every clock under 60 ps; `clk_l2` mean **+10.3 ps** from `clk` at SS against 10 (release 1.0: `clk` skew 105.0 ps) | clean run of 5e7adc6, sign-off clocks and `check-clock-tree` |
+| static IR drop | 3% per rail at 1.25 times the worst mode's power | shift: 0.38% VDD, 0.32% VSS; sign-off ir passes in func | clean run of 5e7adc6, `check-ir-drop-shift` and sign-off ir |
 | memory BIST | passes on the final netlist | passes in 5,121 cycles with the issue port held; a bit stuck in `u_data_w1_h0` fails that macro alone | release 1.0, `make bist-netlist`, `make bist-netlist-fault` |
-| sign-off | SIGNOFF PASS at every mode and corner | **SIGNOFF FAIL**, 23 checks passing; slack, clocks and electrical open, exceptions failing | release 1.0 |
+| sign-off | SIGNOFF PASS at every mode and corner | **SIGNOFF FAIL**, 23 checks passing; failed: electrical (5 pins over 0.32 ns at SS, worst 0.3223 ns); open: slack, clocks (102.5 ps of slew at TT on 43 pins), exceptions (the scan link form, changed after the run) | clean run of 5e7adc6 |
 
 Every miss stands in signoff/pending with its figure.
 
@@ -100,15 +107,17 @@ Closed:
 
 Open:
 
-- Func setup at SS: -60.9 ps in release 1.0 on the store queue's drain select into the data macros' write data,
-  through a chain of placement buffers on the long wires to the macro columns; -13.6 ps on 22 endpoints after the
-  ECO stage, in the store queue's merge select into its entry data.
-- Hold misses of up to 9 ps and 81 slew pins in release 1.0, which had no repair after routing. The ECO stage
-  after the release closes both on the same database.
-- The release's tree misses its plan (`clk` skew 105 ps). The reworked flow/cts.tcl after the release measures
-  32.9 ps at SS on the same placement and passes the clock tree check at the tree stage; it is not routed yet.
-- The ECO route still routes every net again (about 100 min). Keeping the untouched nets' wires
+- Func setup at SS: -68.9 ps on 122 endpoints in the clean run of 5e7adc6, the store queue's drain select into the
+  data macros' write data. The ECO repairs reached -14.0 ps, and the full ECO route, which moves every wire, lost the
+  rest; with SLVT the ECO func repair reaches +7.9 ps on the same database (after the run, not routed). The store
+  queue merge (m2_select into every entry's data) and the 5% derate on about 500 ps of insertion delay across two
+  groups' trees are the causes left to fix.
+- Clock slew at TT: 102.5 ps on 43 pins behind the store queue clock gates in that run (54.1 ps at worst at the tree
+  stage); data slew: 5 pins up to 0.3223 ns at SS after the full ECO route.
+- The clock tree check: `clk_l2` mean +10.3 ps from `clk` at SS against 10; every skew passes.
+- The ECO route still routes every net again (105.1 min in that run). Keeping the untouched nets' wires
   (`FLOW_ECO_KEEP_WIRES=1`) has not yet routed to the end.
+- The SLVT flow change and the scan link exceptions' new form have not yet been through a full run.
 
 The block is one flat level, so the flat timing check across a hierarchy does not apply.
 
