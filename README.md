@@ -44,8 +44,8 @@ Open items of release 1.0, each a row of signoff/pending at `v1.0`:
 Release 1.0 finished from the detailed route, because the ECO stage's route step then met about 1.5 million router
 markers. After the release the ECO route routes every net again from the updated guides. On release 1.0's routed
 database it closed hold and slew and brought func setup to -13.6 ps on 22 endpoints (signoff `--only
-slack,electrical`), and `make final` now finishes from it; the hold and slew rows left signoff/pending then, and the clean run of 5e7adc6 brought a data slew row back (5 pins at SS). That
-database is not a release (runs/closure-passes.rst, ECO stage on release 1.0).
+slack,electrical`), and `make final` now finishes from it; the hold and slew rows left signoff/pending then, and
+the clean run of 5e7adc6 brought a data slew row back (5 pins at SS). That database is not a release (runs/closure-passes.rst, ECO stage on release 1.0).
 
 ## Targets and measured results
 
