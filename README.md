@@ -45,7 +45,8 @@ Release 1.0 finished from the detailed route, because the ECO stage's route step
 markers. After the release the ECO route routes every net again from the updated guides. On release 1.0's routed
 database it closed hold and slew and brought func setup to -13.6 ps on 22 endpoints (signoff `--only
 slack,electrical`), and `make final` now finishes from it; the hold and slew rows left signoff/pending then, and
-the clean run of 5e7adc6 brought a data slew row back (5 pins at SS). That database is not a release (runs/closure-passes.rst, ECO stage on release 1.0).
+the clean run of 5e7adc6 brought a data slew row back (5 pins at SS). That database is not a release
+(runs/closure-passes.rst, ECO stage on release 1.0).
 
 ## Targets and measured results
 
