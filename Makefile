@@ -2,7 +2,7 @@ SHELL := /bin/bash
 BUILD := build
 THREADS ?= 8
 SIGNOFF := signoff run signoff/lsu.toml
-SIGNOFF_CORES ?= 6
+SIGNOFF_CORES ?= 10
 
 .PHONY: all ci ci-bench ci-model-tests ci-rtl-tests ci-early ci-floorplan signoff model clean picture picture-routed
 
@@ -28,13 +28,15 @@ ci-early: $(BUILD)/flow/3_place.odb
 	$(SIGNOFF) --early $(BUILD)/flow/3_place.odb
 
 # SIGN-OFF
-# The signoff command and then the own scripts (mk/signoff.mk), which run even when the command fails.
+# The signoff command and the own scripts (mk/signoff.mk) side by side. The scripts run even when the command fails,
+# and the command's timing audit of the test modes (an hour each) sets the pace.
 
-signoff: final
-	@rm -f $(BUILD)/signoff.failed
-	$(SIGNOFF) -j $(SIGNOFF_CORES) --record || touch $(BUILD)/signoff.failed
-	$(MAKE) --no-print-directory signoff-scripts
+signoff: final views
+	@rm -f $(BUILD)/signoff.failed $(BUILD)/signoff-scripts.failed
+	{ $(SIGNOFF) -j $(SIGNOFF_CORES) --record || touch $(BUILD)/signoff.failed; } & \
+	{ $(MAKE) --no-print-directory signoff-scripts || touch $(BUILD)/signoff-scripts.failed; }; wait
 	@test ! -f $(BUILD)/signoff.failed || { echo "the signoff command failed"; exit 1; }
+	@test ! -f $(BUILD)/signoff-scripts.failed || { echo "an own sign-off script failed"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)/*

@@ -6,7 +6,7 @@ if {![grt::have_routes]} { error "5_1_setup.odb holds no global routes" }
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set violations_report [file join $build_dir 5_2_route_drc.rpt]
-detailed_route -droute_end_iter $droute_end_iteration -output_drc $violations_report -verbose 1
+detailed_route -droute_end_iter $first_route_end_iteration -output_drc $violations_report -verbose 1
 
 # ROUTER VIOLATIONS
 set markers 0

@@ -139,6 +139,9 @@ if {$step_kind eq "route"} {
     # the ECO route).
     set keep_wires $eco_keep_wires
     if {[info exists ::env(FLOW_ECO_KEEP_WIRES)]} { set keep_wires [expr {$::env(FLOW_ECO_KEEP_WIRES) eq "1"}] }
+    if {$keep_wires && $first_route_end_iteration < $droute_end_iteration} {
+        error "kept wires need the whole first route (FLOW_FIRST_ROUTE_END_ITERATION=$droute_end_iteration)"
+    }
     set rerouted 0
     set unguided {}
     foreach net [$block getNets] {

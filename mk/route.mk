@@ -1,7 +1,7 @@
 # ROUTING AND FINISH
 ROUTE_INPUT ?= $(FLOW_DIR)/4_8_repair.odb
 ROUTE_THREADS ?= 4
-DETAILED_ROUTE_THREADS ?= 8
+DETAILED_ROUTE_THREADS ?= 12
 ROUTE_CORNERS := SS FF
 
 # As flow_openroad, with the stage's own thread count; run time and peak memory go to the end of the log.
