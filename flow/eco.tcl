@@ -225,10 +225,9 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 
 # PARASITICS
-# The repairs work on the extracted parasitics alone. With placement estimates loaded as well, repair_timing went
-# back to them on every net, where hold read about 25 ps better than extracted. Nets without wires, which the
-# repairs changed, carry pin loads only until the ECO route. A session that writes a database takes its SPEF from an
-# extraction session of its own (EXTRACTION SESSION); a report session writes none and extracts here.
+# The repairs work on the extracted parasitics of every net with wires (WIRELESS NETS for the rest). A session that
+# writes a database takes its SPEF from an extraction session of its own (EXTRACTION SESSION); a report session
+# writes none and extracts here.
 set spef [file join $build_dir eco_$step.spef]
 if {$step_kind eq "report"} {
     define_process_corner -ext_model_index 0 X
@@ -241,7 +240,21 @@ if {$step_kind eq "report"} {
         error "the extraction session of $input failed ($message), see $extract_log"
     }
 }
+
+# WIRELESS NETS
+# The nets that an earlier step changed have no wires until the ECO route, so the SPEF alone gives them pin loads.
+# Every net therefore takes a placement estimate first, which the SPEF then overrides wherever it has the net, and the
+# repairs estimate each net they change the same way. On the kept-wire trial of the clean run of 5e7adc6, a repair
+# buffer's net read 4.4 fF with pin loads alone, 18.4 fF estimated and 40.8 fF once routed. Global-route estimates
+# came closer (33.9 fF), but repair_design then stopped with RSZ-0074 on a net whose pins had moved off its route.
+set wireless 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr wireless }
+}
+if {$wireless} { estimate_parasitics -placement }
 read_spef $spef
+puts "ECO $wireless nets without wires, with placement estimates"
 
 # REPORT
 if {$step_kind eq "report"} {
@@ -325,7 +338,7 @@ foreach net [$block getNets] {
 }
 
 set report [open [file join $build_dir eco_$step.txt] w]
-puts $report "$mode mode, clocks propagated, extracted parasitics, no wires on the nets that changed"
+puts $report "$mode mode, clocks propagated, extracted parasitics, placement estimates on the nets that changed"
 puts $report "before:$before"
 puts $report "after: $after"
 puts $report [format "cells added: %d, nets without wires: %d, %.1f min" \

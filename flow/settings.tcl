@@ -140,9 +140,9 @@ if {[info exists ::env(FLOW_ROUTE_REPAIR)]} { set route_repair $::env(FLOW_ROUTE
 # DETAILED ROUTING
 set droute_end_iteration 6                ;# the router stops here with its markers reported
 # The first detailed route only gives the ECO stage its wires to extract, since the ECO route takes every net again
-# from its guides. It stops after the router's first pass, which took 28 of the 120 minutes of the clean run of
-# 5e7adc6. Kept wires in the ECO route (FLOW_ECO_KEEP_WIRES) need the whole route here.
-set first_route_end_iteration 1
+# from its guides. It stops after the router's first pass (iteration 0), which took 28 of the 120 minutes of the clean
+# run of 5e7adc6. Kept wires in the ECO route (FLOW_ECO_KEEP_WIRES) need the whole route here.
+set first_route_end_iteration 0
 if {[info exists ::env(FLOW_FIRST_ROUTE_END_ITERATION)]} {
     set first_route_end_iteration $::env(FLOW_FIRST_ROUTE_END_ITERATION)
 }
