@@ -25,11 +25,53 @@ foreach {stage input} {before 5_2_route.odb check 5_3_5_repair.odb final 5_3_eco
 # shapes (the RECT entries of a routed net). A database written after it keeps those nets' wires without their
 # patches, and the router's first pass on it met about 1.5 million markers. A repair session therefore reads the
 # SPEF of a session of this kind, which reads the same database, extracts, writes the SPEF and writes no database.
+#
+# The nets that an earlier step changed have no wires until the ECO route, so the extraction gives them pin loads
+# alone. This session also writes a placement estimate of those nets alone, which the repair and report sessions
+# read after the extracted SPEF. On the kept-wire trial of the clean run of 5e7adc6, a repair buffer's net read 4.4 fF
+# with pin loads alone, 18.4 fF estimated and 40.8 fF once routed, and its path +236 ps, +109 ps and -25 ps. The
+# estimate is not loaded in the repair session itself: with a placement estimate loaded there, repair_design and
+# repair_timing estimated every net again, clock nets included, and read capture hold at FF 53 ps better than the
+# extracted clocks gave.
 if {[info exists ::env(FLOW_ECO_EXTRACT_SPEF)]} {
     read_db $::env(FLOW_ECO_EXTRACT_ODB)
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $::env(FLOW_ECO_EXTRACT_SPEF)
+
+    set wireless [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        dict set wireless [string map {\\ {}} [$net getName]] 1
+    }
+    set estimate $::env(FLOW_ECO_EXTRACT_ESTIMATE)
+    set out [open $estimate w]
+    if {[dict size $wireless]} {
+        set flow_corners {SS}
+        source [file join $flow_root flow libraries.tcl]
+        source [file join $flow_root flow parasitics.tcl]
+        set every_net ${estimate}.all
+        estimate_parasitics -placement -spef_file $every_net
+        set in [open $every_net r]
+        set keep 1
+        set kept 0
+        while {[gets $in line] >= 0} {
+            if {[regexp {^\*D_NET (\S+) } $line -> name]} {
+                set keep [dict exists $wireless [string map {\\ {}} $name]]
+                incr kept $keep
+            }
+            if {$keep} { puts $out $line }
+            if {[string match {\*END*} $line]} { set keep 1 }
+        }
+        close $in
+        file delete $every_net
+        if {$kept != [dict size $wireless]} {
+            error "the estimate holds $kept of [dict size $wireless] nets without wires"
+        }
+    }
+    close $out
+    puts "ECO [dict size $wireless] nets without wires estimated from placement"
     exit
 }
 
@@ -225,36 +267,21 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 
 # PARASITICS
-# The repairs work on the extracted parasitics of every net with wires (WIRELESS NETS for the rest). A session that
-# writes a database takes its SPEF from an extraction session of its own (EXTRACTION SESSION); a report session
-# writes none and extracts here.
+# The repairs work on the extracted parasitics of every net with wires and on placement estimates of the nets that
+# earlier steps changed (EXTRACTION SESSION), both from a session of their own.
 set spef [file join $build_dir eco_$step.spef]
-if {$step_kind eq "report"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $spef
-} else {
-    set extract_log [file join $build_dir eco_${step}_extract.log]
-    if {[catch {exec env FLOW_ECO_EXTRACT_ODB=[file join $build_dir $input] FLOW_ECO_EXTRACT_SPEF=$spef \
-            [info nameofexecutable] -no_init -exit [info script] > $extract_log 2>@1} message]} {
-        error "the extraction session of $input failed ($message), see $extract_log"
-    }
+set estimate [file join $build_dir eco_${step}_estimate.spef]
+set extract_log [file join $build_dir eco_${step}_extract.log]
+if {[catch {exec env FLOW_ECO_EXTRACT_ODB=[file join $build_dir $input] FLOW_ECO_EXTRACT_SPEF=$spef \
+        FLOW_ECO_EXTRACT_ESTIMATE=$estimate [info nameofexecutable] -no_init -exit [info script] > $extract_log 2>@1} \
+        message]} {
+    error "the extraction session of $input failed ($message), see $extract_log"
 }
-
-# WIRELESS NETS
-# The nets that an earlier step changed have no wires until the ECO route, so the SPEF alone gives them pin loads.
-# Every net therefore takes a placement estimate first, which the SPEF then overrides wherever it has the net, and the
-# repairs estimate each net they change the same way. On the kept-wire trial of the clean run of 5e7adc6, a repair
-# buffer's net read 4.4 fF with pin loads alone, 18.4 fF estimated and 40.8 fF once routed. Global-route estimates
-# came closer (33.9 fF), but repair_design then stopped with RSZ-0074 on a net whose pins had moved off its route.
-set wireless 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr wireless }
-}
-if {$wireless} { estimate_parasitics -placement }
 read_spef $spef
-puts "ECO $wireless nets without wires, with placement estimates"
+if {[file size $estimate]} { read_spef $estimate }
+set estimated 0
+catch {set estimated [exec grep -c {^\*D_NET} $estimate]}
+puts "ECO $estimated nets without wires, with placement estimates"
 
 # REPORT
 if {$step_kind eq "report"} {
