@@ -241,3 +241,27 @@ clocks. DRC here is the detailed router's marker count.
        77.6 min more (func SS -25.3 ps, func FF hold -0.9 ps)
      - not counted
      - closure-passes.rst
+   * - first detailed route pass alone
+     - the clean run of 5e7adc6's global route (5_1_setup.odb), 6 threads
+     - detailed route, first pass, and the ECO stage's before reports
+     - -147.4 ps (func SS, extracted; -139.8 ps after the whole route)
+     - -17.21 ns
+     - -9.0 ps (func FF; -10.2 ps after the whole route)
+     - 0
+     - 28,134 markers in 30.5 min, about one per um2 of logic in every region (closure-passes.rst, First-pass
+       router markers, read)
+     - not counted
+     - closure-passes.rst
+   * - clean run of adde99c
+     - 9620440 in a fresh clone, ``make -j2 signoff``, stopped in its ECO route; adde99c in a second fresh clone on
+       the same build folder, which reran the ECO stage onward
+     - GDS, whole sign-off run, views and own scripts
+     - -12.3 ps (sign-off, func SS, 23 endpoints); -9.6 ps in the flow's final report
+     - -0.14 ns
+     - closed in every mode and corner, +5.3 ps at least
+     - 0
+     - first route 28,198 markers in its one pass (13.3 min); ECO route 28,648, then 0 after six passes
+       (48.7 min); sign-off drc pass
+     - 57.66%, 88,023 cells, 1.15% SLVT
+     - closure-passes.rst
+
