@@ -5,15 +5,22 @@ set_thread_count $flow_threads
 # STEPS
 # Every step is a session of its own with one mode, and with one corner in the test modes, whose shift clocks take
 # the slow corner's latency at the fast one when both are loaded. Setup is repaired where SS is loaded.
+#
+# A repair session sees the nets that it changes itself with pin loads alone, since the resizer keeps no estimate
+# source (PARASITICS). On the clean run of adde99c the func step ended at +3.6 ps of setup at SS and the next
+# session read -8.5 ps on the same cells. A second func round therefore starts from the estimates of the first
+# one's nets, and a last capture round at FF takes back the hold that its faster paths give up.
 set eco_steps {
-    func        {repair func    {SS FF} 5_2_route.odb        5_3_1_func.odb}
-    capture_ff  {repair capture FF      5_3_1_func.odb       5_3_2_capture_ff.odb}
-    capture_ss  {repair capture SS      5_3_2_capture_ff.odb 5_3_3_capture_ss.odb}
-    shift_ff    {repair shift   FF      5_3_3_capture_ss.odb 5_3_4_shift_ff.odb}
-    shift_ss    {repair shift   SS      5_3_4_shift_ff.odb   5_3_5_repair.odb}
-    route       {route  -       -       5_3_5_repair.odb     5_3_eco.odb}
+    func          {repair func    {SS FF} 5_2_route.odb        5_3_1_func.odb}
+    capture_ff    {repair capture FF      5_3_1_func.odb       5_3_2_capture_ff.odb}
+    capture_ss    {repair capture SS      5_3_2_capture_ff.odb 5_3_3_capture_ss.odb}
+    shift_ff      {repair shift   FF      5_3_3_capture_ss.odb 5_3_4_shift_ff.odb}
+    shift_ss      {repair shift   SS      5_3_4_shift_ff.odb   5_3_5_shift_ss.odb}
+    func_again    {repair func    {SS FF} 5_3_5_shift_ss.odb   5_3_6_func.odb}
+    capture_again {repair capture FF      5_3_6_func.odb       5_3_7_repair.odb}
+    route         {route  -       -       5_3_7_repair.odb     5_3_eco.odb}
 }
-foreach {stage input} {before 5_2_route.odb check 5_3_5_repair.odb final 5_3_eco.odb} {
+foreach {stage input} {before 5_2_route.odb check 5_3_7_repair.odb final 5_3_eco.odb} {
     foreach mode {func capture shift} {
         foreach corner $route_corners {
             dict set eco_steps ${stage}_${mode}_[string tolower $corner] [list report $mode $corner $input -]

@@ -34,7 +34,7 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_setup.odb $(STAMP_DETAILED_ROUTE)
 # One session a step (eco_steps in flow/eco.tcl), each from the one before. The report steps time every mode and
 # corner on the routed database (before), after the repairs (check) and after the ECO route (final).
 STAMP_ECO := $(call flow_stamp,eco,flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
-ECO_REPAIRS := func capture_ff capture_ss shift_ff shift_ss
+ECO_REPAIRS := func capture_ff capture_ss shift_ff shift_ss func_again capture_again
 ECO_SCENES := func_ss func_ff capture_ss capture_ff shift_ss shift_ff
 
 define eco_step
@@ -47,10 +47,12 @@ $(eval $(call eco_step,func,5_2_route.odb,5_3_1_func.odb,$(ROUTE_THREADS)))
 $(eval $(call eco_step,capture_ff,5_3_1_func.odb,5_3_2_capture_ff.odb,$(ROUTE_THREADS)))
 $(eval $(call eco_step,capture_ss,5_3_2_capture_ff.odb,5_3_3_capture_ss.odb,$(ROUTE_THREADS)))
 $(eval $(call eco_step,shift_ff,5_3_3_capture_ss.odb,5_3_4_shift_ff.odb,$(ROUTE_THREADS)))
-$(eval $(call eco_step,shift_ss,5_3_4_shift_ff.odb,5_3_5_repair.odb,$(ROUTE_THREADS)))
-$(eval $(call eco_step,route,5_3_5_repair.odb,5_3_eco.odb,$(DETAILED_ROUTE_THREADS)))
+$(eval $(call eco_step,shift_ss,5_3_4_shift_ff.odb,5_3_5_shift_ss.odb,$(ROUTE_THREADS)))
+$(eval $(call eco_step,func_again,5_3_5_shift_ss.odb,5_3_6_func.odb,$(ROUTE_THREADS)))
+$(eval $(call eco_step,capture_again,5_3_6_func.odb,5_3_7_repair.odb,$(ROUTE_THREADS)))
+$(eval $(call eco_step,route,5_3_7_repair.odb,5_3_eco.odb,$(DETAILED_ROUTE_THREADS)))
 $(foreach scene,$(ECO_SCENES),$(eval $(call eco_step,before_$(scene),5_2_route.odb,eco_before_$(scene).txt,$(ROUTE_THREADS))))
-$(foreach scene,$(ECO_SCENES),$(eval $(call eco_step,check_$(scene),5_3_5_repair.odb,eco_check_$(scene).txt,$(ROUTE_THREADS))))
+$(foreach scene,$(ECO_SCENES),$(eval $(call eco_step,check_$(scene),5_3_7_repair.odb,eco_check_$(scene).txt,$(ROUTE_THREADS))))
 $(foreach scene,$(ECO_SCENES),$(eval $(call eco_step,final_$(scene),5_3_eco.odb,eco_final_$(scene).txt,$(ROUTE_THREADS))))
 
 $(FLOW_DIR)/eco_timing.txt: $(foreach step,$(addprefix before_,$(ECO_SCENES)) $(ECO_REPAIRS) \
