@@ -264,4 +264,13 @@ clocks. DRC here is the detailed router's marker count.
        (48.7 min); sign-off drc pass
      - 57.66%, 88,023 cells, 1.15% SLVT
      - closure-passes.rst
-
+   * - second func round, trial
+     - worktree of 1c51eb7 on the clean run of adde99c's repaired database, 4 threads
+     - the func and capture repair rounds added by 1c51eb7, check reports of five scenes; no route, no sign-off
+     - +13.3 ps (check, func SS; -8.5 ps before)
+     - 0
+     - +9.9 ps (func FF), +10.0 ps (capture FF, after its last round)
+     - not run
+     - not routed
+     - not counted
+     - closure-passes.rst

@@ -121,6 +121,11 @@ Open:
   merge. The ECO route now keeps the repairs' figure (-8.5 ps repaired, -9.6 ps routed), since the repairs read
   placement estimates of the nets that they changed (runs/closure-passes.rst, ECO repairs and the nets they
   change). Three whole runs have missed it: release 1.0 (-60.9 ps), 5e7adc6 (-68.9 ps) and adde99c (-12.3 ps).
+  1c51eb7 adds a second func repair round and a last capture round at FF to the ECO stage, because a repair
+  session sees its own new nets with pin loads alone. Tried on the clean run of adde99c's repaired database, the
+  check reports read func setup at SS +13.3 ps (against -8.5 ps) with hold closed in the scenes reported
+  (runs/closure-passes.rst, Second func round in the ECO stage). It has not been routed or signed off, so the
+  figures in the table above are still those of adde99c's flow.
 - The clock tree check: `clk` skew 75.4 ps at SS and 62.5 ps at FF against 60, `shift_clk2` insertion 809.6 ps
   against 800, group means 32.9 ps apart at SS against 20, `clk_l2` mean +10.2 ps from `clk` against 10. The store
   queue entries' leaves that the tree splits by span (which closed clock slew) read 541 to 551 ps once routed and
