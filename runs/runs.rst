@@ -266,7 +266,7 @@ clocks. DRC here is the detailed router's marker count.
      - closure-passes.rst
    * - second func round, trial
      - worktree of 1c51eb7 on the clean run of adde99c's repaired database, 4 threads
-     - the func and capture repair rounds added by 1c51eb7, check reports of five scenes; no route, no sign-off
+     - the func and capture repair rounds added by 1c51eb7, check reports of every scene; no route, no sign-off
      - +13.3 ps (check, func SS; -8.5 ps before)
      - 0
      - +9.9 ps (func FF), +10.0 ps (capture FF, after its last round)
