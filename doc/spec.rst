@@ -220,19 +220,29 @@ The figures come from these rules:
 Balancing
 ^^^^^^^^^
 
-The tree builder makes each tree and balances the clock gates inside it, and for ``clk`` it also puts delay buffers
-in front of the muxes so that the four groups agree in functional mode. The flow then adds delay buffers in four
-steps. Between rounds it measures the mean of early and late arrival at every flop at the slow corner, the figure
-that the port budgets count from.
+The tree builder makes each tree and balances the clock gates inside it. The tree stage then adds delay buffers in
+four steps, with placement estimates. Between rounds it measures the late arrival at every register clock pin at the
+slow corner, the figure that the clock tree check reads.
 
-#. Leaves. Inside each tree, a leaf more than 8 ps below the 95th percentile of its tree's flops takes a chain in
-   front of its buffer. Later leaves are left as they are.
+#. Leaves. Inside each tree, every leaf comes to within 5 ps of the latest leaf less 5 ps, by a chain in front of
+   its buffer, or behind a clock gate that drives flops itself.
 #. Functional inputs. The ``clk`` and ``clk_l2`` trees are raised to the latest one by a chain at the mux input from
    the clock pin. This input is used only in functional mode, so the group clocks do not move.
 #. Group clock drivers. Each group clock flop gets a tree buffer beside it, because its x1 output otherwise drives
    the wire to its muxes across the block.
 #. Group inputs. Every tree, ``pclk`` included, is raised to the latest group clock by a chain at the mux input from
    the divider. This input is used only in test mode, so the functional clocks do not move.
+
+Routed, the estimates no longer hold. In the clean run of adde99c ``clk`` spread from 475.5 to 550.9 ps at SS, the
+latest pins on store queue entry leaves split by span, and the group means in shift lay 32.9 ps apart. The ECO
+stage therefore balances again on the extracted parasitics of the first route, before its repairs, with the same
+kind of edit, one session a mode:
+
+#. Functional trees. Each ``clk_l2`` tree comes to the mean of ``clk`` at its mux input from the clock pin.
+#. Leaves. A leaf with a pin outside 40 ps around the median of ``clk`` and ``clk_l2`` takes delay buffers at its
+   input when early. When late, it gives back buffers of its chain, or its buffer is upsized if it has none.
+#. Group inputs. Every tree comes to the latest tree's mean in shift at its mux input from the divider, less what
+   the latest group's last pin stands over 790 ps.
 
 ``clk_l2`` is balanced against ``clk`` this way, at the register clock pins. The SoC must deliver the two with their
 rising edges aligned at the block's pins.

@@ -11,7 +11,9 @@ set_thread_count $flow_threads
 # session read -8.5 ps on the same cells. A second func round therefore starts from the estimates of the first
 # one's nets, and a last capture round at FF takes back the hold that its faster paths give up.
 set eco_steps {
-    func          {repair func    {SS FF} 5_2_route.odb        5_3_1_func.odb}
+    clock_func    {clock  func    SS      5_2_route.odb        5_3_0_clock_func.odb}
+    clock_shift   {clock  shift   SS      5_3_0_clock_func.odb 5_3_0_clock.odb}
+    func          {repair func    {SS FF} 5_3_0_clock.odb      5_3_1_func.odb}
     capture_ff    {repair capture FF      5_3_1_func.odb       5_3_2_capture_ff.odb}
     capture_ss    {repair capture SS      5_3_2_capture_ff.odb 5_3_3_capture_ss.odb}
     shift_ff      {repair shift   FF      5_3_3_capture_ss.odb 5_3_4_shift_ff.odb}
@@ -97,6 +99,8 @@ set eco_keep_wires 0
 set eco_cleanup_routes 2                ;# with kept wires: clean-up routes at most, from the nets of the markers left
 set eco_slew_margin 10                  ;# percent
 set eco_cap_margin 10                   ;# percent
+set eco_clock_window 40.0               ;# ps at SS around the median of clk and clk_l2, leaf pins
+set eco_group_insertion 790.0           ;# ps at SS, a group tree's latest pin in shift
 # Most paths that a test mode times against test_clk (2500 ps) are timed against clk (1111 ps) in func. Hold repair
 # in the test modes keeps the difference as setup slack, so that its buffers leave func setup alone.
 set eco_test_setup_margin 1389
@@ -340,17 +344,21 @@ puts "ECO $step before:$before"
 
 # REPAIR
 global_route -start_incremental
-repair_design -max_utilization $repair_max_utilization -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
-    -verbose
-# Buffer removal stays off. It merges two nets' global routes, and on the routed database's guides that stopped
-# with GRT-0703.
-if {"SS" in $flow_corners} {
-    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_utilization \
-        -repair_tns $repair_tns_percent -skip_last_gasp -skip_buffer_removal -verbose
+if {$step_kind eq "clock"} {
+    source [file join $flow_root flow eco_clock.tcl]
+} else {
+    repair_design -max_utilization $repair_max_utilization -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
+        -verbose
+    # Buffer removal stays off. It merges two nets' global routes, and on the routed database's guides that stopped
+    # with GRT-0703.
+    if {"SS" in $flow_corners} {
+        repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_utilization \
+            -repair_tns $repair_tns_percent -skip_last_gasp -skip_buffer_removal -verbose
+    }
+    set hold_setup_margin [expr {$mode eq "func" ? $eco_setup_margin : $eco_test_setup_margin}]
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin \
+        -max_utilization $repair_max_utilization -max_buffer_percent $repair_max_buffer_percent -verbose
 }
-set hold_setup_margin [expr {$mode eq "func" ? $eco_setup_margin : $eco_test_setup_margin}]
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin \
-    -max_utilization $repair_max_utilization -max_buffer_percent $repair_max_buffer_percent -verbose
 set after [slacks]
 puts "ECO $step after:$after"
 
