@@ -233,16 +233,21 @@ slow corner, the figure that the clock tree check reads.
 #. Group inputs. Every tree, ``pclk`` included, is raised to the latest group clock by a chain at the mux input from
    the divider. This input is used only in test mode, so the functional clocks do not move.
 
-Routed, the estimates no longer hold. In the clean run of adde99c ``clk`` spread from 475.5 to 550.9 ps at SS, the
-latest pins on store queue entry leaves split by span, and the group means in shift lay 32.9 ps apart. The ECO
-stage therefore balances again on the extracted parasitics of the first route, before its repairs, with the same
-kind of edit, one session a mode:
+Routed, the estimates no longer hold. In the clean run of adde99c ``clk`` spread from 475.5 to 550.9 ps at SS, and
+the group means in shift lay 32.9 ps apart. The latest pins sit behind the store queue entries' clock gates, where
+the leaf split hangs up to 20 leaf buffers across 50 x 70 um on one net: on the first route of 9677054 the far
+ones read 77 ps of wire delay and 235 ps of slew at SS. The ECO stage therefore balances again on the extracted
+parasitics of the first route, before its repairs, with the tree stage's kind of edit. It makes three rounds in
+func mode and one in shift, a session each, since a changed net has no wires until the ECO route:
 
+#. Slow tree nets. A net that drives four buffers or more and shows more than 60 ps of slew at one of them is
+   split by location into parts of at most 40 um, with a clone of its buffer at each part's centre. Only a buffer
+   fed by a buffer is cloned, never one fed by a clock gate, whose x1 output would then drive the clones.
 #. Functional trees. Each ``clk_l2`` tree comes to the mean of ``clk`` at its mux input from the clock pin.
 #. Leaves. A leaf with a pin outside 40 ps around the median of ``clk`` and ``clk_l2`` takes delay buffers at its
-   input when early. When late, it gives back buffers of its chain, or its buffer is upsized if it has none.
-#. Group inputs. Every tree comes to the latest tree's mean in shift at its mux input from the divider, less what
-   the latest group's last pin stands over 790 ps.
+   input when early, and gives back buffers of its chain when late. A leaf below a net split in the same round
+   waits for the next one.
+#. Group inputs. Every tree comes to the latest tree's mean in shift at its mux input from the divider.
 
 ``clk_l2`` is balanced against ``clk`` this way, at the register clock pins. The SoC must deliver the two with their
 rising edges aligned at the block's pins.

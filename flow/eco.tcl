@@ -11,8 +11,10 @@ set_thread_count $flow_threads
 # session read -8.5 ps on the same cells. A second func round therefore starts from the estimates of the first
 # one's nets, and a last capture round at FF takes back the hold that its faster paths give up.
 set eco_steps {
-    clock_func    {clock  func    SS      5_2_route.odb        5_3_0_clock_func.odb}
-    clock_shift   {clock  shift   SS      5_3_0_clock_func.odb 5_3_0_clock.odb}
+    clock_1       {clock  func    SS      5_2_route.odb        5_3_0_clock_1.odb}
+    clock_2       {clock  func    SS      5_3_0_clock_1.odb    5_3_0_clock_2.odb}
+    clock_3       {clock  func    SS      5_3_0_clock_2.odb    5_3_0_clock_3.odb}
+    clock_shift   {clock  shift   SS      5_3_0_clock_3.odb    5_3_0_clock.odb}
     func          {repair func    {SS FF} 5_3_0_clock.odb      5_3_1_func.odb}
     capture_ff    {repair capture FF      5_3_1_func.odb       5_3_2_capture_ff.odb}
     capture_ss    {repair capture SS      5_3_2_capture_ff.odb 5_3_3_capture_ss.odb}
@@ -100,7 +102,7 @@ set eco_cleanup_routes 2                ;# with kept wires: clean-up routes at m
 set eco_slew_margin 10                  ;# percent
 set eco_cap_margin 10                   ;# percent
 set eco_clock_window 40.0               ;# ps at SS around the median of clk and clk_l2, leaf pins
-set eco_group_insertion 790.0           ;# ps at SS, a group tree's latest pin in shift
+set eco_clock_split_loads 4             ;# buffers on a tree net at least, for a split by location
 # Most paths that a test mode times against test_clk (2500 ps) are timed against clk (1111 ps) in func. Hold repair
 # in the test modes keeps the difference as setup slack, so that its buffers leave func setup alone.
 set eco_test_setup_margin 1389

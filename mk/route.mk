@@ -33,8 +33,9 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_setup.odb $(STAMP_DETAILED_ROUTE)
 # ECO
 # One session a step (eco_steps in flow/eco.tcl), each from the one before. The report steps time every mode and
 # corner on the routed database (before), after the repairs (check) and after the ECO route (final).
-STAMP_ECO := $(call flow_stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/clock_edit.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
-ECO_REPAIRS := clock_func clock_shift func capture_ff capture_ss shift_ff shift_ss func_again capture_again
+STAMP_ECO := $(call flow_stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/clock_edit.tcl flow/clock_split.tcl \
+	$(FLOW_SETTINGS) $(FLOW_SDC))
+ECO_REPAIRS := clock_1 clock_2 clock_3 clock_shift func capture_ff capture_ss shift_ff shift_ss func_again capture_again
 ECO_SCENES := func_ss func_ff capture_ss capture_ff shift_ss shift_ff
 
 define eco_step
@@ -43,8 +44,10 @@ $$(FLOW_DIR)/$(3): $$(FLOW_DIR)/$(2) $$(STAMP_ECO)
 $(if $(filter %.odb,$(3)),$$(FLOW_DIR)/eco_$(1).txt: $$(FLOW_DIR)/$(3))
 endef
 
-$(eval $(call eco_step,clock_func,5_2_route.odb,5_3_0_clock_func.odb,$(ROUTE_THREADS)))
-$(eval $(call eco_step,clock_shift,5_3_0_clock_func.odb,5_3_0_clock.odb,$(ROUTE_THREADS)))
+$(eval $(call eco_step,clock_1,5_2_route.odb,5_3_0_clock_1.odb,$(ROUTE_THREADS)))
+$(eval $(call eco_step,clock_2,5_3_0_clock_1.odb,5_3_0_clock_2.odb,$(ROUTE_THREADS)))
+$(eval $(call eco_step,clock_3,5_3_0_clock_2.odb,5_3_0_clock_3.odb,$(ROUTE_THREADS)))
+$(eval $(call eco_step,clock_shift,5_3_0_clock_3.odb,5_3_0_clock.odb,$(ROUTE_THREADS)))
 $(eval $(call eco_step,func,5_3_0_clock.odb,5_3_1_func.odb,$(ROUTE_THREADS)))
 $(eval $(call eco_step,capture_ff,5_3_1_func.odb,5_3_2_capture_ff.odb,$(ROUTE_THREADS)))
 $(eval $(call eco_step,capture_ss,5_3_2_capture_ff.odb,5_3_3_capture_ss.odb,$(ROUTE_THREADS)))
