@@ -240,9 +240,10 @@ ones read 77 ps of wire delay and 235 ps of slew at SS. The ECO stage therefore 
 parasitics of the first route, before its repairs, with the tree stage's kind of edit. It makes three rounds in
 func mode and one in shift, a session each, since a changed net has no wires until the ECO route:
 
-#. Slow tree nets. A net that drives four buffers or more and shows more than 60 ps of slew at one of them is
-   split by location into parts of at most 40 um, with a clone of its buffer at each part's centre. Only a buffer
-   fed by a buffer is cloned, never one fed by a clock gate, whose x1 output would then drive the clones.
+#. Slow tree nets. A net that drives four leaf buffers or more and shows more than 60 ps of slew at one of them
+   is split by location into parts of at most 40 um, with a clone of its buffer at each part's centre. Only the
+   nets just above the leaves are split, since a split adds load to the net above. Only a buffer fed by a buffer
+   is cloned, never one fed by a clock gate, whose x1 output would then drive the clones.
 #. Functional trees. Each ``clk_l2`` tree comes to the mean of ``clk`` at its mux input from the clock pin.
 #. Leaves. A leaf with a pin outside 40 ps around the median of ``clk`` and ``clk_l2`` takes delay buffers at its
    input when early, and gives back buffers of its chain when late. A leaf below a net split in the same round

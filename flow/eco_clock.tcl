@@ -80,10 +80,29 @@ proc keep_tree_cells {} {
 # The tree stage clones a spread leaf's buffer by location, and the clones hang on the net that fed the buffer.
 # Behind the store queue entries' clock gates such a net drives up to 20 clones across 50 x 70 um. On the first
 # route of 9677054 its far loads read 77 ps of wire delay and 235 ps of slew at SS, which made their flops the
-# latest of clk by 40 ps. A tree net that drives several buffers and shows more than the leaf slew limit at one of
-# them is split by location in the same way, one clone of its buffer a part. Only a buffer fed by a buffer is
-# cloned: cloned behind a clock gate (ICGx1), the parts of two entries came 250 ps late on a trial. Every figure
-# of the session is read before the first edit.
+# latest of clk by 40 ps. A tree net that drives several leaf buffers and shows more than the leaf slew limit at
+# one of them is split by location in the same way, one clone of its buffer a part. Only the nets just above the
+# leaves are split: on a trial that split any slow net, each round moved the load one level up and split it again.
+# Only a buffer fed by a buffer is cloned: cloned behind a clock gate (ICGx1), the parts of two entries came 250 ps
+# late on a trial. Every figure of the session is read before the first edit.
+# Whether a buffer drives register clock pins, through a delay chain of its own or directly
+proc drives_registers {inst} {
+    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    while 1 {
+        set next ""
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            if {[[$load getMaster] isBlock] || [matches_any [[$load getMaster] getName] $::scan_flop_masters]} {
+                return 1
+            }
+            if {[string match clock_delay_* [$load getName]]} { set next $load }
+        }
+        if {$next eq ""} { return 0 }
+        set inst $next
+    }
+}
+
 set split_drivers [dict create]
 if {$mode eq "func"} {
     set latencies [register_latencies {clk 0 clk_l2 0}]
@@ -94,13 +113,13 @@ if {$mode eq "func"} {
         if {$feed eq "NULL" || ![string match BUF* [[[$feed getInst] getMaster] getName]]} continue
         set net [[$inst findITerm Y] getNet]
         set loads {}
-        set buffers 0
+        set leaves 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             lappend loads $iterm
-            incr buffers [string match BUF* [[[$iterm getInst] getMaster] getName]]
+            incr leaves [drives_registers [$iterm getInst]]
         }
-        if {[llength $loads] < $eco_clock_split_loads || $buffers < [llength $loads]} continue
+        if {[llength $loads] < $eco_clock_split_loads || $leaves < [llength $loads]} continue
         set slew 0.0
         foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
             set slew [expr {max($slew, [get_property $pin slew_max])}]
