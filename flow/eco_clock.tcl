@@ -85,22 +85,28 @@ proc keep_tree_cells {} {
 # leaves are split: on a trial that split any slow net, each round moved the load one level up and split it again.
 # Only a buffer fed by a buffer is cloned: cloned behind a clock gate (ICGx1), the parts of two entries came 250 ps
 # late on a trial. Every figure of the session is read before the first edit.
-# Whether a buffer drives register clock pins, through a delay chain of its own or directly
+# Whether a buffer drives register clock pins, directly or through delay chains of their own, at either end. The
+# tree builder's dummy loads (clkload*) count as registers.
 proc drives_registers {inst} {
-    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
-    while 1 {
-        set next ""
-        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set load [$iterm getInst]
-            if {[[$load getMaster] isBlock] || [matches_any [[$load getMaster] getName] $::scan_flop_masters]} {
-                return 1
-            }
-            if {[string match clock_delay_* [$load getName]]} { set next $load }
-        }
-        if {$next eq ""} { return 0 }
-        set inst $next
+    while {[string match clock_delay_* [$inst getName]]} {
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2} { return 0 }
+        foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { set inst [$iterm getInst] } }
     }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [matches_any [$master getName] $::scan_flop_masters]} { return 1 }
+    if {![string match BUF* [$master getName]]} { return 0 }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[$master isBlock] || [matches_any [$master getName] $::scan_flop_masters]} { return 1 }
+        if {[string match clkload* [$load getName]]} { return 1 }
+        if {[string match clock_delay_* [$load getName]] && [drives_registers $load]} { return 1 }
+    }
+    return 0
 }
 
 set split_drivers [dict create]
@@ -109,9 +115,11 @@ if {$mode eq "func"} {
     set slow {}
     foreach inst [$block getInsts] {
         if {![dict exists $kept_names [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
-        set feed [[[$inst findITerm A] getNet] getFirstOutput]
-        if {$feed eq "NULL" || ![string match BUF* [[[$feed getInst] getMaster] getName]]} continue
+        set feed [[$inst findITerm A] getNet]
         set net [[$inst findITerm Y] getNet]
+        if {$feed eq "NULL" || $net eq "NULL"} continue
+        set feed [$feed getFirstOutput]
+        if {$feed eq "NULL" || ![string match BUF* [[[$feed getInst] getMaster] getName]]} continue
         set loads {}
         set leaves 0
         foreach iterm [$net getITerms] {
