@@ -103,6 +103,9 @@ set eco_slew_margin 10                  ;# percent
 set eco_cap_margin 10                   ;# percent
 set eco_clock_window 40.0               ;# ps at SS around the median of clk and clk_l2, leaf pins
 set eco_clock_split_loads 4             ;# buffers on a tree net at least, for a split by location
+# Balanced to clk's mean at SS, the clk_l2 trees read 1.3 ps early at SS and 13.0 ps early at FF on a trial, so
+# they aim half that difference late at SS.
+set eco_clock_l2_offset 6.5             ;# ps at SS, clk_l2 mean after clk's
 # Most paths that a test mode times against test_clk (2500 ps) are timed against clk (1111 ps) in func. Hold repair
 # in the test modes keeps the difference as setup slack, so that its buffers leave func setup alone.
 set eco_test_setup_margin 1389
@@ -361,7 +364,9 @@ if {$step_kind eq "clock"} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin \
         -max_utilization $repair_max_utilization -max_buffer_percent $repair_max_buffer_percent -verbose
 }
-set after [slacks]
+# A clock step's edits leave its clock nets without parasitics, and timing them then stopped OpenSTA (signal 6 in
+# RequiredCmp::requiredsSave) on one run, so its slacks are read by the next session.
+set after [expr {$step_kind eq "clock" ? " not timed" : [slacks]}]
 puts "ECO $step after:$after"
 
 # LEGALIZATION

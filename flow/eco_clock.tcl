@@ -167,8 +167,8 @@ proc below_split {iterm} {
 }
 
 # FUNCTIONAL TREES
-# Every tree of clk_l2 comes to the mean of clk through the chain at its mux input from the clock pin, and its
-# leaves are then judged with the move that this should give.
+# Every tree of clk_l2 comes to the mean of clk, plus eco_clock_l2_offset, through the chain at its mux input from
+# the clock pin, and its leaves are then judged with the move that this should give.
 if {$mode eq "func"} {
     set trees [dict create]
     set registers {}
@@ -183,11 +183,11 @@ if {$mode eq "func"} {
         puts [format "ECO clock tree %s on %s: %d pins, %s" $root $clock [llength $iterms] \
             [spread [lmap iterm $iterms { dict get $latencies $iterm }]]]
         if {$clock ne "clk_l2"} continue
-        set offset [expr {$target - [mean_of $latencies $iterms]}]
+        set offset [expr {$target + $eco_clock_l2_offset - [mean_of $latencies $iterms]}]
         if {abs($offset) <= $cts_root_tolerance} continue
         set moved [move_pin [mux_input [$block findInst $root] clk_l2] $offset]
         foreach iterm $iterms { dict set latencies $iterm [expr {[dict get $latencies $iterm] + $moved}] }
-        puts [format "ECO clock tree %s: %+.1f ps to the mean of clk, %+.1f ps expected" $root $offset $moved]
+        puts [format "ECO clock tree %s: %+.1f ps to its target, %+.1f ps expected" $root $offset $moved]
     }
 }
 
