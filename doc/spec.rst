@@ -244,7 +244,9 @@ func mode and one in shift, a session each, since a changed net has no wires unt
    is split by location into parts of at most 40 um, with a clone of its buffer at each part's centre. Only the
    nets just above the leaves are split, since a split adds load to the net above. Only a buffer fed by a buffer
    is cloned, never one fed by a clock gate, whose x1 output would then drive the clones.
-#. Functional trees. Each ``clk_l2`` tree comes to the mean of ``clk`` at its mux input from the clock pin.
+#. Functional trees. Each ``clk_l2`` tree comes to 6.5 ps after the mean of ``clk`` at SS, at its mux input from
+   the clock pin. Balanced to the mean itself on a trial, ``clk_l2`` read 1.3 ps early at SS and 13.0 ps early at
+   FF, so the target splits that difference.
 #. Leaves. A leaf with a pin outside 40 ps around the median of ``clk`` and ``clk_l2`` takes delay buffers at its
    input when early, and gives back buffers of its chain when late. A leaf below a net split in the same round
    waits for the next one.
