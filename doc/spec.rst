@@ -252,6 +252,12 @@ func mode and one in shift, a session each, since a changed net has no wires unt
    waits for the next one.
 #. Group inputs. Every tree comes to the latest tree's mean in shift at its mux input from the divider.
 
+In the run of d759528 the balance brought the group means within 8.7 ps and ``clk_l2`` to +7.3 ps (SS) and
+-7.9 ps (FF) from ``clk``. ``clk`` itself read 39.8 ps of skew at SS on the estimates and 72.8 ps once routed, and
+func hold at FF missed by 27.2 ps after the route, because the repairs had timed the changed clock nets on
+placement estimates. The balance is therefore off unless ``FLOW_ECO_CLOCK=1`` is set, until the nets that it
+changes are routed before the repairs read them.
+
 ``clk_l2`` is balanced against ``clk`` this way, at the register clock pins. The SoC must deliver the two with their
 rising edges aligned at the block's pins.
 

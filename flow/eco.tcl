@@ -101,6 +101,11 @@ set eco_keep_wires 0
 set eco_cleanup_routes 2                ;# with kept wires: clean-up routes at most, from the nets of the markers left
 set eco_slew_margin 10                  ;# percent
 set eco_cap_margin 10                   ;# percent
+# The clock balance is off unless FLOW_ECO_CLOCK=1: in the run of d759528 the nets that it changed were timed on
+# placement estimates by the repairs and routed only after them, and the final report read func hold at FF -27.2 ps
+# on 75 endpoints (runs/closure-passes.rst, Run of d759528). Off, its steps pass the database on unchanged.
+set eco_clock_balance 0
+if {[info exists ::env(FLOW_ECO_CLOCK)]} { set eco_clock_balance [expr {$::env(FLOW_ECO_CLOCK) eq "1"}] }
 set eco_clock_window 40.0               ;# ps at SS around the median of clk and clk_l2, leaf pins
 set eco_clock_split_loads 4             ;# buffers on a tree net at least, for a split by location
 # Balanced to clk's mean at SS, the clk_l2 trees read 1.3 ps early at SS and 13.0 ps early at FF on a trial, so
@@ -267,6 +272,14 @@ if {$step_kind eq "route"} {
 }
 
 # SESSION
+if {$step_kind eq "clock" && !$eco_clock_balance} {
+    file copy -force [file join $build_dir $input] [file join $build_dir $output]
+    file mtime [file join $build_dir $output] [clock seconds]
+    set report [open [file join $build_dir eco_$step.txt] w]
+    puts $report "$mode mode: clock balance off (FLOW_ECO_CLOCK=1 turns it on), database passed on unchanged"
+    close $report
+    exit
+}
 source [file join $flow_root flow libraries.tcl]
 read_db [file join $build_dir $input]
 source [file join $flow_root flow parasitics.tcl]
@@ -374,6 +387,7 @@ detailed_placement -incremental
 global_route -end_incremental -congestion_report_file [file join $build_dir eco_${step}_congestion.rpt]
 check_placement -verbose
 global_connect
+if {$step_kind eq "clock"} { keep_tree_cells }
 
 set unrouted 0
 foreach net [$block getNets] {

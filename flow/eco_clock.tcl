@@ -58,7 +58,8 @@ proc move_pin {pin offset} {
 }
 
 # The tree stage marks its cells dont_touch, which the database also holds against edits. The marks come off for
-# the step and go back on every tree cell that is left, the new ones included.
+# the step and go back on every tree cell that is left, the new ones included, once global_connect has tied their
+# supplies (it leaves a dont_touch cell's supply pins unconnected: 290 of them in the run of d759528).
 set kept_names [dict create]
 foreach inst [$block getInsts] {
     if {![$inst isDoNotTouch]} continue
@@ -264,5 +265,4 @@ if {$mode eq "shift"} {
         puts [format "ECO clock tree %s: %+.1f ps to the target, %+.1f ps expected" $root $offset $moved]
     }
 }
-keep_tree_cells
 puts "ECO clock edits: $edits"

@@ -274,3 +274,25 @@ clocks. DRC here is the detailed router's marker count.
      - not routed
      - not counted
      - closure-passes.rst
+   * - run of 9677054, first route
+     - 9677054 in a fresh clone, ``make -j2 signoff`` with an empty build folder, stopped after its first route
+     - first detailed route; its database served the clock balance trials
+     - -69.6 ps (ECO extraction, func SS)
+     - -4.88 ns
+     - -28.2 ps (func SS)
+     - 0
+     - first route one pass, 16.2 min, 30.9 GB
+     - not counted
+     - closure-passes.rst
+   * - run of d759528
+     - d39ffbd in a fresh clone with an empty build folder to the first route; d759528 in a fresh clone on the same
+       build folder, ``make -j2 signoff``, for the ECO stage onward with the clock balance on
+     - GDS, whole sign-off run, views and own scripts
+     - -18.9 ps (sign-off, func SS, 31 endpoints); -26.8 ps in the flow's final report
+     - -0.16 ns
+     - -27.2 ps at FF on 75 endpoints in every mode
+     - 0
+     - first route 27,367 markers in its one pass (15.4 min); ECO route 31,516, then 4 after six passes (73.1 min);
+       sign-off drc pass, routing fails on the 4
+     - 57.72%, 87,926 cells, 1.13% SLVT
+     - closure-passes.rst

@@ -7,18 +7,20 @@ exchanges 64-byte lines with the L2 over two 256-bit channels. It is one flat bl
 The block is **not signed off**. Release 1.0 (tag `v1.0`, commit 6deebe6) was built by one `make signoff` from a
 clean checkout and ended `SIGNOFF FAIL`: func setup misses by 61 ps at SS, hold by up to 9 ps, clock slew on 33
 pins, data slew on 81 pins, and the exceptions check reports the scan link exceptions as matching no path.
-The latest clean run (runs/closure-passes.rst, Clean run of adde99c) is one `make -j2 signoff` of 9620440 from an
-empty build folder, stopped in its ECO stage, and one of adde99c in a fresh clone on the same build folder, which
-reran the ECO stage and everything after it (only flow/eco.tcl differs, so every earlier stage's content stamp
-matched). Its signoff command ended `SIGNOFF OPEN`, 26 checks passing and only slack open, once the slew rows under
-which nothing failed had left signoff/pending (a76652a). Func setup misses by 12.3 ps at SS on 23 of 22,101
-endpoints (TNS -0.14 ns). Hold is closed in every mode and corner, clock slew is 41.4 ps at most at TT, no pin is
-over the slew or capacitance limit, and DRC, LVS, gate simulation, mutants and the rest pass. Of the own scripts,
-clock_tree fails (`clk` skew 75.4 ps at SS against 60) and the other eight pass. The stages took 164 minutes.
+The latest run (runs/closure-passes.rst, Run of d759528) is one `make -j2 signoff` from an empty build folder: the
+stages to the first route from d39ffbd, and the ECO stage onward from d759528 in a fresh clone on the same folder,
+with the ECO stage's clock balance on. It ended `SIGNOFF FAIL` on grid, ir, routing and slack. The balance brought
+`clk_l2` and the group clocks inside the plan, but the store queue nets that it changed were timed on placement
+estimates until the ECO route, and hold at FF then missed by 27.2 ps on 75 endpoints. The grid and ir failures are
+supply pins of its new cells, left unconnected, and routing fails on 4 router markers. The balance is therefore off
+by default at the head of main, which is then the flow of the clean run of adde99c with a second func repair round.
+That run ended `SIGNOFF OPEN` with only setup open (-12.3 ps at SS), hold, slew and DRC closed, and clock_tree the
+one own script failing. Neither the head's default flow nor its fix for the supply pins has been through a whole
+run.
 
 ![routed block](runs/pictures/lsu_routed.png)
 
-The routed block of the clean run of adde99c (runs/closure-passes.rst), drawn from its final database by
+The routed block of the run of d759528 (runs/closure-passes.rst), drawn from its final database by
 scripts/layout_picture.py (`make picture-routed`): data macros in two columns with the even half west, each pipe's tag macros west of them, cells in
 blue (flops darker), fill left out.
 
@@ -54,16 +56,18 @@ adde99c. That database is not a release
 
 ## Targets and measured results
 
-Figures are from the clean run of adde99c (runs/closure-passes.rst, Clean run of adde99c) where the run column
-says so, and from the release 1.0 run at 6deebe6 (runs/release-1.0.rst) elsewhere. The RTL
+Figures are from the clean run of adde99c (runs/closure-passes.rst, Clean run of adde99c), the flow that the head
+of main runs by default, where the run column says so, from the run of d759528 (runs/closure-passes.rst, Run of
+d759528, ECO clock balance on) where it names that run, and from the release 1.0 run at 6deebe6
+(runs/release-1.0.rst) elsewhere. The RTL
 was frozen at bfbb363 and changed since for closure (doc/spec.rst, RTL freeze). The outline is fixed at a core of
 143.424 x 229.500 um (32,916 um2) in a die of 146.664 x 232.740 um (34,135 um2).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, placed | `clk` 900 MHz (1.111 ns) at SS 0.63 V 100 C, 33 ps setup uncertainty, 5% OCV; WNS no worse than -55 ps at placement | func WNS **-30.1 ps**, TNS -0.54 ns (ideal clocks, placement parasitics) | fourth pass, 38cd86c (runs/closure-passes.rst); the release run writes no placed report |
-| setup | met at SS and FF in every mode | func **-12.3 ps** at SS (23 of 22,101 endpoints, TNS -0.14 ns), met at TT and FF; capture and shift met (clean run of 5e7adc6: -68.9 ps; release 1.0: -60.9 ps) | clean run of adde99c, sign-off slack |
-| hold | closed in func and shift, at SS and FF, 8 ps uncertainty | closed in every mode and corner, +5.3 ps at least (capture at FF) | clean run of adde99c, sign-off slack |
+| setup | met at SS and FF in every mode | func **-12.3 ps** at SS (23 of 22,101 endpoints, TNS -0.14 ns), met at TT and FF; capture and shift met (clean run of 5e7adc6: -68.9 ps; release 1.0: -60.9 ps); run of d759528: **-18.9 ps** on 31 endpoints | clean run of adde99c and run of d759528, sign-off slack |
+| hold | closed in func and shift, at SS and FF, 8 ps uncertainty | closed in every mode and corner, +5.3 ps at least (capture at FF); run of d759528: **-27.2 ps** at FF on 75 endpoints in every mode, below store queue nets that the clock balance changed | clean run of adde99c and run of d759528, sign-off slack |
 | load hit latency | at most 5 cycles | 5 (bench_hit_latency_cycles) | clean run of adde99c, sign-off bench (runs/signoff.csv); the same in release 1.0 |
 | dual-load throughput | 95% of two loads a cycle | 100 (bench_dual_load_pct) | same |
 | load and store throughput | 95% of two operations a cycle | 96.9 (bench_load_store_pct) at SQ_DEPTH 20 | same |
@@ -72,17 +76,17 @@ was frozen at bfbb363 and changed since for closure (doc/spec.rst, RTL freeze). 
 | cells | about 50,000 placed, ceiling 100,000 | 76,152 synthesized, 88,023 routed | clean run of adde99c, sign-off size and `check-slvt-share` |
 | outline | 1.6:1, west and east edges long, 50% starting utilization | core 143.42 x 229.50 um, aspect 1.600; 57.66% utilization routed; sign-off goals pass | clean run of adde99c, `check-utilization-outline` |
 | pins | issue and results west, L2 east, APB and scan south | all on their edges, a buffer at every switching port; sign-off electrical port buffers pass | release 1.0 |
-| routing layers | M1 to M7, one M7 track in three left free | 0 router markers after the ECO route (28,648 in its first pass, 48.7 min at 12 threads), M7 reservation kept; sign-off drc and routing pass | clean run of adde99c, `check-m7-reservation` |
+| routing layers | M1 to M7, one M7 track in three left free | 0 router markers after the ECO route (28,648 in its first pass, 48.7 min at 12 threads), M7 reservation kept; sign-off drc and routing pass; run of d759528: **4** markers after six passes (31,516 in the first, 73.1 min), routing fails on them | clean run of adde99c and run of d759528, `check-m7-reservation` |
 | port budgets | west 500 ps in, 555 ps out; L2 445 ps; APB and scan 4 ns | in the SDC by mode, counted from the mean clock arrival after the tree; sign-off sdc and constrained pass | release 1.0 |
 | scan | full scan, 8 chains in 4 stagger groups within 10% | groups of 2,607, 2,606, 2,627 and 2,586 flops, chains of 1,291 to 1,314 flops, 5 lockup latches | release 1.0 |
 | scan shift simulation | every chain shifts from test_mode rising | passes on the final netlist, every macro enable low in shift; on the views' netlist from the chain definitions in release 1.0 | clean run of adde99c, `check-scan-chains`; release 1.0, `make views-scan-check` |
 | four-state reset | no control output unknown after reset | passes on the final netlist | clean run of adde99c, `check-reset-xcheck` |
 | SLVT share | at most 25% of instances | 1.15% of 88,023 cells, all from the ECO repairs | clean run of adde99c, `check-slvt-share` |
 | shift stagger | 2 ns or more between groups at the flops | 2.303 ns at SS, 2.370 ns at FF (SPEF of the views) | clean run of adde99c, `check-shift-stagger` |
-| clock tree | clock-pin slew at most 60 ps at TT; the project's plan (doc/spec.rst, Clock trees) | slew 41.4 ps at TT at most, 0 of 10,448 pins over (clean run of 5e7adc6: 102.5 ps); `clk` skew **75.4 ps** at SS and **62.5 ps** at FF against 60, `shift_clk2` insertion **809.6 ps** against 800, group means **32.9 ps** apart at SS against 20, `clk_l2` mean **+10.2 ps** from `clk` at SS against 10; data macro clocks +44.6 ps (SS) and +26.4 ps (FF) after `clk`, inside their window | clean run of adde99c, sign-off clocks and `check-clock-tree` |
+| clock tree | clock-pin slew at most 60 ps at TT; the project's plan (doc/spec.rst, Clock trees) | slew 41.4 ps at TT at most, 0 of 10,448 pins over (clean run of 5e7adc6: 102.5 ps); `clk` skew **75.4 ps** at SS and **62.5 ps** at FF against 60, `shift_clk2` insertion **809.6 ps** against 800, group means **32.9 ps** apart at SS against 20, `clk_l2` mean **+10.2 ps** from `clk` at SS against 10; data macro clocks +44.6 ps (SS) and +26.4 ps (FF) after `clk`, inside their window. Run of d759528, clock balance on: `clk` skew **72.8 ps** at SS and **60.7 ps** at FF, `shift_clk3` insertion **802.1 ps**, group means 8.7 ps apart and `clk_l2` +7.3 ps (SS) and -7.9 ps (FF), which pass | clean run of adde99c and run of d759528, sign-off clocks and `check-clock-tree` |
 | static IR drop | 3% per rail at 1.25 times the worst mode's power | shift: 0.39% VDD, 0.33% VSS; sign-off ir passes in func | clean run of adde99c, `check-ir-drop-shift` and sign-off ir |
 | memory BIST | passes on the final netlist | passes in 5,121 cycles with the issue port held; a bit stuck in `u_data_w1_h0` fails that macro alone | release 1.0, `make bist-netlist`, `make bist-netlist-fault` |
-| sign-off | SIGNOFF PASS at every mode and corner | **SIGNOFF OPEN**, 26 checks passing, slack open (func setup at SS); the run's own verdict was SIGNOFF FAIL on the two stale slew rows, which then left signoff/pending | clean run of adde99c, signoff command run again at a76652a on its database |
+| sign-off | SIGNOFF PASS at every mode and corner | **SIGNOFF OPEN**, 26 checks passing, slack open (func setup at SS); the run's own verdict was SIGNOFF FAIL on the two stale slew rows, which then left signoff/pending. Run of d759528: **SIGNOFF FAIL**, 23 passed, failed grid, routing, ir and slack | clean run of adde99c, signoff command run again at a76652a on its database; run of d759528 |
 
 Every miss stands in signoff/pending with its figure.
 
@@ -120,16 +124,23 @@ Open:
   short path sits on its launching flop), the BIST run flag into a data macro, and `m2_select_q` into the entries'
   merge. The ECO route now keeps the repairs' figure (-8.5 ps repaired, -9.6 ps routed), since the repairs read
   placement estimates of the nets that they changed (runs/closure-passes.rst, ECO repairs and the nets they
-  change). Three whole runs have missed it: release 1.0 (-60.9 ps), 5e7adc6 (-68.9 ps) and adde99c (-12.3 ps).
-  1c51eb7 adds a second func repair round and a last capture round at FF to the ECO stage, because a repair
-  session sees its own new nets with pin loads alone. Tried on the clean run of adde99c's repaired database, the
-  check reports read func setup at SS +13.3 ps (against -8.5 ps) with hold closed in the scenes reported
-  (runs/closure-passes.rst, Second func round in the ECO stage). It has not been routed or signed off, so the
-  figures in the table above are still those of adde99c's flow.
+  change). Four whole runs have missed it: release 1.0 (-60.9 ps), 5e7adc6 (-68.9 ps), adde99c (-12.3 ps) and
+  d759528 (-18.9 ps).
+  The second func round (1c51eb7) read +13.3 ps on adde99c's repaired database, but in the run of d759528 the
+  check after it read -12.1 ps and sign-off -18.9 ps, worst from the input `iss_sq_id[8]` into
+  `u_issue.a_pipe0_older` through a hold buffer on the port.
 - The clock tree check: `clk` skew 75.4 ps at SS and 62.5 ps at FF against 60, `shift_clk2` insertion 809.6 ps
-  against 800, group means 32.9 ps apart at SS against 20, `clk_l2` mean +10.2 ps from `clk` against 10. The store
-  queue entries' leaves that the tree splits by span (which closed clock slew) read 541 to 551 ps once routed and
-  the earliest entry flops 475.5 ps; the balance works on placement estimates.
+  against 800, group means 32.9 ps apart at SS against 20, `clk_l2` mean +10.2 ps from `clk` against 10 (clean run
+  of adde99c). The ECO stage's clock balance (`FLOW_ECO_CLOCK=1`, runs/closure-passes.rst, Clock balance on the
+  routed database) closed the group means and `clk_l2` in the run of d759528. `clk` still read 72.8 ps once routed
+  against 39.8 ps estimated, and `shift_clk3` 802.1 ps, because the nets that it splits are timed on placement
+  estimates until the ECO route. The same cause left hold at FF 27.2 ps short there, so the balance is off by
+  default until those nets are routed before the repairs.
+- The run of d759528's grid and ir failures (supply pins of the balance's new cells left unconnected, now tied
+  before the dont_touch marks go back) and its 4 router markers. Not yet run again.
+- Synthesis is not repeatable: two make runs of one RTL and script wrote netlists that differ in the address
+  generators' buffers, so placement and every later figure differ between clean runs of one commit
+  (runs/closure-passes.rst, Synthesis differs from run to run).
 - A later capture of the store queue entries' data registers (a chain at each entry's data clock gate, 40 ps) was
   tried to global route only: -76.6 ps against -64.8 ps there, with the entries' worst endpoint at -62.3 against
   -64.8 ps. It is not in the flow.
@@ -143,7 +154,7 @@ The block is one flat level, so the flat timing check across a hierarchy does no
 | `make ci` | the CI run: sign-off lock, design, bench, coverage and mutants; the reference model's tests; the test clock and macro hold tests; the flow to global placement; the floorplan and scan target check and its fault case; sign-off's early checks on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan flop swap, global and detailed placement, placed timing report (build/flow/) |
 | `make scan-stitch cts` | stagger groups, chains and scan_chains.json (the scan chain definitions), clock trees, timing repair |
-| `make final` | global routing, the first pass of detailed routing (wires for the ECO stage to extract), the ECO stage (repairs in every mode and corner, then a full route from the updated guides), fill, 6_final.odb, .def, .v and .gds; `ECO=0` finishes from the detailed route, as release 1.0 did, and then needs the whole first route (`FLOW_FIRST_ROUTE_END_ITERATION=6`) |
+| `make final` | global routing, the first pass of detailed routing (wires for the ECO stage to extract), the ECO stage (clock balance on the extracted first route with `FLOW_ECO_CLOCK=1`, repairs in every mode and corner, then a full route from the updated guides), fill, 6_final.odb, .def, .v and .gds; `ECO=0` finishes from the detailed route, as release 1.0 did, and then needs the whole first route (`FLOW_FIRST_ROUTE_END_ITERATION=6`) |
 | `make views` | hand-off views in build/flow/views: GDS, abstract LEF, netlist, Liberty and SPEF for SS and FF, SDC by mode, scan chain definitions (doc/integration.rst) |
 | `make views-scan-check`, `make views-compare` | the chain definitions shifted through the netlist of the views; the Liberty models timed against the flat block |
 | `make bist-netlist`, `make bist-netlist-fault` | memory BIST over APB on the final netlist, and with a bit stuck in one macro |
