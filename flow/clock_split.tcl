@@ -1,4 +1,5 @@
 # SPLITS BY LOCATION
+# Shared by the tree stage (flow/cts.tcl, LEAF SLEW) and the ECO stage's clock balance (flow/eco_clock.tcl).
 # Loads are halved along the longer side of their box until each part spans at most the span given (width plus
 # height, um), and an SRAM's clock pins make a part of their own.
 proc split_sinks {iterms {span ""}} {

@@ -124,44 +124,7 @@ proc sink_latencies {clocks} {
 # cts_leaf_split_span: it is split, or its buffer moved to its sinks, as a slow leaf is. On a trial that counted the
 # sinks alone, two entry leaves whose buffers stood 17 to 47 um from their flops kept 60.6 and 67.3 ps at TT on the
 # estimate from global routing.
-proc split_sinks {iterms} {
-    set xs {}
-    set ys {}
-    foreach iterm $iterms {
-        lassign [centre [$iterm getBBox]] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$width + $height <= $::cts_leaf_span * $::units || [llength $iterms] < 2} {
-        return [list [list $iterms [expr {round([mean $xs])}] [expr {round([mean $ys])}]]]
-    }
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set keyed {}
-    foreach iterm $iterms x $xs y $ys { lappend keyed [list [expr {$axis ? $y : $x}] $iterm] }
-    set keyed [lsort -integer -index 0 $keyed]
-    set half [expr {[llength $keyed] / 2}]
-    return [concat [split_sinks [lmap item [lrange $keyed 0 [expr {$half - 1}]] { lindex $item 1 }]] \
-        [split_sinks [lmap item [lrange $keyed $half end] { lindex $item 1 }]]]
-}
-
-proc split_by_location {iterms} {
-    set flops {}
-    set macros [dict create]
-    foreach iterm $iterms {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} {
-            dict lappend macros [$inst getName] $iterm
-        } else {
-            lappend flops $iterm
-        }
-    }
-    set parts {}
-    dict for {name pins} $macros { lappend parts [lindex [split_sinks $pins] 0] }
-    if {[llength $flops]} { lappend parts {*}[split_sinks $flops] }
-    return $parts
-}
+source [file join $flow_root flow clock_split.tcl]
 
 # Width plus height of the box around a net's pins, its driver's included, in database units
 proc sink_span {net} {
@@ -179,15 +142,6 @@ proc sink_span {net} {
     return $span
 }
 set spans [dict create]
-
-proc drive_part {inst iterms} {
-    set output [new_net]
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $output
-    }
-    [$inst findITerm Y] connect $output
-}
 
 set resize_master [[ord::get_db] findMaster $cts_leaf_resize]
 for {set pass 0} {$pass < $cts_slew_passes} {incr pass} {
@@ -218,16 +172,7 @@ for {set pass 0} {$pass < $cts_slew_passes} {incr pass} {
             }
             continue
         }
-        set input [[$driver findITerm A] getNet]
-        foreach part [lrange $parts 1 end] {
-            lassign $part iterms x y
-            set inst [new_buffer [$driver getMaster] clock_leaf $x $y]
-            [$inst findITerm A] connect $input
-            drive_part $inst $iterms
-            dict incr counts cloned
-        }
-        lassign [lindex $parts 0] iterms x y
-        place_at $driver $x $y
+        dict incr counts cloned [clone_by_parts $driver $parts]
         dict incr counts moved
         if {$pass > 0 && [llength $parts] == 1 && [$driver getMaster] ne $resize_master} {
             $driver swapMaster $resize_master

@@ -15,7 +15,7 @@ $(FLOW_DIR)/3_3_scan.odb: $(FLOW_DIR)/3_2_detailed_place.odb \
 $(FLOW_DIR)/scan_chains.json: $(FLOW_DIR)/3_3_scan.odb
 
 $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_3_scan.odb \
-		$$(call flow_stamp,cts,flow/cts.tcl flow/clock_edit.tcl $$(FLOW_SETTINGS) $$(FLOW_SDC))
+		$$(call flow_stamp,cts,flow/cts.tcl flow/clock_edit.tcl flow/clock_split.tcl $$(FLOW_SETTINGS) $$(FLOW_SDC))
 	$(call flow_openroad,flow/cts.tcl,$(FLOW_DIR)/4_1_cts.log)
 
 $(FLOW_DIR)/4_2_design.odb: $(FLOW_DIR)/4_1_cts.odb \
