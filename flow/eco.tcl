@@ -98,7 +98,7 @@ set eco_hold_margin 10                  ;# ps
 # repairs left alone instead (KEPT WIRES below): about 20 ps better func setup after the route, about 50 minutes
 # longer, and not yet run inside a make run.
 set eco_keep_wires 0
-set eco_cleanup_routes 2                ;# with kept wires: clean-up routes at most, from the nets of the markers left
+set eco_cleanup_routes 2                ;# clean-up routes at most, from the nets of the markers left
 set eco_slew_margin 10                  ;# percent
 set eco_cap_margin 10                   ;# percent
 # The clock balance is off unless FLOW_ECO_CLOCK=1: in the run of d759528 the nets that it changed were timed on
@@ -233,11 +233,13 @@ if {$step_kind eq "route"} {
 
     # CLEAN-UP ROUTES
     # With kept wires, a few markers stay between a kept wire and a net of the repairs (a new cell's pin under a
-    # kept wire), since the router does not move the kept net. Each clean-up route takes the nets of the markers
-    # again, every one of them from its guides: a kept net takes its guides back from the input database, and
-    # every other net keeps its wires.
+    # kept wire), since the router does not move the kept net. Routing every net again can leave a few too: the
+    # run of d759528 ended its sixth pass with 4 (three M2 end-of-line keep-outs, one M3 spacing to VSS). Each
+    # clean-up route takes the nets of the markers again, every one of them from its guides: a kept net takes its
+    # guides back from the input database, the clock tree's nets are routed again with them, and every other net
+    # keeps its wires. It runs only while markers are left, at most eco_cleanup_routes times.
     set cleanups 0
-    while {$keep_wires && [count_markers $violations_report] > 0 && $cleanups < $eco_cleanup_routes} {
+    while {[count_markers $violations_report] > 0 && $cleanups < $eco_cleanup_routes} {
         set names [marker_nets $violations_report]
         if {![llength $names]} break
         set copied [route_again $block $names [file join $build_dir $input]]
