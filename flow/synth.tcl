@@ -65,6 +65,10 @@ foreach module $synth_port_modules {
     abc -script $synth_abc_script {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D $synth_period_ps $module
 }
 abc -script $synth_abc_script {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D $synth_period_ps $design_top
+# The RTL keeps each level of the address adders' carry tree as nets, for mapping alone. Kept after it, their
+# aliases (a level that passes a bit on) took buffers from insbuf in an order that changed from run to run, and so
+# did placement and every later figure (runs/closure-passes.rst, Synthesis differs from run to run).
+foreach module $synth_port_modules { setattr -unset keep $module/w:* }
 flatten
 splitnets
 opt_clean -purge
