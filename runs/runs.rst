@@ -296,3 +296,14 @@ clocks. DRC here is the detailed router's marker count.
        sign-off drc pass, routing fails on the 4
      - 57.72%, 87,926 cells, 1.13% SLVT
      - closure-passes.rst
+   * - run of eba5685, stopped after the ECO check
+     - eba5685 in a fresh clone, ``make -j2 signoff`` with an empty build folder, clock balance off, stopped before
+       the ECO route (the route and sign-off could not end inside the session on this machine)
+     - ECO repairs and their check reports; no ECO route, no sign-off
+     - +14.8 ps (check, func SS, 0 endpoints); -33.7 ps after the global route's repair
+     - 0
+     - +9.6 ps (check, func FF), +10.0 ps (capture and shift FF)
+     - 0
+     - first route 28,235 markers in its one pass (31.5 min, 30.9 GB); 1 slew pin over at SS in the check
+     - 76,164 cells synthesized
+     - closure-passes.rst

@@ -7,16 +7,20 @@ exchanges 64-byte lines with the L2 over two 256-bit channels. It is one flat bl
 The block is **not signed off**. Release 1.0 (tag `v1.0`, commit 6deebe6) was built by one `make signoff` from a
 clean checkout and ended `SIGNOFF FAIL`: func setup misses by 61 ps at SS, hold by up to 9 ps, clock slew on 33
 pins, data slew on 81 pins, and the exceptions check reports the scan link exceptions as matching no path.
-The latest run (runs/closure-passes.rst, Run of d759528) is one `make -j2 signoff` from an empty build folder: the
+The latest whole run (runs/closure-passes.rst, Run of d759528) is one `make -j2 signoff` from an empty build folder: the
 stages to the first route from d39ffbd, and the ECO stage onward from d759528 in a fresh clone on the same folder,
 with the ECO stage's clock balance on. It ended `SIGNOFF FAIL` on grid, ir, routing and slack. The balance brought
 `clk_l2` and the group clocks inside the plan, but the store queue nets that it changed were timed on placement
 estimates until the ECO route, and hold at FF then missed by 27.2 ps on 75 endpoints. The grid and ir failures are
 supply pins of its new cells, left unconnected, and routing fails on 4 router markers. The balance is therefore off
-by default at the head of main, which is then the flow of the clean run of adde99c with a second func repair round.
+by default, which makes the flow the one of the clean run of adde99c with a second func repair round.
 That run ended `SIGNOFF OPEN` with only setup open (-12.3 ps at SS), hold, slew and DRC closed, and clock_tree the
-one own script failing. Neither the head's default flow nor its fix for the supply pins has been through a whole
-run.
+one own script failing. A clean run of eba5685, that default flow, was stopped after the ECO stage's repairs
+because its route and sign-off could not end inside the session on a slower machine (runs/closure-passes.rst, Run
+of eba5685, stopped after the ECO check): its repaired database read func setup +14.8 ps at SS and hold +9.6 ps at
+least in every scene, the first check with no endpoint missing, but it was never routed or signed off. Since then
+synthesis keeps no marks on the address adders after mapping, which makes it repeatable and changes the netlist,
+so the head of main has not been through a whole run.
 
 ![routed block](runs/pictures/lsu_routed.png)
 
@@ -66,7 +70,7 @@ was frozen at bfbb363 and changed since for closure (doc/spec.rst, RTL freeze). 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, placed | `clk` 900 MHz (1.111 ns) at SS 0.63 V 100 C, 33 ps setup uncertainty, 5% OCV; WNS no worse than -55 ps at placement | func WNS **-30.1 ps**, TNS -0.54 ns (ideal clocks, placement parasitics) | fourth pass, 38cd86c (runs/closure-passes.rst); the release run writes no placed report |
-| setup | met at SS and FF in every mode | func **-12.3 ps** at SS (23 of 22,101 endpoints, TNS -0.14 ns), met at TT and FF; capture and shift met (clean run of 5e7adc6: -68.9 ps; release 1.0: -60.9 ps); run of d759528: **-18.9 ps** on 31 endpoints | clean run of adde99c and run of d759528, sign-off slack |
+| setup | met at SS and FF in every mode | func **-12.3 ps** at SS (23 of 22,101 endpoints, TNS -0.14 ns), met at TT and FF; capture and shift met (clean run of 5e7adc6: -68.9 ps; release 1.0: -60.9 ps); run of d759528: **-18.9 ps** on 31 endpoints; run of eba5685, before its route: +14.8 ps in the ECO stage's check, not a sign-off figure | clean run of adde99c and run of d759528, sign-off slack; run of eba5685, ECO check report |
 | hold | closed in func and shift, at SS and FF, 8 ps uncertainty | closed in every mode and corner, +5.3 ps at least (capture at FF); run of d759528: **-27.2 ps** at FF on 75 endpoints in every mode, below store queue nets that the clock balance changed | clean run of adde99c and run of d759528, sign-off slack |
 | load hit latency | at most 5 cycles | 5 (bench_hit_latency_cycles) | clean run of adde99c, sign-off bench (runs/signoff.csv); the same in release 1.0 |
 | dual-load throughput | 95% of two loads a cycle | 100 (bench_dual_load_pct) | same |
@@ -128,7 +132,8 @@ Open:
   d759528 (-18.9 ps).
   The second func round (1c51eb7) read +13.3 ps on adde99c's repaired database, but in the run of d759528 the
   check after it read -12.1 ps and sign-off -18.9 ps, worst from the input `iss_sq_id[8]` into
-  `u_issue.a_pipe0_older` through a hold buffer on the port.
+  `u_issue.a_pipe0_older` through a hold buffer on the port. In the clean run of eba5685 (balance off) the check
+  read +14.8 ps with no endpoint missing; that run was stopped before its route.
 - The clock tree check: `clk` skew 75.4 ps at SS and 62.5 ps at FF against 60, `shift_clk2` insertion 809.6 ps
   against 800, group means 32.9 ps apart at SS against 20, `clk_l2` mean +10.2 ps from `clk` against 10 (clean run
   of adde99c). The ECO stage's clock balance (`FLOW_ECO_CLOCK=1`, runs/closure-passes.rst, Clock balance on the
@@ -138,9 +143,15 @@ Open:
   default until those nets are routed before the repairs.
 - The run of d759528's grid and ir failures (supply pins of the balance's new cells left unconnected, now tied
   before the dont_touch marks go back) and its 4 router markers. Not yet run again.
-- Synthesis is not repeatable: two make runs of one RTL and script wrote netlists that differ in the address
-  generators' buffers, so placement and every later figure differ between clean runs of one commit
-  (runs/closure-passes.rst, Synthesis differs from run to run).
+- Synthesis was not repeatable: the order of 48 alias buffers in the address generators changed from run to run,
+  and with it placement and every later figure. With the adders' keep marks taken off after mapping, three runs
+  wrote byte-identical netlists, 228 cells fewer, and a SAT proof finds the old and new address generators equal
+  (runs/closure-passes.rst, Synthesis differs from run to run). No layout of that netlist has been made.
+- The ECO route's clean-up routes, which route the nets of any markers left again, now run in the default flow too
+  (the run of d759528 ended with 4 markers); they have not yet had markers to clean in a whole run.
+- Routing only the clock balance's own nets, every other wire kept, stopped on pins without an access point
+  (DRT-1231) in two tries, so the balance still has no routed figure of its own (runs/closure-passes.rst, Clock
+  balance with its nets routed alone, tried).
 - A later capture of the store queue entries' data registers (a chain at each entry's data clock gate, 40 ps) was
   tried to global route only: -76.6 ps against -64.8 ps there, with the entries' worst endpoint at -62.3 against
   -64.8 ps. It is not in the flow.
