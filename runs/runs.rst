@@ -307,3 +307,14 @@ clocks. DRC here is the detailed router's marker count.
      - first route 28,235 markers in its one pass (31.5 min, 30.9 GB); 1 slew pin over at SS in the check
      - 76,164 cells synthesized
      - closure-passes.rst
+   * - placement of e0159d4
+     - e0159d4 (address adders' keep marks off after mapping), the CI check's clone, then detailed placement and its
+       report there
+     - detailed placement
+     - -68.7 ps (eba5685's placement: -55.3 ps)
+     - -8.91 ns (-1.51 ns)
+     - +21.6 ps
+     - not routed
+     - not run
+     - 75,936 cells synthesized (eba5685: 76,164)
+     - closure-passes.rst

@@ -146,7 +146,9 @@ Open:
 - Synthesis was not repeatable: the order of 48 alias buffers in the address generators changed from run to run,
   and with it placement and every later figure. With the adders' keep marks taken off after mapping, three runs
   wrote byte-identical netlists, 228 cells fewer, and a SAT proof finds the old and new address generators equal
-  (runs/closure-passes.rst, Synthesis differs from run to run). No layout of that netlist has been made.
+  (runs/closure-passes.rst, Synthesis differs from run to run). That netlist has only been placed once: func WNS
+  -68.7 ps at SS (TNS -8.91 ns) against -55.3 ps (-1.51 ns) for eba5685's, worst from `u_tag_ctrl.write_ways[2]`,
+  not from the address generators; no later stage has run on it.
 - The ECO route's clean-up routes, which route the nets of any markers left again, now run in the default flow too
   (the run of d759528 ended with 4 markers); they have not yet had markers to clean in a whole run.
 - Routing only the clock balance's own nets, every other wire kept, stopped on pins without an access point
