@@ -23,7 +23,7 @@ set eco_steps {
     func_again    {repair func    {SS FF} 5_3_5_shift_ss.odb   5_3_6_func.odb}
     capture_again {repair capture FF      5_3_6_func.odb       5_3_7_repair.odb}
     route         {route  -       -       5_3_7_repair.odb     5_3_eco.odb}
-    swap          {swap   func    {SS FF} 5_3_eco.odb          5_4_swap.odb}
+    swap          {swap   func    SS      5_3_eco.odb          5_4_swap.odb}
 }
 foreach {stage input} {before 5_2_route.odb check 5_3_7_repair.odb final 5_3_eco.odb swapped 5_4_swap.odb} {
     foreach mode {func capture shift} {
@@ -31,6 +31,9 @@ foreach {stage input} {before 5_2_route.odb check 5_3_7_repair.odb final 5_3_eco
             dict set eco_steps ${stage}_${mode}_[string tolower $corner] [list report $mode $corner $input -]
         }
     }
+}
+foreach {mode corner} {func FF capture SS capture FF shift SS shift FF} {
+    dict set eco_steps guard_${mode}_[string tolower $corner] [list guard $mode $corner 5_3_eco.odb -]
 }
 # EXTRACTION SESSION
 # extract_parasitics rewrites the wires of the database that it reads in its own order and drops the router's patch
@@ -103,6 +106,10 @@ set eco_cleanup_routes 2                ;# clean-up routes at most, from the net
 # Sign-off read the routed database of eba5685's run at the flow's own figure (func -22.3 ps at SS), so the swaps
 # aim for the margin that sign-off is meant to see.
 set eco_swap_margin 25                  ;# ps
+# One OR3x1 swapped for setup in the run of c6fb839 took 11.5 ps of capture hold at FF, from +10.3 ps to -1.2 ps on
+# a data macro's write data, and the swap session, in func mode, could not see it. A cell is therefore swapped only
+# if every output pin keeps this much hold slack in every mode and corner (GUARD LISTS).
+set eco_swap_hold_guard 30              ;# ps
 set eco_slew_margin 10                  ;# percent
 set eco_cap_margin 10                   ;# percent
 # The clock balance is off unless FLOW_ECO_CLOCK=1: in the run of d759528 the nets that it changed were timed on
@@ -335,6 +342,35 @@ if {$step_kind eq "report"} {
     exit
 }
 
+# GUARD LISTS
+# The cells that a swap to SLVT could take below the hold guard, one list a mode and corner, which the swap step
+# leaves alone. Its own scene, func at SS, is read in its session. Func at FF has a list of its own, because with
+# both corners loaded the swap session read func hold at FF 4.9 ps better than the report session on its own.
+proc hold_guarded {guard} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName]]} continue
+        foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+            set slack [get_property $pin slack_min]
+            if {[string is double -strict $slack] && $slack < $guard} {
+                lappend names [$inst getName]
+                break
+            }
+        }
+    }
+    return $names
+}
+
+if {$step_kind eq "guard"} {
+    set names [hold_guarded $eco_swap_hold_guard]
+    set report [open [file join $build_dir eco_$step.txt] w]
+    puts $report "# $mode $flow_corners: [llength $names] cells with an output under $eco_swap_hold_guard ps of hold slack"
+    foreach name $names { puts $report $name }
+    close $report
+    puts "ECO $step [llength $names] cells guarded"
+    exit
+}
+
 # Nets whose pins change or move lose their wires, which the ECO route puts back.
 proc pin_signature {net} {
     set pins {}
@@ -362,6 +398,21 @@ proc slacks {} {
 # eba5685's run, +14.8 ps before it). The last repair on the routed database only swaps cells to their SLVT
 # versions, which in this kit have the same outline and pins, so every wire and its parasitics stay valid and
 # nothing is routed again. A pin over its slew limit gets its driver swapped the same way.
+#
+# The swaps are made by replace_cell, which keeps the extracted parasitics. repair_timing -sequence vt_swap needs
+# the global router's incremental mode, which drops the wires of every net at a swapped cell, so the session timed
+# those nets on placement estimates: in the run of c6fb839 it read +25.0 ps after its swaps and the report on the
+# written database +0.6 ps. Each round takes every endpoint under the margin at SS and swaps the slowest cell of its
+# worst path that can be swapped and is not guarded.
+proc slvt_version {inst} {
+    if {[$inst isDoNotTouch]} { return "" }
+    set master [[$inst getMaster] getName]
+    if {[string match {SDF*} $master] || [string match {ICG*} $master] || [string match {DFF*} $master]} { return "" }
+    if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} fast]} { return "" }
+    if {![llength [get_lib_cells -quiet $fast]]} { return "" }
+    return $fast
+}
+
 if {$step_kind eq "swap"} {
     set started [clock seconds]
     set masters [dict create]
@@ -369,11 +420,58 @@ if {$step_kind eq "swap"} {
     set before [slacks]
     puts "ECO $step before:$before"
 
-    # Without the global router's incremental mode, repair_timing stopped the session (signal 11 in
-    # GRouteDbCbk::instItermsDirty). In that mode the router drops the wires of every net at a swapped cell, so
-    # the swaps chosen here are written onto a copy of the input database (COPY below).
-    global_route -start_incremental
-    repair_timing -setup -sequence vt_swap -setup_margin $eco_swap_margin -skip_last_gasp -verbose
+    set guarded [dict create]
+    foreach name [hold_guarded $eco_swap_hold_guard] { dict set guarded $name 1 }
+    set guard_files [glob -nocomplain [file join $build_dir eco_guard_*.txt]]
+    if {[llength $guard_files] != 5} { error "expected five guard lists, found [llength $guard_files]" }
+    foreach file $guard_files {
+        set in [open $file r]
+        while {[gets $in line] >= 0} {
+            if {$line ne "" && ![string match {#*} $line]} { dict set guarded $line 1 }
+        }
+        close $in
+    }
+    puts "ECO $step [dict size $guarded] cells guarded for hold"
+
+    set rounds 0
+    while {$rounds < 40} {
+        set ends [find_timing_paths -path_delay max -slack_max $eco_swap_margin \
+            -group_path_count 1000 -endpoint_path_count 1]
+        if {![llength $ends]} break
+        # A pin's arrival query frees the timer's path ends, so every path's pins are read first.
+        set paths [lmap end $ends { [$end path] pins }]
+        set changed 0
+        set chosen [dict create]
+        foreach pins $paths {
+            set slowest ""
+            set slowest_delay -1
+            set arrival 0
+            foreach pin $pins {
+                set time [get_property $pin arrival_max_rise]
+                set time [expr {max($time, [get_property $pin arrival_max_fall])}]
+                if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} {
+                    set arrival $time
+                    continue
+                }
+                set inst [sta::sta_to_db_inst [$pin instance]]
+                set delay [expr {$time - $arrival}]
+                set arrival $time
+                if {[dict exists $guarded [$inst getName]] || [slvt_version $inst] eq ""} continue
+                if {$delay > $slowest_delay} {
+                    set slowest $inst
+                    set slowest_delay $delay
+                }
+            }
+            if {$slowest ne ""} { dict set chosen [$slowest getName] [slvt_version $slowest] }
+        }
+        dict for {name fast} $chosen {
+            replace_cell [get_cells $name] $fast
+            incr changed
+        }
+        incr rounds
+        puts "ECO $step round $rounds: [llength $ends] endpoints under the margin, $changed cells swapped"
+        if {!$changed} break
+    }
 
     sta::redirect_string_begin
     report_check_types -max_slew -violators
@@ -389,6 +487,8 @@ if {$step_kind eq "swap"} {
         replace_cell [get_cells $cell] $fast
         incr slew_swaps
     }
+    set after [slacks]
+    puts "ECO $step after:$after"
 
     set swaps {}
     foreach inst [$block getInsts] {
@@ -423,6 +523,7 @@ if {$step_kind eq "swap"} {
     set report [open [file join $build_dir eco_$step.txt] w]
     puts $report "$mode mode, clocks propagated, extracted parasitics, swaps to SLVT only, written onto the routed database"
     puts $report "before:$before"
+    puts $report "after:$after"
     puts $report [format "cells swapped: %d (%d for slew), every wire kept, %.1f min" [expr {[llength $swaps] / 2}] \
         $slew_swaps [expr {([clock seconds] - $started) / 60.0}]]
     close $report

@@ -62,6 +62,11 @@ $(foreach scene,$(ECO_SCENES),$(eval $(call eco_step,check_$(scene),5_3_7_repair
 $(foreach scene,$(ECO_SCENES),$(eval $(call eco_step,final_$(scene),5_3_eco.odb,eco_final_$(scene).txt,$(ROUTE_THREADS))))
 $(foreach scene,$(ECO_SCENES),$(eval $(call eco_step,swapped_$(scene),5_4_swap.odb,eco_swapped_$(scene).txt,$(ROUTE_THREADS))))
 
+# The swap leaves alone the cells that hold needs in the other scenes (flow/eco.tcl, GUARD LISTS).
+GUARD_SCENES := func_ff capture_ss capture_ff shift_ss shift_ff
+$(foreach scene,$(GUARD_SCENES),$(eval $(call eco_step,guard_$(scene),5_3_eco.odb,eco_guard_$(scene).txt,$(ROUTE_THREADS))))
+$(FLOW_DIR)/5_4_swap.odb: $(foreach scene,$(GUARD_SCENES),$(FLOW_DIR)/eco_guard_$(scene).txt)
+
 $(FLOW_DIR)/eco_timing.txt: $(foreach step,$(addprefix before_,$(ECO_SCENES)) $(ECO_REPAIRS) \
 		$(addprefix check_,$(ECO_SCENES)) route $(addprefix final_,$(ECO_SCENES)) swap $(addprefix swapped_,$(ECO_SCENES)),\
 		$(FLOW_DIR)/eco_$(step).txt)
