@@ -108,8 +108,10 @@ set eco_cleanup_routes 2                ;# clean-up routes at most, from the net
 set eco_swap_margin 25                  ;# ps
 # One OR3x1 swapped for setup in the run of c6fb839 took 11.5 ps of capture hold at FF, from +10.3 ps to -1.2 ps on
 # a data macro's write data, and the swap session, in func mode, could not see it. A cell is therefore swapped only
-# if every output pin keeps this much hold slack in every mode and corner (GUARD LISTS).
-set eco_swap_hold_guard 30              ;# ps
+# if every output pin keeps this much hold slack in every mode and corner (GUARD LISTS). On that run's routed
+# database a 30 ps guard left an issue port path at -2.1 ps, since its cells also carry the port's hold; 15 ps gave
+# +18.1 ps with every worst hold figure unchanged.
+set eco_swap_hold_guard 15              ;# ps
 set eco_slew_margin 10                  ;# percent
 set eco_cap_margin 10                   ;# percent
 # The clock balance is off unless FLOW_ECO_CLOCK=1: in the run of d759528 the nets that it changed were timed on
