@@ -350,3 +350,24 @@ clocks. DRC here is the detailed router's marker count.
      - not routed
      - 75,936 cells synthesized
      - closure-passes.rst
+   * - run of c6fb839, the head of main
+     - c6fb839 in the clone of fc8622b, ``make -j2 signoff`` again, on from the first detailed route
+     - ECO route, swap step, finish, views, signoff command, stopped with the working session during its timing audits with slack failed (no verdict line)
+     - +0.6 ps after the swaps (func SS); -33.9 ps routed before them (69 endpoints, store queue merge select)
+     - 0 after the swaps; -0.54 ns before
+     - -1.2 ps (capture FF, 1 endpoint, after the swaps); +3.8 ps before them
+     - 0
+     - first route 28,153 markers in its one pass (26.8 min); ECO route 28,379, then 0 after seven passes (137.6 min,
+       36.5 GB)
+     - 57.56%, 87,809 cells, 1.29% SLVT
+     - closure-passes.rst
+   * - swap step by replace_cell with hold guards, trials
+     - 12ceefa's swap step by hand on the routed database of c6fb839's run, guards of 30 ps and 15 ps
+     - swap and its six reports
+     - -2.1 ps (30 ps guard, 1 endpoint), +18.1 ps (15 ps guard), func SS
+     - 0 (15 ps guard)
+     - +0.1 ps (func FF), +3.8 ps (capture FF), unchanged by either
+     - 0
+     - no wire changed; 684 and 783 cells swapped
+     - 87,809 cells
+     - closure-passes.rst

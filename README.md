@@ -8,23 +8,23 @@ The block is **not signed off**. Release 1.0 (tag `v1.0`, commit 6deebe6) was bu
 clean checkout and ended `SIGNOFF FAIL`: func setup misses by 61 ps at SS, hold by up to 9 ps, clock slew on 33
 pins, data slew on 81 pins, and the exceptions check reports the scan link exceptions as matching no path.
 
-The latest whole run is one `make -j2 signoff` of eba5685 in a fresh clone, carried over two sessions on the same
-build folder (runs/closure-passes.rst, Run of eba5685, stopped after the ECO check, and Run of eba5685, resumed to
-sign-off). Its routed database missed func setup at SS by 22.3 ps on three paths from the store queue's drain
-select into the data macros' write data, and one pin's slew by 17.1 ps. Hold, DRC, routing, LVS, grid and IR drop
-passed. Its signoff command was stopped by mistake while the clocks, sdc, constrained and exceptions checks were still
-running, so that run has no verdict. The ECO stage now ends with SLVT swaps on the routed database, which change no wire (ab49fd4).
-Run by hand on that database, the step swapped 211 cells and gave func setup +25.3 ps at SS, no slew pin over and
-every hold figure unchanged, and the signoff command on the result gave `SIGNOFF PASS lsu: 27 passed` (func setup +25.3 ps at SS, hold
-+2.7 ps at least; runs/closure-passes.rst, SLVT swaps on the routed database). That database is a trial and not a release: the head of main, with repeatable
-synthesis (e0159d4) and the swap step, has not been through a whole run. The project's clock tree check still
-fails (`clk` skew 80.1 ps at SS against 60).
+The latest whole run is one `make -j2 signoff` of c6fb839, the head of main before the guarded swap step, in a
+fresh clone carried over two sessions on one build folder (runs/closure-passes.rst, Run of c6fb839, the head of
+main). Its ECO route ended with no router marker and func setup at SS 33.9 ps short on the store queue's merge
+select. The swap step then brought setup to +0.6 ps but took capture hold at FF to -1.2 ps on one data macro input,
+and its signoff command could not pass: the slack check failed on that hold path (-1.191 ps, the flow's figure), and the run was stopped at the end of the working session, 106 minutes in, while the timing audits behind the clocks, sdc, constrained and exceptions checks were still running, so it printed no last line. Every project script passed except the clock tree check (`clk` skew
+79.2 ps at SS against 60). The swap step has since been rewritten (12ceefa): it swaps by `replace_cell` on the
+route's parasitics, so its own figures are exact, and leaves alone every cell under 15 ps of hold in any mode and
+corner. Run by hand on that run's routed database it gave func setup +18.1 ps at SS with every worst hold figure
+unchanged (runs/closure-passes.rst, Swap step by replace_cell, guarded for hold). The head of main has not been
+through a whole run with it. An earlier trial of the old step on the routed database of eba5685 gave `SIGNOFF PASS
+lsu: 27 passed` (same record, SLVT swaps on the routed database).
 
 ![routed block](runs/pictures/lsu_routed.png)
 
-The routed block of the SLVT swap trial on the database of eba5685's run (runs/closure-passes.rst), drawn from its
-final database by scripts/layout_picture.py (`make picture-routed`): data macros in two columns with the even half west, each pipe's tag macros west of them, cells in
-blue (flops darker), fill left out.
+The routed block of the run of c6fb839 (runs/closure-passes.rst), drawn from its final database by
+scripts/layout_picture.py (`make picture-routed`): data macros in two columns with the even half west, each pipe's
+tag macros west of them, cells in blue (flops darker), fill left out.
 
 ## Release 1.0
 
@@ -58,37 +58,37 @@ adde99c. That database is not a release
 
 ## Targets and measured results
 
-Figures are from the run of eba5685 (runs/closure-passes.rst, Run of eba5685, resumed to sign-off) and from the
-SLVT swap trial on its routed database (same record, SLVT swaps on the routed database) where the run column names
-them, from the clean run of adde99c, the run of d759528 with the ECO clock balance on, or release 1.0 at 6deebe6
-(runs/release-1.0.rst) elsewhere. The RTL was frozen at bfbb363 and changed since for closure (doc/spec.rst, RTL
+Figures are from the run of c6fb839 (runs/closure-passes.rst, Run of c6fb839, the head of main) and from the
+trial of the guarded swap step on its routed database (same record, Swap step by replace_cell, guarded for hold)
+where the run column names them, from the run of eba5685 and its swap trial, the clean run of adde99c, the run of
+d759528 with the ECO clock balance on, or release 1.0 at 6deebe6 (runs/release-1.0.rst) elsewhere. The RTL was frozen at bfbb363 and changed since for closure (doc/spec.rst, RTL
 freeze). The outline is fixed at a core of 143.424 x 229.500 um (32,916 um2) in a die of 146.664 x 232.740 um
 (34,135 um2).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, placed | `clk` 900 MHz (1.111 ns) at SS 0.63 V 100 C, 33 ps setup uncertainty, 5% OCV; WNS no worse than -55 ps at placement | func WNS **-30.1 ps**, TNS -0.54 ns (ideal clocks, placement parasitics) | fourth pass, 38cd86c (runs/closure-passes.rst); the release run writes no placed report |
-| setup | met at SS and FF in every mode | swap trial: sign-off slack passes in every mode and corner, func **+25.3 ps** at SS, +266.3 ps at FF, capture and shift +434.5 ps; run of eba5685 before the swaps: **-22.3 ps** at SS on 3 of 22,101 endpoints (TNS -0.06 ns) and one slew pin over. Earlier whole runs: adde99c -12.3 ps, d759528 -18.9 ps, release 1.0 -60.9 ps | swap trial and run of eba5685, sign-off slack and electrical |
-| hold | closed in func and shift, at SS and FF, 8 ps uncertainty | swap trial: sign-off hold passes in every mode and corner, +2.7 ps at least (capture FF), +5.8 ps in func and shift at FF, the same as before the swaps. Run of d759528, clock balance on: **-27.2 ps** at FF on 75 endpoints | swap trial and run of eba5685, sign-off slack |
+| setup | met at SS and FF in every mode | guarded swap trial: func **+18.1 ps** at SS, +277.7 ps at FF, capture and shift +512.9 ps at SS. Run of c6fb839: routed **-33.9 ps** at SS on 69 endpoints (TNS -0.54 ns), **+0.6 ps** after its swaps; sign-off setup passed in every mode and corner. Swap trial of eba5685: sign-off slack passed, +25.3 ps. Earlier whole runs: eba5685 -22.3 ps, adde99c -12.3 ps, d759528 -18.9 ps, release 1.0 -60.9 ps | guarded swap trial and run of c6fb839, flow reports; runs of eba5685 |
+| hold | closed in func and shift, at SS and FF, 8 ps uncertainty | guarded swap trial: +0.1 ps at least (func FF), capture FF +3.8 ps, shift FF +8.6 ps, the routed figures unchanged. Run of c6fb839 after its swaps: **-1.2 ps** in capture at FF on 1 endpoint; sign-off slack failed on it (-1.191 ps). Swap trial of eba5685: sign-off hold passed, +2.7 ps at least. Run of d759528, clock balance on: **-27.2 ps** at FF on 75 endpoints | guarded swap trial and run of c6fb839, flow reports |
 | load hit latency | at most 5 cycles | 5 (bench_hit_latency_cycles) | clean run of adde99c, sign-off bench (runs/signoff.csv); the same in release 1.0 |
 | dual-load throughput | 95% of two loads a cycle | 100 (bench_dual_load_pct) | same |
 | load and store throughput | 95% of two operations a cycle | 96.9 (bench_load_store_pct) at SQ_DEPTH 20 | same |
 | coverage | 90% of lines and branches | passes, tag parity logic excluded | release 1.0, sign-off coverage |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | passes; survivors 1 and 103 caught by tests added after the release (f363925), 20 and 101 not visible at the ports | release 1.0, sign-off mutants; runs/bench.rst |
-| cells | about 50,000 placed, ceiling 100,000 | 76,164 synthesized, 87,806 routed (75,936 synthesized at the head of main since e0159d4) | run of eba5685, sign-off size and `check-slvt-share` |
-| outline | 1.6:1, west and east edges long, 50% starting utilization | core 143.42 x 229.50 um, aspect 1.600; 57.60% utilization routed; sign-off goals pass | run of eba5685, `check-utilization-outline` |
+| cells | about 50,000 placed, ceiling 100,000 | 75,936 synthesized, 87,809 routed | run of c6fb839, `check-slvt-share` |
+| outline | 1.6:1, west and east edges long, 50% starting utilization | core 143.42 x 229.50 um, aspect 1.600; 57.56% utilization routed | run of c6fb839, `check-utilization-outline` |
 | pins | issue and results west, L2 east, APB and scan south | all on their edges, a buffer at every switching port; sign-off electrical port buffers pass | release 1.0 |
-| routing layers | M1 to M7, one M7 track in three left free | 0 router markers after the ECO route's sixth pass (28,367 in its first, 134.7 min at 12 threads), M7 reservation kept; sign-off drc, routing and lvs pass; run of d759528: **4** markers, routing failed on them | run of eba5685 and swap trial, `check-m7-reservation` |
+| routing layers | M1 to M7, one M7 track in three left free | 0 router markers after the ECO route's seventh pass (28,379 in its first, 137.6 min at 12 threads), M7 reservation kept; sign-off drc, routing and lvs pass | run of c6fb839, `check-m7-reservation` |
 | port budgets | west 500 ps in, 555 ps out; L2 445 ps; APB and scan 4 ns | in the SDC by mode, counted from the mean clock arrival after the tree; sign-off sdc and constrained pass | release 1.0 |
 | scan | full scan, 8 chains in 4 stagger groups within 10% | groups of 2,607, 2,606, 2,627 and 2,586 flops, chains of 1,291 to 1,314 flops, 5 lockup latches | release 1.0 |
-| scan shift simulation | every chain shifts from test_mode rising | passes on the final netlist, every macro enable low in shift; on the views' netlist from the chain definitions in release 1.0 | run of eba5685, `check-scan-chains`; release 1.0, `make views-scan-check` |
-| four-state reset | no control output unknown after reset | passes on the final netlist | run of eba5685, `check-reset-xcheck` |
-| SLVT share | at most 25% of instances | 1.89% of 87,806 cells after the swaps (1.65% before them), all from the ECO stage | swap trial and run of eba5685, `check-slvt-share` |
-| shift stagger | 2 ns or more between groups at the flops | 2.305 ns at SS, 2.391 ns at FF (SPEF of the views) | run of eba5685, `check-shift-stagger` |
-| clock tree | clock-pin slew at most 60 ps at TT; the project's plan (doc/spec.rst, Clock trees) | `clk` skew **80.1 ps** at SS and **65.5 ps** at FF against 60, group insertions **823.4 to 860.2 ps** at SS against 800, `clk_l2` mean **+15.4 ps** from `clk` at SS against 10; clock slew passes in sign-off (clean run of adde99c: 41.4 ps at most at TT). Run of d759528, clock balance on: `clk` skew 72.8 ps at SS, group means and `clk_l2` inside the plan | run of eba5685, `check-clock-tree`; run of d759528 |
-| static IR drop | 3% per rail at 1.25 times the worst mode's power | shift: 0.39% VDD, 0.33% VSS; sign-off ir passes in func | run of eba5685, `check-ir-drop-shift` and sign-off ir |
+| scan shift simulation | every chain shifts from test_mode rising | passes on the final netlist, every macro enable low in shift; on the views' netlist from the chain definitions in release 1.0 | run of c6fb839, `check-scan-chains`; release 1.0, `make views-scan-check` |
+| four-state reset | no control output unknown after reset | passes on the final netlist | run of c6fb839, `check-reset-xcheck` |
+| SLVT share | at most 25% of instances | 1.29% of 87,809 cells after 167 swaps, all from the ECO stage; the guarded step swapped 783 in its trial | run of c6fb839, `check-slvt-share`; guarded swap trial |
+| shift stagger | 2 ns or more between groups at the flops | 2.303 ns at SS, 2.371 ns at FF (SPEF of the views) | run of c6fb839, `check-shift-stagger` |
+| clock tree | clock-pin slew at most 60 ps at TT; the project's plan (doc/spec.rst, Clock trees) | `clk` skew **79.2 ps** at SS against 60 (55.6 ps at FF), `shift_clk2` insertion **816.1 ps** at SS against 800; `clk_l2` +3.4 ps from `clk`, group means within 10.6 ps; sign-off clocks had not reported when the run was stopped | run of c6fb839, `check-clock-tree` |
+| static IR drop | 3% per rail at 1.25 times the worst mode's power | shift: 0.39% VDD, 0.33% VSS; sign-off ir passes in func | run of c6fb839, `check-ir-drop-shift` and sign-off ir |
 | memory BIST | passes on the final netlist | passes in 5,121 cycles with the issue port held; a bit stuck in `u_data_w1_h0` fails that macro alone | release 1.0, `make bist-netlist`, `make bist-netlist-fault` |
-| sign-off | SIGNOFF PASS at every mode and corner | swap trial: **SIGNOFF PASS**, 27 passed, 7 not applicable (lock, frozen, antenna, rebuilt, levels, faults, record); the project's clock tree check fails. It is a trial on a database finished by hand, not a clean run of the head. Run of eba5685: no verdict (its signoff command was stopped), slack and electrical failed on the paths and pin that the swaps closed | swap trial on eba5685's routed database (runs/signoff.csv); run of eba5685 |
+| sign-off | SIGNOFF PASS at every mode and corner | run of c6fb839: no verdict line, since the run was stopped at the end of the working session, during the timing audits. 21 checks passed, slack failed on capture hold at FF (-1.191 ps, 1 of 32,618 endpoints), 4 not applicable (lock, frozen, rebuilt, antenna); clocks, sdc, constrained, exceptions, goals and the rest had not reported. With slack failed, the run could not have passed. Swap trial of eba5685's routed database: SIGNOFF PASS, 27 passed, a trial on a database finished by hand | run of c6fb839; swap trial of eba5685 (runs/signoff.csv) |
 
 Every miss stands in signoff/pending with its figure.
 
@@ -123,20 +123,21 @@ Closed:
 
 Open:
 
-- A whole `make signoff` of the head of main. Its synthesis is repeatable since e0159d4 and changes the netlist
-  (placed once: func WNS -68.7 ps at SS against -55.3 ps for eba5685's), and its ECO stage ends with the SLVT swaps
-  (ab49fd4). At this machine's pace the run takes about seven hours, longer than a session.
-- Func setup at SS before the swaps: the ECO route takes back 37.1 ps of the repairs' figure (+14.8 ps in the check,
-  -22.3 ps routed in the run of eba5685). The three paths left run from the store queue's drain select through the
-  drain mux into the data macros' write data, with a hold buffer on each for the macros' 50 ps hold. The swaps
-  close them on that database; five earlier whole runs missed setup (release 1.0 -60.9 ps, 5e7adc6 -68.9 ps,
-  adde99c -12.3 ps, d759528 -18.9 ps, eba5685 -22.3 ps).
-- The clock tree check (`clock_tree` in signoff/pending): `clk` skew 80.1 ps at SS and 65.5 ps at FF against 60,
-  the group insertions over 800 ps, `clk_l2` +15.4 ps. Three attempts have missed it, so it stays listed with its
-  best figure. The ECO stage's clock balance (`FLOW_ECO_CLOCK=1`) brought the group means and `clk_l2` inside the
-  plan in the run of d759528, but the nets that it splits are timed on placement estimates until the ECO route,
-  and hold at FF then missed by 27.2 ps; routing only its own nets stopped on DRT-1231 (runs/closure-passes.rst,
-  Clock balance with its nets routed alone, tried). It is off by default.
+- A whole `make signoff` of the head of main, with the guarded swap step (12ceefa). Its trial on the routed
+  database of c6fb839 gave +18.1 ps at SS, short of the step's 25 ps aim, and no make run has used it yet. At this
+  machine's pace a whole run takes about seven hours (ECO route 138 min, signoff command about 115 min), longer than
+  a session, so it is carried over two sessions on one build folder.
+- Func setup at SS before the swaps: the routed database of c6fb839 missed by 33.9 ps on 69 endpoints, led by the
+  store queue's merge select into the entries' data, where the ECO repairs' check had read -14.2 ps and eba5685's
+  netlist -22.3 ps routed. The head's synthesis places that select worse from the global route on (-57.0 ps after
+  its repair against -33.7 ps); the cause was not looked at.
+- The clock tree check (`clock_tree` in signoff/pending): `clk` skew 79.2 ps at SS against 60 and `shift_clk2`
+  at 816.1 ps against 800 in the run of c6fb839. Its ends are store queue data flops behind gated subtrees and leaf
+  buffers cloned by location, 540 to 572 ps at SS (479 of 8,350 pins above 540 ps), against miss control leaves at
+  493 to 501 ps; the mean is 521 ps. Three attempts
+  have missed it, so it stays listed with its best figure. The ECO stage's clock balance (`FLOW_ECO_CLOCK=1`) is off
+  by default, since in the run of d759528 hold at FF missed by 27.2 ps below the nets that it split; routing only its
+  own nets stopped on DRT-1231 (runs/closure-passes.rst, Clock balance with its nets routed alone, tried).
 - Mutant survivors 20 and 101 (signoff/pending): not visible at the ports; `make macro-hold-rtl` catches 20.
 - The ECO route's clean-up routes (85bb689) have not yet had markers to clean in a whole run.
 
