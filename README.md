@@ -127,6 +127,8 @@ Open:
   database of c6fb839 gave +18.1 ps at SS, short of the step's 25 ps aim, and no make run has used it yet. At this
   machine's pace a whole run takes about seven hours (ECO route 138 min, signoff command about 115 min), longer than
   a session, so it is carried over two sessions on one build folder.
+- Capture hold at FF (`lsu:slack:hold/capture/FF` in signoff/pending): -1.191 ps on one data macro input in the
+  run of c6fb839, made by the old swap step; +3.8 ps in the guarded step's trial on the same database.
 - Func setup at SS before the swaps: the routed database of c6fb839 missed by 33.9 ps on 69 endpoints, led by the
   store queue's merge select into the entries' data, where the ECO repairs' check had read -14.2 ps and eba5685's
   netlist -22.3 ps routed. The head's synthesis places that select worse from the global route on (-57.0 ps after
