@@ -224,7 +224,8 @@ writeback of the same line, the two beats of its own data messages consecutive, 
 Core obligations
 ----------------
 
-Ids. The core allocates LQ and SQ ids in program order, circularly, and flips the phase bit at each wrap. It keeps at
+Ids. The core allocates LQ and SQ ids in program order, circularly, and flips the phase bit at each wrap. It
+allocates no SQ id whose index still holds a queued store, since ids are ordered only within one lap. It keeps at
 most 15 loads between issue and commit or flush, and at most ``SQ_DEPTH`` - 1 stores between issue and drain or
 flush. It issues a store only into an SQ index that is free: never used, freed by a flush, or named by
 ``res_drain_sq_index`` in an earlier cycle.
@@ -271,6 +272,9 @@ flush. It issues a store only into an SQ index that is free: never used, freed b
    * - ``res_reissue``
      - commits no store at or younger than ``res_reissue_sq_id``, and flushes from that store, with
        ``cmt_flush_sq_id`` at the store and ``cmt_flush_lq_id`` at the store's next load id
+   * - ``res_violation`` or ``res_reissue`` in the cycle after a flush
+     - ignores it, because it can still name an operation killed by that flush. From the second cycle after the
+       flush it names only live operations.
    * - ``res_drain_valid``
      - frees the SQ index in ``res_drain_sq_index`` of that half
    * - ``res_fill_done``

@@ -19,7 +19,8 @@ Conventions
   8 bytes. The half of an access is VA[3] (0 even, 1 odd).
 - Load queue ids are 5 bits (phase, index[3:0]). Store queue ids are 6 bits (phase, index[4:0]) with an index below
   ``SQ_DEPTH`` (20 in this design). The core allocates ids in program order, circularly, and flips the phase bit at each
-  wrap.
+  wrap. It allocates no SQ id whose index still holds a queued store, because the age rule below orders ids only
+  within one lap.
 - Id a is older than id b when their phases are equal and index(a) < index(b), or when their phases differ and index(a)
   >= index(b). "At or younger" includes equality. An id with the same index in the other phase is therefore older, by a
   full lap. Because the halves drain separately, the oldest queued store can still hold the index that the next store id
@@ -179,7 +180,8 @@ Results
    * - ``res_data``
      - out
      - 128
-     - load data extended to 64 bits, with status 0. Zero for stores and has no meaning for replays.
+     - load data extended to 64 bits, with status 0, and no meaning for a load with another status. Zero for every
+       store result.
    * - ``res_fill_done``
      - out
      - 1
@@ -255,12 +257,13 @@ below that name M1 and M2 can be checked at the ports through this relation.
 
 When more than one status applies, the first of 5, 3, 6, 2 decides. A load that is fully forwarded is done even when
 its line misses. Otherwise a miss gives 1 or 4. A store with a status other than 0 does not enter the queue. A two-pass
-load reports the first status other than 0 of its two passes, and the fill id of the pass that missed.
+load reports the first status other than 0 of its two passes, and the fill id of the pass whose status it reports.
 
 Wake-ups. ``res_drain_valid`` for a store and ``res_fill_done`` for an entry come strictly after every result that named
 them (status 2 on that store, status 1 with that entry), so a core that waits for a pulse after the result never misses
 it. The drain of a store is reported one cycle after it is written into the cache, or up to four cycles after it while a
 load that may replay on that store is in flight (a load to its doubleword in M1, or a status 2 result in M2 or M3).
+The drain reports of one half come in the order of its drains, delayed ones included.
 ``res_fill_done`` pulses three cycles after the entry is released, which happens once its line is written and the
 writeback acknowledge, if any, has arrived. Only one entry is released per ``clk_l2`` edge, so two pulses are never
 merged. A two-pass load returns one result after its second pass, so no store drains while the first pass of such a load
@@ -326,9 +329,11 @@ of a line. In that case it falls, stays low for at least two cycles, and rises o
 
 A flush taken in cycle F kills the matching operations issued in cycle F or earlier, in every pipe stage, the skid
 entries and both queues, and clears their flags. Killed operations give no result from cycle F+2 on. A result in
-cycle F+1 can still belong to a killed operation and the core drops it. The killed LQ and SQ entries are free from
-cycle F+1. An operation killed while it is in A still uses its A cycle. A flush cancels nothing on the L2 channels.
-A fill started by a killed operation completes and pulses ``res_fill_done`` as usual.
+cycle F+1 can still belong to a killed operation and the core drops it. In the same way ``res_violation`` and
+``res_reissue`` can still name a killed operation in cycle F+1 and name only live operations from F+2, so the core
+ignores them in F+1. The killed LQ and SQ entries are free from cycle F+1. An operation killed while it is in A still
+uses its A cycle. A flush cancels nothing on the L2 channels. A fill started by a killed operation completes and
+pulses ``res_fill_done`` as usual.
 
 Micro-TLB refill
 ----------------
@@ -371,9 +376,10 @@ Micro-TLB refill
      - stores are permitted
 
 The micro-TLB has 16 entries and is empty after reset. A refill replaces an entry with the same VPN if one exists,
-and otherwise the next entry in round-robin order. An operation looks it up in its last A cycle. Every operation in A
-waits in the cycle after a refill or invalidate is taken, so a change taken in cycle M is seen by every lookup from
-cycle M+2 on and by none in M or earlier. It therefore applies in full to operations issued from cycle M on, and
+and otherwise the next entry in round-robin order. A refill that replaces the entry with the same VPN does not move
+the round-robin pointer. An operation looks it up in its last A cycle. Every operation in A waits in the cycle after a
+refill or invalidate is taken, so a change taken in cycle M is seen by every lookup from cycle M+2 on and by none in M
+or earlier. It therefore applies in full to operations issued from cycle M on, and
 each refill or invalidate can add one cycle to the latency of the operations in A at the time.
 
 Store queue, drain and ordering
@@ -403,10 +409,10 @@ from the cache, and loads still in flight that found the store in the queue keep
 issued again.
 
 When a store executes in its M2 cycle, every younger load to the same doubleword with an overlapping byte that
-finished its own M2 in an earlier cycle and is not committed is flagged. Loads in the pipes behind the store forward
-from it instead. ``res_violation`` shows the oldest flagged load no later than the cycle of the store's result. A
-flagged load stays flagged until it is flushed. The same flag is raised for a load whose line is probed away or
-evicted, as described below.
+completed with status 0 in its own M2 in an earlier cycle and is not committed is flagged. Loads in the pipes behind
+the store forward from it instead. ``res_violation`` shows the oldest flagged load no later than the cycle of the
+store's result. A flagged load stays flagged until it is flushed. The same flag is raised for a load whose line is
+probed away or evicted, as described below.
 
 The first doubleword of a two-pass load is checked on PA[20:3] only, in one of four entries that is held from the
 load's second pass until its commit. Such a load is also flagged by a store that matches it in those bits with an
@@ -449,7 +455,7 @@ half. Loads take their half.
      - status 2 when the partial store is younger than every full cover, else forwarded from the full cover
    * - load and older store not yet executed, one doubleword, overlapping bytes
      - the load reads the cache or an older executed store. When the older store executes the load is flagged on
-       ``res_violation`` if it has finished M2 and is not committed.
+       ``res_violation`` if it has completed with status 0 in M2 and is not committed.
    * - load and a younger store, one doubleword
      - the load never sees the younger store
    * - a drain and a pipe operation on one half
@@ -626,8 +632,8 @@ The L2 keeps these rules, and the testbench checks that the unit keeps its own s
 - The L2 takes request beats without waiting for the unit to take a response beat, and whether or not the line of
   the request is busy, because a probe acknowledge can wait behind a read of the same line. The unit can always take
   a fill beat for an outstanding entry, and holds ``l2_rsp_ready`` low only in reset, in the walk, in BIST and while
-  its probe buffer is busy, from the ``clk_l2`` cycle after a probe is taken until the cycle after its acknowledge is
-  taken. In that time no response of any type is taken, fills included.
+  its probe buffer is busy, from the ``clk_l2`` cycle after a probe is taken through the ``clk_l2`` cycle after the
+  last beat of its acknowledge is taken. In that time no response of any type is taken, fills included.
 - Probes invalidate. The unit answers every probe once, with data when its copy is dirty, without data otherwise.
 - The unit sends no read while any writeback is owed, including one whose line is still being read out of the cache, so
   a writeback goes ahead of every read that follows it, its own entry's included. The acknowledge of a probe to a line
@@ -666,6 +672,11 @@ Coherence outcomes at the ports:
    * - operations to the probed line while the probe is processed
      - pipe operations are not held. Operations that read the tags after the invalidation miss. Operations that read
        the old tag and are not committed are flagged on ``res_reissue`` or ``res_violation``.
+
+The acknowledge without data for a line that is not held still waits for the line work in progress (a fill being
+written, or an eviction or maintenance step, which can first wait for the committed stores of its line to drain), for
+fills that have already arrived to be written, for the tag write of a drain, and for writebacks already handed to
+``l2_req``, which are sent first.
 
 A probe is processed in this order. ``cmt_ready`` falls and the unit waits one cycle for commits taken earlier.
 Committed stores of the line drain with priority. Both tag copies are invalidated, and two cycles later the
@@ -741,7 +752,7 @@ APB
      - STATUS
      - RO
      - clk
-     - [0] maintenance busy, [1] tag reset walk done, [2] BIST running, [3] BIST done
+     - [0] maintenance busy, [1] tag reset walk done, [2] BIST running, [3] BIST done (as BIST_STATUS[16])
    * - 0x0C
      - ERR_STATUS
      - RW1C
@@ -762,7 +773,8 @@ APB
      - BIST_STATUS
      - RO
      - clk
-     - [11:0] fail a macro, [16] done, [17] running
+     - [11:0] fail a macro, [16] done, [17] running. The done and fail bits hold until the next BIST run starts or
+       ``rst_n`` is asserted.
    * - 0x1C
      - ERR_ADDR_HI
      - RO
@@ -772,7 +784,7 @@ APB
 Fail bits: index 2w+h for data macro ``u_data_w{w}_h{h}`` (0 to 7) and 8+2p+k for tag macro ``u_tag_p{p}_k{k}``
 (8 to 11). Writes to read-only registers are ignored without error. Unused bits read 0.
 
-An access to ID, or to any offset above 0x1C, ends in its first access-phase cycle and takes no crossing. ID ends this
+An access to ID, or to any offset from 0x20 up, ends in its first access-phase cycle and takes no crossing. ID ends this
 way even while the ``clk`` domain is in reset. The other offsets end with ``pslverr`` and read 0. An access to a
 ``clk``-domain register raises a request through a two-flop synchronizer, holds address, direction and write data
 stable until the acknowledge returns through another, and ends with ``pready`` when it does, about 3 to 5 ``pclk``
@@ -798,7 +810,8 @@ A BIST start waits until the unit is quiet (no operation in the pipes, both fill
 store, no maintenance), with ``iss_ready`` low from the write on. BIST then holds ``iss_ready``,
 ``tlb_ready`` and ``l2_rsp_ready`` low. It runs March C- with two backgrounds on all twelve macros at once, which
 takes about 5,200 ``clk`` cycles (an estimate), and sets BIST_STATUS[16] with the fail bits. A tag reset walk follows,
-so the cache is empty and every queue entry is lost afterwards. Software runs BIST with the core quiet.
+so the cache is empty and every queue entry is lost afterwards. The micro-TLB keeps its entries. Software runs BIST
+with the core quiet.
 
 Resets
 ------
@@ -837,8 +850,8 @@ Resets
 
 After ``rst_n`` is released:
 
-- ``tlb_ready`` and ``cmt_ready`` rise in the first ``clk`` cycle after the release reaches the ``clk`` domain. A
-  refill in that cycle is taken.
+- ``tlb_ready`` and ``cmt_ready`` are sampled 1 from the fourth ``clk`` edge after ``rst_n`` rises, and a refill
+  offered at that edge is taken.
 - The tag reset walk writes the 64 sets in 64 cycles once both domains are out of reset. ``iss_ready`` and
   ``l2_rsp_ready`` rise in the cycle after it ends, at most 72 ``clk`` cycles after ``rst_n`` rises. STATUS[1] is
   then 1.
@@ -848,8 +861,8 @@ After ``rst_n`` is released:
   with ``pslverr`` or complete. Later ones complete.
 
 ``presetn`` reaches the ``pclk`` domain two ``pclk`` edges after it rises, and ``pready`` stays low until then. The
-APB slave sees no setup phase that is sampled at or before that second edge, so such an access starts from its
-access phase and takes one wait cycle more than it would otherwise: ID then ends in its second access-phase cycle.
+APB slave sees no setup phase that is sampled at or before that second edge. Such an access is first seen at the
+third ``pclk`` edge after ``presetn`` rises, and ID then ends at the fourth.
 An access whose setup phase is sampled after the second edge is answered normally. ID ends in its first
 access-phase cycle, and an access to a ``clk``-domain register completes, with extra wait cycles if the acknowledge
 of an abandoned request has not yet fallen.

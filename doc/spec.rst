@@ -42,7 +42,9 @@ Main figures:
    * - load hit latency
      - 5 cycles from the issue port to the result port
    * - throughput
-     - two loads, or one load and one store, a cycle when the pair uses different halves
+     - two loads, or one load and one whole aligned doubleword store, a cycle when the pair uses different halves. A
+       narrow store takes its half in A and again to drain, so one load and one narrow store a cycle give about two
+       thirds of that rate.
 
 The way size equals the page size, so VA[11:0] holds the set index and line offset and the cache has no aliases. The
 same choice and the 8-byte granularity of the store-to-load checks follow the practice described in the article
@@ -499,8 +501,9 @@ flops, written from the page compare of each store in M2), so M1 keeps only the 
 picks the load's page and registers the choice.
 
 Ordering. A store in M2 sends its doubleword and bytes to the load queue, which flags every younger load that
-finished M2 in an earlier cycle and overlaps it in at least one byte. Loads behind the store in the pipes find it by
-forwarding. Since a pair never shares a doubleword when a store is in it, the other pipe's M2 load needs no check.
+completed M2 with status 0 in an earlier cycle and overlaps it in at least one byte. Loads behind the store in the
+pipes find it by forwarding. Since a pair never shares a doubleword when a store is in it, the other pipe's M2 load
+needs no check.
 
 A load queue entry holds one doubleword, the second one for a two-pass load. The first doubleword of a two-pass load is
 checked by ``lsu_cross_check``, which keeps only PA[20:3] to halve its comparators. Each such load takes one of its four
@@ -605,8 +608,9 @@ Fill and evict entries. Each of the two entries handles one miss from allocation
 Probe buffer (S4). With only two entries, a probe answered from a fill entry deadlocks as soon as both entries hold
 reads whose fills wait behind the probe on the response channel, whatever the state of the probed line. The probe
 buffer (id 2) is a third line buffer that answers every probe and is emptied by ``l2_req`` alone. It holds one probe,
-and ``l2_rsp_ready`` is low for every response type from the ``clk_l2`` cycle after a probe is taken until its
-acknowledge has been sent. Every probe looks its line up in the tags. A probe for a line:
+and ``l2_rsp_ready`` is low for every response type from the ``clk_l2`` cycle after a probe is taken through the
+``clk_l2`` cycle after the last beat of its acknowledge is taken. Every probe looks its line up in the tags. A probe
+for a line:
 
 - that is not held and not in any entry is answered without data at once,
 - that is held is surrendered as above and answered with data when dirty, without data otherwise,
@@ -617,6 +621,10 @@ acknowledge has been sent. Every probe looks its line up in the tags. A probe fo
   and the upgrade's fill still writes the reserved way,
 - whose writeback waits in an entry waits until the writeback has been handed to the ``clk_l2`` side, then is
   answered without data. The acknowledge leaves after the writeback's last beat, so the L2 has the data first.
+
+A probe answered at once still waits for the engine's current job (a fill write, or a victim or maintenance step,
+whose surrender can wait for the committed stores of its line to drain), for the writes of fills that have already
+arrived, for the tag write of a drain, and for writebacks already handed to ``lsu_l2_if``, which sends them first.
 
 Sequencing between the two clock domains. ``lsu_miss_ctrl`` on ``clk`` sends commands to ``lsu_l2_if`` on ``clk_l2``
 as one-cycle pulses at common edges. Line data moves through the line buffers, which are written on ``clk_l2`` and

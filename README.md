@@ -72,7 +72,7 @@ freeze). The outline is fixed at a core of 143.424 x 229.500 um (32,916 um2) in 
 | hold | closed in func and shift, at SS and FF, 8 ps uncertainty | guarded swap trial: +0.1 ps at least (func FF), capture FF +3.8 ps, shift FF +8.6 ps, the routed figures unchanged. Run of c6fb839 after its swaps: **-1.2 ps** in capture at FF on 1 endpoint; sign-off slack failed on it (-1.191 ps). Swap trial of eba5685: sign-off hold passed, +2.7 ps at least. Run of d759528, clock balance on: **-27.2 ps** at FF on 75 endpoints | guarded swap trial and run of c6fb839, flow reports |
 | load hit latency | at most 5 cycles | 5 (bench_hit_latency_cycles) | clean run of adde99c, sign-off bench (runs/signoff.csv); the same in release 1.0 |
 | dual-load throughput | 95% of two loads a cycle | 100 (bench_dual_load_pct) | same |
-| load and store throughput | 95% of two operations a cycle | 96.9 (bench_load_store_pct) at SQ_DEPTH 20 | same |
+| load and store throughput | 95% of two operations a cycle with whole aligned doubleword stores (a narrow store takes its half twice, which gives about two thirds of that rate) | 96.9 (bench_load_store_pct) at SQ_DEPTH 20 | same |
 | coverage | 90% of lines and branches | passes, tag parity logic excluded | release 1.0, sign-off coverage |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | passes; survivors 1 and 103 caught by tests added after the release (f363925), 20 and 101 not visible at the ports | release 1.0, sign-off mutants; runs/bench.rst |
 | cells | about 50,000 placed, ceiling 100,000 | 75,936 synthesized, 87,809 routed | run of c6fb839, `check-slvt-share` |
