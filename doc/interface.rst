@@ -628,6 +628,9 @@ The L2 keeps these rules, and the testbench checks that the unit keeps its own s
   a fill beat for an outstanding entry, and holds ``l2_rsp_ready`` low only in reset, in the walk, in BIST and while
   its probe buffer is busy, from the ``clk_l2`` cycle after a probe is taken until the cycle after its acknowledge is
   taken. In that time no response of any type is taken, fills included.
+- The acknowledge of a probe never waits for a response beat. Once the probe is taken, it waits only for the line
+  operation already in progress, fills whose beats have arrived, the committed stores of the line, the hand-off of
+  a writeback of the line (at most two ``clk_l2`` cycles), the writebacks handed before it and ``l2_req_ready``.
 - Probes invalidate. The unit answers every probe once, with data when its copy is dirty, without data otherwise.
 - The unit sends no read while any writeback is owed, including one whose line is still being read out of the cache, so
   a writeback goes ahead of every read that follows it, its own entry's included. The acknowledge of a probe to a line

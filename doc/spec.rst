@@ -590,7 +590,10 @@ Fill and evict entries. Each of the two entries handles one miss from allocation
 3. The entry hands its writeback (two beats) and its read to the ``clk_l2`` side together. ``lsu_l2_if`` sends
    writebacks first, then the probe acknowledge, then reads. No read is handed over or sent while any writeback is
    owed, which includes a writeback whose victim is still being read out of the macros. Otherwise a read of the
-   line just evicted could reach the L2 ahead of its writeback and be filled from stale data. A clean victim is
+   line just evicted could reach the L2 ahead of its writeback and be filled from stale data. A read of a line
+   whose writeback the other entry has not yet had acknowledged also waits, but its own entry's writeback does
+   not. That writeback is handed alone and the read at a later common edge, because a probe of the victim line
+   waits for the hand-off with ``l2_rsp_ready`` low, and no acknowledge can arrive meanwhile. A clean victim is
    dropped without a message.
 4. Fill beats land in the line buffer. When both are there, the line is written into the reserved way in four cycles,
    doublewords 2k and 2k+1 in cycle k, and both tag copies are written with the granted state one cycle after the

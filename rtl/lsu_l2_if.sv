@@ -127,11 +127,14 @@ module lsu_l2_if
           fill_received[e] <= 1'b0;
           writeback_acked[e] <= 1'b0;
         end
-        if (cmd_valid & (cmd_entry == e[0])) begin
-          wb_pending[e] <= cmd_writeback;
-          rd_pending[e] <= cmd_read;
-          fill_received[e] <= 1'b0;
+        // An entry may hand its writeback and its read at different edges, so each touches only its own flags.
+        if (cmd_valid & (cmd_entry == e[0]) & cmd_writeback) begin
+          wb_pending[e] <= 1'b1;
           writeback_acked[e] <= 1'b0;
+        end
+        if (cmd_valid & (cmd_entry == e[0]) & cmd_read) begin
+          rd_pending[e] <= 1'b1;
+          fill_received[e] <= 1'b0;
         end
         if (rsp_fill & rsp_last & (rsp_id[0] == e[0])) begin
           fill_received[e] <= 1'b1;

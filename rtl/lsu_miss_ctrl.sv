@@ -144,6 +144,7 @@ module lsu_miss_ctrl
   logic         entry_modified [2];
   logic [1:0]   entry_way [2];
   logic         entry_has_wb [2];
+  logic         entry_wb_handed [2];  // writeback handed alone, the read still waits in SEND
   logic         entry_read [2];
   logic [33:0]  entry_wb_line [2];
 
@@ -212,6 +213,7 @@ module lsu_miss_ctrl
   logic [1:0]   first_valid_way;
   logic [1:0]   wb_pending_other;   // the other entry still owes the writeback of this entry's line
   logic [1:0]   wb_unsent_other;    // the other entry holds a writeback not yet handed to the L2 side
+  logic [1:0]   read_blocked;
   logic         surrender_victim;   // the engine reads out or invalidates a victim line
   logic [1:0]   send_ready;
   logic         send_pick;
@@ -297,7 +299,7 @@ module lsu_miss_ctrl
     for (int e = 0; e < 2; e++) begin
       probe_read_match[e] = (entry_state[e] == ENTRY_WAIT_FILL) & (entry_line[e] == probe_line);
       probe_wb_match[e] = ((entry_state[e] == ENTRY_SEND) | (entry_state[e] == ENTRY_WAIT_FILL) | (entry_state[e] == ENTRY_WAIT_ACK)) & entry_has_wb[e] & ~writeback_acked[e] & (entry_wb_line[e] == probe_line);
-      probe_wb_waiting[e] = entry_state[e] == ENTRY_SEND;
+      probe_wb_waiting[e] = (entry_state[e] == ENTRY_SEND) & ~entry_wb_handed[e];
     end
   end
 
@@ -336,16 +338,20 @@ module lsu_miss_ctrl
   // COMMAND HAND-OFF
   // No read leaves while a writeback is still owed: the L2 side sends handed writebacks before reads, and a read
   // is not handed while the other entry holds a writeback that is not handed yet (its victim is being read out,
-  // or it waits in SEND). An entry with a writeback of its own goes anyway, because the other's writeback is
-  // handed at the next common edge, before its own writeback's second beat has left. A read of a line still
-  // owed by the other entry also waits for that writeback's ack.
+  // or it waits in SEND). A read handed with its own entry's writeback goes anyway, because the other's
+  // writeback is handed at the next common edge, before its own writeback's second beat has left. A read of a
+  // line still owed by the other entry also waits for that writeback's ack.
+  //
+  // Only the read waits. A blocked entry hands its writeback alone and its read at a later edge, because a held
+  // probe of the victim line waits for that writeback with l2_rsp_ready low, when no ack can arrive.
   assign surrender_victim = (job == JOB_VICTIM) & (state >= E_S_HOLD) & (state <= E_S_TAIL2);
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
       wb_pending_other[e] = ((entry_state[1-e] == ENTRY_SEND) | (entry_state[1-e] == ENTRY_WAIT_FILL) | (entry_state[1-e] == ENTRY_WAIT_ACK)) & entry_has_wb[1-e] & ~writeback_acked[1-e] & (entry_wb_line[1-e] == entry_line[e]);
-      wb_unsent_other[e] = (surrender_victim & (job_entry != e[0])) | (~entry_has_wb[e] & (entry_state[1-e] == ENTRY_SEND) & entry_has_wb[1-e]);
-      send_ready[e] = (entry_state[e] == ENTRY_SEND) & ~(entry_read[e] & (wb_pending_other[e] | wb_unsent_other[e]));
+      wb_unsent_other[e] = (surrender_victim & (job_entry != e[0])) | ((~entry_has_wb[e] | entry_wb_handed[e]) & (entry_state[1-e] == ENTRY_SEND) & entry_has_wb[1-e] & ~entry_wb_handed[1-e]);
+      read_blocked[e] = entry_read[e] & (wb_pending_other[e] | wb_unsent_other[e]);
+      send_ready[e] = (entry_state[e] == ENTRY_SEND) & (~read_blocked[e] | (entry_has_wb[e] & ~entry_wb_handed[e]));
     end
     send_pick = ~send_ready[0];
   end
@@ -356,14 +362,14 @@ module lsu_miss_ctrl
     if (rst) begin
       read_hold <= 1'b0;
     end else begin
-      read_hold <= surrender_victim | ((entry_state[0] == ENTRY_SEND) & entry_has_wb[0]) | ((entry_state[1] == ENTRY_SEND) & entry_has_wb[1]);
+      read_hold <= surrender_victim | ((entry_state[0] == ENTRY_SEND) & entry_has_wb[0] & ~entry_wb_handed[0]) | ((entry_state[1] == ENTRY_SEND) & entry_has_wb[1] & ~entry_wb_handed[1]);
     end
   end
 
   assign cmd_valid = l2_phase & (|send_ready);
   assign cmd_entry = send_pick;
-  assign cmd_writeback = entry_has_wb[send_pick];
-  assign cmd_read = entry_read[send_pick];
+  assign cmd_writeback = entry_has_wb[send_pick] & ~entry_wb_handed[send_pick];
+  assign cmd_read = entry_read[send_pick] & ~read_blocked[send_pick];
   assign cmd_read_modified = entry_modified[send_pick];
   assign cmd_read_line = entry_line[send_pick];
   assign cmd_writeback_line = entry_wb_line[send_pick];
@@ -519,6 +525,7 @@ module lsu_miss_ctrl
       retry_timer <= 4'd0;
       for (int e = 0; e < 2; e++) begin
         entry_state[e] <= ENTRY_FREE;
+        entry_wb_handed[e] <= 1'b0;
       end
       maint_pending <= 1'b0;
       maint_active <= 1'b0;
@@ -556,7 +563,12 @@ module lsu_miss_ctrl
           done_now[e] <= 1'b1;
         end
         if (cmd_valid & (send_pick == e[0])) begin
-          entry_state[e] <= entry_read[e] ? ENTRY_WAIT_FILL : ENTRY_WAIT_ACK;
+          if (read_blocked[e]) begin
+            entry_wb_handed[e] <= 1'b1;
+          end else begin
+            entry_state[e] <= entry_read[e] ? ENTRY_WAIT_FILL : ENTRY_WAIT_ACK;
+            entry_wb_handed[e] <= 1'b0;
+          end
         end
       end
 
