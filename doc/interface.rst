@@ -634,6 +634,11 @@ The L2 keeps these rules, and the testbench checks that the unit keeps its own s
   a fill beat for an outstanding entry, and holds ``l2_rsp_ready`` low only in reset, in the walk, in BIST and while
   its probe buffer is busy, from the ``clk_l2`` cycle after a probe is taken through the ``clk_l2`` cycle after the
   last beat of its acknowledge is taken. In that time no response of any type is taken, fills included.
+- The acknowledge of a probe never waits for a response beat. Once the probe is taken, it waits only for the line
+  operation already in progress (a fill being written, or an eviction or maintenance step, which can first wait for
+  the committed stores of its line to drain), fills whose beats have arrived, the committed stores of the line, the
+  tag write of a drain, the hand-off of a writeback of the line (at most two ``clk_l2`` cycles), the writebacks
+  handed before it and ``l2_req_ready``. Drains and ``l2_req_ready`` set this time, so no cycle figure is given.
 - Probes invalidate. The unit answers every probe once, with data when its copy is dirty, without data otherwise.
 - The unit sends no read while any writeback is owed, including one whose line is still being read out of the cache, so
   a writeback goes ahead of every read that follows it, its own entry's included. The acknowledge of a probe to a line
@@ -662,7 +667,7 @@ Coherence outcomes at the ports:
    * - probe and executed, uncommitted loads of the line
      - the loads are flagged on ``res_violation``
    * - probe against a fill of the same line whose read was sent but whose first beat has not arrived
-     - acknowledge without data at once when the line is not in the cache. The fill that follows is written and
+     - acknowledge without data, without waiting for the fill, when the line is not in the cache. The fill that follows is written and
        valid. When the line is held shared (a read for modified is outstanding), the probe invalidates it as a held
        line and the fill still writes the way.
    * - probe against a fill of the same line whose beats have arrived
@@ -672,11 +677,6 @@ Coherence outcomes at the ports:
    * - operations to the probed line while the probe is processed
      - pipe operations are not held. Operations that read the tags after the invalidation miss. Operations that read
        the old tag and are not committed are flagged on ``res_reissue`` or ``res_violation``.
-
-The acknowledge without data for a line that is not held still waits for the line work in progress (a fill being
-written, or an eviction or maintenance step, which can first wait for the committed stores of its line to drain), for
-fills that have already arrived to be written, for the tag write of a drain, and for writebacks already handed to
-``l2_req``, which are sent first.
 
 A probe is processed in this order. ``cmt_ready`` falls and the unit waits one cycle for commits taken earlier.
 Committed stores of the line drain with priority. Both tag copies are invalidated, and two cycles later the
