@@ -176,7 +176,8 @@ The bumps at x 0 feed only the strap at x 4.8.
 
 The limit of static IR drop is 3% per rail at 1.25 times the power of each worst mode. Drop is linear in current, so
 the checks hold 2.4% at the mode's own power (15.1 mV at 0.63 V). Functional mode is checked by the sign-off run on
-the workload's activity. Shift mode is checked by ``make check-ir-drop-shift`` with half the flops toggling each shift
+the activity of the dual-load phase of the workload run, with loads, store drains, refills and writebacks together.
+Shift mode is checked by ``make check-ir-drop-shift`` with half the flops toggling each shift
 cycle, and the SRAM enables are held off while the groups shift. The drops of the levels in series add up. Because
 the bumps land on the block's own M9, the block is the last level and takes 3% per rail of the chip's static IR
 budget, so the package and the bumps must fit in what is left of it.

@@ -952,8 +952,11 @@ is 3% / 1.25 = 2.4% at the workload's own power, which is the figure signoff che
 land on the block's own M9, so no other level of grid lies between them and the block and the whole budget is the
 block's. The SRAM power taken for the workload is 1.5 mW for each data macro and 0.8 mW for each tag macro in every
 access cycle. Two loads a cycle read all eight data macros and all four tag macros, so the macros take up to 15.2 mW.
-The logic power comes from the workload run's activity. Shift mode, with 50% flop toggle, is checked by the project's
-own script to the same 2.4%.
+The logic power comes from the activity of the dual-load phase of the workload run. It issues 5,000 pairs of
+operations with about one store in eight, and every 1,000th pair goes to two cold lines, so it runs at about 1.5 loads
+and 0.2 store drains a cycle with a refill every 400 cycles and a writeback every 600. The run prints the window as
+``dual_drain_start_ns`` and ``dual_drain_end_ns``, leaving out 300 operations at each end. Shift mode, with 50% flop
+toggle, is checked by the project's own script to the same 2.4%.
 
 RTL freeze
 ----------

@@ -210,6 +210,15 @@ model = ["rtl/models/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# POWER
+# Activity is taken from the dual-load phase alone. The rest of the run mostly waits for fills, which would make
+# the functional IR drop check too lenient.
+
+[power]
+workload = "test=workload"
+from_ns = "dual_drain_start_ns"
+to_ns = "dual_drain_end_ns"
+
 # SCAN
 
 [[inserted]]

@@ -581,9 +581,59 @@ module lsu_tb;
     end
   endfunction
 
+  // DUAL LOADS WITH DRAINS AND REFILLS
+  localparam int DUAL_DRAIN_PAIRS = 5000;
+  localparam int DUAL_DRAIN_EDGE = 300;       // operations left out of the window at each end
+  localparam int COLD_PAGE = 4;               // first of eight pages that phases 1 and 2 leave out of the cache
+  localparam int COLD_SPACING = 1000;         // pairs from one cold pair to the next
+
+  logic dual_drain_window = 0;
+  int   window_cycles;
+  int   window_loads;
+  int   window_drains;
+  int   window_misses;
+
+  always @(posedge core_clk)
+    if (dual_drain_window) begin
+      window_cycles++;
+      for (int p = 0; p < 2; p++)
+        if (res_valid[p] && !res_store[p] && res_status[3*p +: 3] == 3'(STATUS_DONE)) window_loads++;
+        else if (res_valid[p] && res_status[3*p +: 3] == 3'(STATUS_MISS)) window_misses++;
+      window_drains += int'(res_drain_valid[0]) + int'(res_drain_valid[1]);
+    end
+
+  // Phases 1 and 2 leave pages 0 to 3 in the cache, with pages 2 and 3 modified. Loads go to pages 0 to 2 and
+  // stores to page 2, so they hit and page 3 ages in every set. One pair in COLD_SPACING goes to cold lines, whose
+  // fills take the least used way (at first the dirty line of page 3) and hold retirement for about 80 cycles.
+  // Misses are kept that rare so that the window stays mostly at two loads a cycle, and both operations of a cold
+  // pair miss together so that the two fill entries share one wait.
+  function automatic void dual_drain_program(int pairs, int phase);
+    for (int pair = 0; pair < pairs; pair++) begin
+      int half = $urandom_range(1);
+      logic cold = pair % COLD_SPACING == COLD_SPACING / 2;
+      for (int pipe = 0; pipe < 2; pipe++) begin
+        int lane = pipe == 0 ? half : 1 - half;
+        logic store = $urandom_range(7) == 0;
+        logic [1:0] size = $urandom_range(99) < 75 ? 2'd3 : 2'($urandom_range(2));
+        int page = cold ? COLD_PAGE + $urandom_range(7) : store ? 2 : $urandom_range(2);
+        logic [47:0] va = dw_va(page, $urandom_range(255), lane);
+        operation op;
+        va += 48'($urandom_range(7) & ~(size_bytes(size) - 1));
+        if (store) op = core.store(va, size, random64(), phase);
+        else op = core.load(va, size, 1'($urandom), phase);
+        op.pipe = pipe;
+      end
+    end
+  endfunction
+
   task automatic test_workload();
     real dual_load;
     real load_store;
+    int first_retired;
+    int fills_before;
+    int writebacks_before;
+    realtime window_start;
+    realtime window_end;
     start_up();
     l2.fill_latency_min = 2;
     l2.fill_latency_max = 6;
@@ -623,6 +673,28 @@ module lsu_tb;
         op.pipe = slot;
       end
     end
+    core.wait_idle();
+
+    // two loads a cycle beside store drains, refills and writebacks
+    first_retired = core.retired;
+    dual_drain_program(DUAL_DRAIN_PAIRS, 4);
+    while (core.retired < first_retired + DUAL_DRAIN_EDGE) @(posedge core_clk);
+    window_start = $realtime;
+    fills_before = l2.fills;
+    writebacks_before = l2.writebacks;
+    dual_drain_window = 1;
+    while (core.retired < first_retired + 2 * DUAL_DRAIN_PAIRS - DUAL_DRAIN_EDGE) @(posedge core_clk);
+    dual_drain_window = 0;
+    window_end = $realtime;
+    $display("workload phase 4: %0.2f loads and %0.2f drains a cycle over %0d cycles",
+             real'(window_loads) / window_cycles, real'(window_drains) / window_cycles, window_cycles);
+    $display("workload phase 4: %0d misses, %0d refills, %0d writebacks", window_misses, l2.fills - fills_before,
+             l2.writebacks - writebacks_before);
+    $display("FIGURE dual_drain_start_ns %0d", longint'(window_start));
+    $display("FIGURE dual_drain_end_ns %0d", longint'(window_end));
+    if (window_drains == 0 || l2.fills == fills_before || l2.writebacks == writebacks_before)
+      fail($sformatf("workload phase 4 had %0d drains, %0d refills and %0d writebacks in its window", window_drains,
+                     l2.fills - fills_before, l2.writebacks - writebacks_before));
     core.wait_idle();
 
     // store drain and refills over more lines than the cache holds
