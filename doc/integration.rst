@@ -273,8 +273,8 @@ flush. It issues a store only into an SQ index that is free: never used, freed b
    * - ``res_reissue``
      - commits no store at or younger than ``res_reissue_sq_id``, and flushes from that store, with
        ``cmt_flush_sq_id`` at the store and ``cmt_flush_lq_id`` at the store's next load id
-   * - ``res_violation`` or ``res_reissue`` in the cycle after a flush
-     - ignores it, because it can still name an operation killed by that flush. From the second cycle after the
+   * - ``res_violation`` or ``res_reissue`` in the two cycles after a flush
+     - ignores it, because it can still name an operation killed by that flush. From the third cycle after the
        flush it names only live operations.
    * - ``res_drain_valid``
      - frees the SQ index in ``res_drain_sq_index`` of that half

@@ -330,10 +330,10 @@ of a line. In that case it falls, stays low for at least two cycles, and rises o
 A flush taken in cycle F kills the matching operations issued in cycle F or earlier, in every pipe stage, the skid
 entries and both queues, and clears their flags. Killed operations give no result from cycle F+2 on. A result in
 cycle F+1 can still belong to a killed operation and the core drops it. In the same way ``res_violation`` and
-``res_reissue`` can still name a killed operation in cycle F+1 and name only live operations from F+2, so the core
-ignores them in F+1. The killed LQ and SQ entries are free from cycle F+1. An operation killed while it is in A still
-uses its A cycle. A flush cancels nothing on the L2 channels. A fill started by a killed operation completes and
-pulses ``res_fill_done`` as usual.
+``res_reissue`` can still name a killed operation in cycles F+1 and F+2 and name only live operations from F+3, so
+the core ignores such a flag in those two cycles. The killed LQ and SQ entries are free from cycle F+1. An operation
+killed while it is in A still uses its A cycle. A flush cancels nothing on the L2 channels. A fill started by a killed
+operation completes and pulses ``res_fill_done`` as usual.
 
 Micro-TLB refill
 ----------------
