@@ -114,8 +114,10 @@ A reset of one domain alone is allowed. ``rst_n`` alone loses every operation in
 (committed ones included), both fill entries, the probe buffer and every cached line, dirty ones included. The L2
 must then drop every transaction of this core and treat every line as not held by it, so the reset of the L2's port
 for this core should be asserted with ``rst_n``. An APB access to a ``clk``-domain register during or across an
-``rst_n`` pulse ends with ``pslverr`` within four ``pclk`` cycles instead of stalling the bus. ``presetn`` alone
-loses only the APB access in progress. The full table is in the interface specification, section Resets.
+``rst_n`` pulse ends within four ``pclk`` cycles instead of stalling the bus. It ends with ``pslverr`` unless the
+``clk`` side had acknowledged it before the reset, in which case it may complete, and a read then returns the value
+from before the reset. ``presetn`` alone loses only the APB access in progress. The full table is in the interface
+specification, section Resets.
 
 Port timing
 -----------

@@ -781,9 +781,12 @@ at some cycle within the access.
 
 While the ``clk`` domain is in reset, as seen through its synchronizer into ``pclk``, an access to a ``clk``-domain
 register ends in its first access-phase cycle with ``pslverr`` and ``prdata`` 0. If that reset is asserted during a
-handshake, the access ends within four ``pclk`` cycles with ``pslverr`` and the handshake returns to idle, because the
-reset reaches ``pclk`` through a reset synchronizer and then a two-flop synchronizer. A write ended this way may or
-may not have reached the register, which the reset clears in any case.
+handshake, the access ends within four ``pclk`` cycles and the handshake returns to idle, because the reset reaches
+``pclk`` through a reset synchronizer and then a two-flop synchronizer. The access ends with ``pslverr`` unless the
+``clk`` side acknowledged it before the reset took effect there and the acknowledge reaches ``pclk`` first. Such an
+access completes with ``pready`` rising no later than the second ``pclk`` edge after ``rst_n`` falls (one edge later
+if the fall is within the setup window of the first), and a read returns the register value from before the reset.
+A write ended either way may or may not have reached the register, which the reset clears in any case.
 
 Maintenance and BIST
 --------------------
@@ -824,7 +827,7 @@ Resets
      - unaffected. A command whose request the ``clk`` side had already seen takes effect, one that it had not seen
        does not.
    * - APB access in flight
-     - ends with ``pslverr`` as above
+     - ends with ``pslverr``, or completes if already acknowledged, as above
      - abandoned with the APB bus itself
    * - ``pclk`` registers and handshake
      - unaffected

@@ -99,10 +99,13 @@ Resets:
 - The APB side sees the ``clk`` reset through its own ``lsu_reset_sync`` on ``pclk``, driven by the ``rst_n`` pin and
   followed by an ``lsu_sync``. The reset synchronizer catches an ``rst_n`` pulse shorter than a ``pclk`` period,
   which a plain two-flop synchronizer can miss, leaving the APB bus waiting for an acknowledge that never comes. With
-  four flops in the path, an access cut by the ``clk`` reset ends with an error within four ``pclk`` cycles.
+  four flops in the path, an access cut by the ``clk`` reset ends within four ``pclk`` cycles, with an error unless
+  its acknowledge reached ``pclk`` first.
 - The ``clk`` side serves no request that was already high while it was in reset, and the ``pclk`` side raises a new
   request only after the previous acknowledge has fallen. The crossed command registers are not reset by
-  ``presetn``, so the ``clk`` side never samples a half-cleared command.
+  ``presetn``, so the ``clk`` side never samples a half-cleared command. In the same way the ``clk``-side read data
+  register is not reset by ``rst_n`` and is loaded only for a new request, so a read whose acknowledge reaches
+  ``pclk`` before the reset returns the value from before it, whole.
 - In ``test_mode`` the synchronizer outputs are bypassed by ``rst_n`` and ``presetn``, so reset is controlled from a
   pin during scan.
 - After the ``clk`` and ``clk_l2`` domains leave reset, a walk writes invalid into all 64 rows of the four tag macros,

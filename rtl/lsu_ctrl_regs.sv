@@ -34,7 +34,7 @@ module lsu_ctrl_regs (
   localparam logic [5:0] WORD_BIST_STATUS = 6'd6;
   localparam logic [5:0] WORD_ERR_ADDR_HI = 6'd7;
 
-  logic        armed;                   // req_sync seen low since reset
+  logic        armed;                   // req_sync seen low since reset and since the last access
   logic        access;
   logic        maint_write;
   logic        bist_write;
@@ -45,7 +45,9 @@ module lsu_ctrl_regs (
   logic [31:0] register_value;
 
   // HANDSHAKE
-  // A request still high from before a reset is not served, because the APB side has already ended it.
+  // A request still high from before a reset is not served, because the APB side ends it by itself. rst asserts
+  // asynchronously, so its first edge may clear ack and miss armed. armed therefore falls with every access, and
+  // no second access can start under a read that the APB side is still taking.
   assign access = req_sync & armed & ~ack;
 
   always_ff @(posedge clk) begin
@@ -53,7 +55,9 @@ module lsu_ctrl_regs (
       armed <= 1'b0;
       ack <= 1'b0;
     end else begin
-      if (!req_sync) begin
+      if (access) begin
+        armed <= 1'b0;
+      end else if (!req_sync) begin
         armed <= 1'b1;
       end
       if (access) begin
@@ -126,11 +130,11 @@ module lsu_ctrl_regs (
     endcase
   end
 
-  // Held from the access until the next one, so it is stable while ack is high.
+  // No reset and no rst in the enable, so read data holds from its access until the next one, across rst_n too.
+  // The APB side can still take a read acknowledged before the reset, and it then gets the value from before the
+  // reset instead of a cleared or half-cleared word.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      read_data <= 32'd0;
-    end else if (access) begin
+    if (access) begin
       read_data <= write ? 32'd0 : register_value;
     end
   end

@@ -271,7 +271,7 @@ reason = "the APB command, address and data are held in pclk registers from the 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl_regs.read_data"]
-reason = "read data is held in a clk register from before the acknowledge until the next request, and pclk loads it only after the synchronized acknowledge"
+reason = "read data is loaded into a clk register with the acknowledge and has no reset, so it holds through rst_n until the clk side serves a new request, which it does only after the request has fallen. pclk loads it only after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "other"
