@@ -803,6 +803,106 @@ module lsu_tb;
     if (!issue_seen) fail("iss_ready did not rise within 80 cycles of rst_n");
   endtask
 
+  // CLK REGISTER READS CUT BY RST_N
+  // One read of address with rst_n falling offset ns after the edge that samples its setup phase, low for
+  // the shortest pulse allowed. Returns once the walk after the reset has ended.
+  task automatic read_cut_by_reset(input logic [11:0] address, input realtime offset, input logic [31:0] held_value,
+                                   inout int errors_seen, inout int completed);
+    logic [31:0] value;
+    logic error;
+    realtime start;
+    realtime fall;
+    realtime ended;
+    int waited = 0;
+    start = $realtime;
+    fork
+      apb.read(address, value, error);
+      begin
+        repeat (2) @(posedge apb_clk);
+        #(offset);
+        rst_n = 0;
+        fall = $realtime;
+        #(8 * period_ns + 0.1);
+        rst_n = 1;
+      end
+    join
+    ended = apb.last_end;
+
+    if (ended < start) begin
+      fail($sformatf("read of %h with rst_n falling %0.1f ns after its setup edge got no pready", address, offset));
+    end else if (error) begin
+      errors_seen++;
+      if (ended <= fall)
+        fail($sformatf("read of %h ended with pslverr %0.1f ns before rst_n fell", address, fall - ended));
+    end else begin
+      completed++;
+      if (value != held_value)
+        fail($sformatf("read of %h with rst_n falling %0.1f ns after its setup edge ended OKAY %0.1f ns after the fall with %h, not %h from before the reset",
+                       address, offset, ended - fall, value, held_value));
+    end
+    if (ended - fall > 40.0)
+      fail($sformatf("read of %h with rst_n falling %0.1f ns after its setup edge ended %0.1f ns after the fall, not within four pclk cycles",
+                     address, offset, ended - fall));
+
+    // the walk after the reset, then one more pclk cycle
+    while (!iss_ready && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!iss_ready) begin
+      fail("iss_ready did not rise within 100 cycles of a short rst_n pulse");
+      abort_run();
+    end
+    @(posedge apb_clk);
+  endtask
+
+  // Starts BIST and returns once it runs, or once it is done when finish is set.
+  task automatic bist_start(input logic finish, output logic [31:0] value);
+    int polls = 0;
+    l2.ready_exempt_until = 64'h7FFF_FFFF_FFFF;
+    apb.write_ok(REG_BIST_CTRL, 1);
+    do begin
+      apb.read_ok(REG_BIST_STATUS, value);
+      polls++;
+    end while (!(finish ? value[16] : value[17]) && polls < 2000);
+    if (!(finish ? value[16] : value[17]))
+      fail($sformatf("BIST_STATUS reads %h after %0d polls, BIST %s", value, polls, finish ? "not done" : "not running"));
+  endtask
+
+  // The fall is swept in 0.5 ns steps from the edge that samples the setup phase of a STATUS read to the edge
+  // that ends an uncut one. BIST_STATUS is read while BIST runs, at fewer offsets because each needs a BIST
+  // start, and once after BIST is done, with the fall 15.3 ns before the end of an uncut read.
+  task automatic reads_cut_by_reset();
+    logic [31:0] status;
+    logic [31:0] bist_status;
+    realtime span;
+    int errors_seen = 0;
+    int completed = 0;
+    int trials = 0;
+
+    // Every pulse loses the dirty lines, so they are written back first.
+    maintenance(2);
+
+    apb.read_ok(REG_STATUS, status);
+    span = 10.0 * (apb.last_waits + 1);
+    for (int step = 0; step * 0.5 < span; step++) begin
+      read_cut_by_reset(REG_STATUS, step * 0.5, status, errors_seen, completed);
+      trials++;
+    end
+
+    for (int step = 0; step * 2.5 < span; step++) begin
+      bist_start(0, bist_status);
+      read_cut_by_reset(REG_BIST_STATUS, step * 2.5, bist_status, errors_seen, completed);
+      trials++;
+    end
+    bist_start(1, bist_status);
+    read_cut_by_reset(REG_BIST_STATUS, span - 15.3, bist_status, errors_seen, completed);
+    trials++;
+
+    $display("resets: %0d reads cut by rst_n, %0d ended with pslverr, %0d completed", trials, errors_seen, completed);
+    if (errors_seen == 0) fail("no read cut by rst_n ended with pslverr, so the sweep missed the handshake");
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     logic error;
@@ -919,6 +1019,7 @@ module lsu_tb;
     presetn = 1;
     check_id();
     core.wait_idle();
+    reads_cut_by_reset();
     drain_and_compare("resets");
   endtask
 
@@ -1024,6 +1125,184 @@ module lsu_tb;
     l2.random_probe_pct = 0;
     core.random_commit = 0;
     drain_and_compare("probes");
+  endtask
+
+  // TWO-PASS LOADS BETWEEN THEIR PASSES
+  longint cmt_ready_fall = -1;          // first fall since the test cleared it
+  longint cmt_ready_rise = -1;          // first rise after that fall
+  logic   cmt_ready_before = 0;
+
+  always @(posedge core_clk) begin
+    if (cmt_ready_before && !cmt_ready && cmt_ready_fall < 0) cmt_ready_fall = cycle;
+    if (!cmt_ready_before && cmt_ready && cmt_ready_fall >= 0 && cmt_ready_rise < 0) cmt_ready_rise = cycle;
+    cmt_ready_before = cmt_ready;
+  end
+
+  typedef struct {
+    longint      issue;
+    longint      cycle;
+    logic [63:0] value;
+    int          replays;
+  } first_result_t;
+
+  // The first result is kept, because a violation flush issues the load again and overwrites it. The tests
+  // hold that flush until the result, so the timing of the flagged pass shows as well.
+  task automatic retire_watch(operation op, output first_result_t first);
+    first.cycle = -1;
+    for (int waited = 0; op.state != OP_RETIRED; waited++) begin
+      @(posedge core_clk);
+      if (first.cycle < 0 && op.result_cycle >= 0) begin
+        first.issue = op.issue_cycle;
+        first.cycle = op.result_cycle;
+        first.value = op.result;
+        first.replays = op.replays;
+      end
+      if (waited == 2000) begin
+        fail($sformatf("%s did not retire within 2000 cycles", core.describe(op)));
+        abort_run();
+      end
+    end
+  endtask
+
+  function automatic logic flagged_since(int mark, operation op);
+    for (int i = mark; i < core.violation_serials.size(); i++)
+      if (core.violation_serials[i] == op.serial) return 1;
+    return 0;
+  endfunction
+
+  // A crossing load on one pipe and an older whole doubleword store to its first doubleword on the other,
+  // one cycle later. The line write of an unrelated fill holds both halves, which the store does not need,
+  // and its start is swept across the load one cycle at a time, so that in some trials the load's second
+  // pass waits in A while the store passes M2.
+  task automatic crossing_load_behind_fill();
+    int held = 0;
+    int stale = 0;
+    int flagged = 0;
+    int trial = 0;
+    l2.fill_latency_min = 3;
+    l2.fill_latency_max = 3;
+    core.flush_after_result = 1;
+
+    // The cache is emptied first, so no miss waits for a writeback and its line write keeps its time from
+    // trial to trial. Loaded lines are then modified in sets 0 to 31, and the misses go to sets 32 to 63.
+    maintenance(2);
+    for (int line = 0; line < 40; line++)
+      void'(core.store(va_of(6 + line / 32, (line % 32) * 64 + 'h30), 3, random64()));
+    core.wait_idle();
+
+    for (int delay = 16; delay < 36; delay++)
+      for (int pipe = 0; pipe < 2; pipe++) begin
+        logic [47:0] line = va_of(6 + trial / 32, (trial % 32) * 64);
+        logic [1:0]  size = trial % 3 == 0 ? 2'd2 : 2'd3;
+        logic [47:0] va = line + 'h10 + 48'(size == 2 ? 5 + trial % 3 : 1 + trial % 7);
+        logic [63:0] old_value = expected_load(va, size, 0);
+        int          mark = core.violation_serials.size();
+        operation    miss;
+        operation    store_op;
+        operation    load_op;
+        first_result_t first;
+
+        miss = core.load(va_of(10 + trial / 32, 'h800 + (trial % 32) * 64), 3);
+        miss.solo = 1;
+        cycles(delay);
+        store_op = core.store(line + 'h10, 3, ~expected_load(line + 'h10, 3, 0));
+        load_op = core.load(va, size);
+        store_op.solo = 1;
+        load_op.solo = 1;
+        load_op.rank = store_op.rank - 1;
+        load_op.pipe = pipe;
+        store_op.pipe = 1 - pipe;
+        retire_watch(load_op, first);
+        core.wait_idle();
+
+        // store M2 after the earliest first-pass M2 and before the second-pass M2
+        if (first.replays == 0 && first.cycle - first.issue > 6 && store_op.result_cycle > first.issue + 5 &&
+            store_op.result_cycle < first.cycle) begin
+          held++;
+          if (first.value == old_value) stale++;
+        end
+        if (flagged_since(mark, load_op)) flagged++;
+        else if (first.replays == 0 && first.value == old_value)
+          fail($sformatf("%s returned its first doubleword from before the older store #%0d (M2 in cycle %0d, load result in cycle %0d) and was not flagged",
+                         core.describe(load_op), store_op.serial, store_op.result_cycle - 2, first.cycle));
+        trial++;
+      end
+    $display("misaligned: %0d of %0d crossing loads had their second pass after the M2 of the older store, %0d of them with their first doubleword read before it, %0d flagged",
+             held, trial, stale, flagged);
+    if (held == 0) fail("no crossing load had its second pass held in A across the M2 of the older store");
+    l2.fill_latency_min = 3;
+    l2.fill_latency_max = 10;
+    core.flush_after_result = 0;
+  endtask
+
+  // A crossing load whose first pass hits a line shortly before a probe takes it, with its second pass held
+  // in A by older loads of that pass's half on the other pipe. The L2 rewrites the line when it takes the
+  // acknowledge. Commits are held until then, so a load that keeps the old bytes unflagged would commit
+  // them after the remote write.
+  task automatic crossing_load_across_probe();
+    int held = 0;
+    int stale = 0;
+    int flagged = 0;
+    int trial = 0;
+    core.flush_after_result = 1;
+    for (int holders = 4; holders <= 7; holders++)
+      for (int lead = 2; lead < 12; lead++) begin
+        int          page = 12 + trial % 10;
+        logic [47:0] va = va_of(page, 'hFF9 + trial % 7);
+        logic [63:0] old_value;
+        logic [63:0] new_value;
+        int          mark;
+        operation    load_op;
+        operation    older[$];
+        first_result_t first;
+
+        // both lines of the load and the line of the older loads cached
+        void'(core.load(va_of(page, 'hFC0), 3));
+        void'(core.load(va_of(page + 1, 0), 3));
+        void'(core.load(va_of(9, 'h100), 3));
+        core.wait_idle();
+        old_value = expected_load(va, 3, 0);
+        mark = core.violation_serials.size();
+        cmt_ready_fall = -1;
+        cmt_ready_rise = -1;
+
+        core.stop_commit = 1;
+        l2.probe(line_of(page, 'hFC0), 256);
+        cycles(lead);
+        for (int i = 0; i < holders; i++) begin
+          older.push_back(core.load(va_of(9, 'h100 + 16 * i), 3));
+          older[i].pipe = 1 - trial % 2;
+        end
+        load_op = core.load(va, 3);
+        load_op.pipe = trial % 2;
+        load_op.rank = older[0].rank - 1;
+        fork
+          retire_watch(load_op, first);
+          begin
+            wait_probes();
+            new_value = expected_load(va, 3, 0);
+            cycles(4);
+            core.stop_commit = 0;
+          end
+        join
+        core.wait_idle();
+
+        // A done result means that the first pass hit the old tag. The second pass was then in M2 no
+        // earlier than the cycle in which the probe's flags were shown.
+        if (first.replays == 0 && cmt_ready_rise > 0 && first.cycle - 2 >= cmt_ready_rise - 1) begin
+          held++;
+          if (first.value == old_value) stale++;
+        end
+        if (flagged_since(mark, load_op)) flagged++;
+        else if (first.replays == 0 && first.value == old_value && old_value != new_value)
+          fail($sformatf("%s returned the bytes of line %h from before its probe (flags shown in cycle %0d, load result in cycle %0d) and was not flagged",
+                         core.describe(load_op), line_of(page, 'hFC0), cmt_ready_rise - 1, first.cycle));
+        trial++;
+      end
+    $display("misaligned: %0d of %0d crossing loads hit the probed line and had their second pass after the flags were shown, %0d of them with the old bytes, %0d flagged",
+             held, trial, stale, flagged);
+    if (held == 0) fail("no crossing load had its second pass held in A across the probe of its first line");
+    core.flush_after_result = 0;
   endtask
 
   // MISALIGNED ACCESSES
@@ -1178,6 +1457,11 @@ module lsu_tb;
       void'(core.load(va_of(3, 'h1F8 + offset), 2'(offset % 4), 1'(offset % 2)));
     void'(core.load(va_of(3, 4093), 3));
     random_traffic(600, 0, 4, 40, 0, 1);
+    core.wait_idle();
+
+    // first doubleword of a two-pass load between its passes
+    crossing_load_behind_fill();
+    crossing_load_across_probe();
     drain_and_compare("misaligned");
   endtask
 

@@ -445,6 +445,7 @@ module lsu_tb_core
   endfunction
 
   // FLAGS
+  logic flush_after_result = 0;         // a test may hold the flush from a flagged load until its result
   function automatic logic flag_live(operation op);
     return op != null && op.state != OP_QUEUED && op.state != OP_RETIRED && op.issue_cycle >= op.dispatch_cycle
            && cycle - op.issue_cycle >= FLAG_SETTLE;
@@ -764,6 +765,7 @@ module lsu_tb_core
 
     // flags, misaligned stores and faults
     load_flag = flagged_load();
+    if (flush_after_result && load_flag != null && load_flag.state == OP_FLIGHT) load_flag = null;
     store_flag = flagged_store();
     if (load_flag != null) flush_position = index_of(load_flag);
     if (store_flag != null) begin
