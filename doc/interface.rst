@@ -408,11 +408,12 @@ from it instead. ``res_violation`` shows the oldest flagged load no later than t
 flagged load stays flagged until it is flushed. The same flag is raised for a load whose line is probed away or
 evicted, as described below.
 
-The first doubleword of a two-pass load is checked on PA[20:3] only, in one of four entries that is held from the
-load's second pass until its commit. Such a load is also flagged by a store that matches it in those bits with an
+The first doubleword of a two-pass load is checked on PA[20:3] only, in one of four entries that is held from the M2
+cycle of the load's first pass until its commit. An entry that is not flagged is freed early when the load returns a
+status other than 0 from its second pass. Such a load is also flagged by a store that matches it in those bits with an
 overlapping byte, or by the surrender of a line that matches it in PA[20:6]. A two-pass load that finds all four
-entries held is flagged on ``res_violation`` at once. These flags are not needed for correct values, but they are
-safe and cost a flush.
+entries held is flagged on ``res_violation`` at once. Flags that come only from the alias or from the full entries are
+not needed for correct values, but they are safe and cost a flush.
 
 The queue drains committed stores with priority, ahead of the pipes in the same half, when two or fewer entries are
 free, when a probe or an eviction waits for the committed stores of its line, when a load replayed with status 2 on

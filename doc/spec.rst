@@ -503,10 +503,13 @@ finished M2 in an earlier cycle and overlaps it in at least one byte. Loads behi
 forwarding. Since a pair never shares a doubleword when a store is in it, the other pipe's M2 load needs no check.
 
 A load queue entry holds one doubleword, the second one for a two-pass load. The first doubleword of a two-pass load is
-checked by ``lsu_cross_check``, which keeps only PA[20:3] to halve its comparators. Each such load takes one of its four
-entries when its second pass completes and holds it until commit. A load that finds all four held goes into the spill
-slot and is flagged at once, and a store that aliases in PA[20:3], or the surrender of a line that matches in PA[20:6],
-flags such a load as well. These flags cost a flush and a reissue, never a wrong value.
+checked by ``lsu_cross_check``, which keeps only PA[20:3] to halve its comparators. Each such load takes one of its
+four entries when its first pass completes and holds it until commit, so stores and surrenders between the two passes
+find it. The entry is written from registers one cycle after the first pass's M2, which keeps the store queue compare
+off the allocation, and a store in M2 or a surrender in that cycle is checked on the way in. A second pass that does
+not complete frees the entry unless it is flagged, because the load is issued again. A load that finds all four held
+goes into the spill slot and is flagged at once, and a store that aliases in PA[20:3], or the surrender of a line that
+matches in PA[20:6], flags such a load as well. These flags cost a flush and a reissue, never a wrong value.
 
 Drain (R4, S3). Each half drains separately, from its oldest committed entry. The candidate of each half is chosen from
 a register, so a committed store can be granted its half two cycles after its commit, and a half can then drain one

@@ -216,6 +216,8 @@ module lsu
   logic [73:0]  lq_store_dw;
   logic [15:0]  lq_store_bytes;
   logic [1:0]   cross_record;
+  logic [1:0]   cross_release;
+  logic [9:0]   cross_lq_id;
   logic [73:0]  cross_dw;
   logic [15:0]  cross_bytes;
   logic         cross_violation_valid;
@@ -963,6 +965,8 @@ module lsu
     .drain_block(pipe_drain_block[0]),
     .release_block(pipe_release_block[0]),
     .cross_record(cross_record[0]),
+    .cross_release(cross_release[0]),
+    .cross_lq_id(cross_lq_id[4:0]),
     .cross_dw(cross_dw[36:0]),
     .cross_bytes(cross_bytes[7:0]),
     .lq_store_check(lq_store_check[0]),
@@ -1052,6 +1056,8 @@ module lsu
     .drain_block(pipe_drain_block[1]),
     .release_block(pipe_release_block[1]),
     .cross_record(cross_record[1]),
+    .cross_release(cross_release[1]),
+    .cross_lq_id(cross_lq_id[9:5]),
     .cross_dw(cross_dw[73:37]),
     .cross_bytes(cross_bytes[15:8]),
     .lq_store_check(lq_store_check[1]),
@@ -1164,12 +1170,13 @@ module lsu
     .violation_lq_id(violation_lq_id)
   );
 
-  // SECOND DOUBLEWORD OF TWO-PASS LOADS
+  // FIRST DOUBLEWORD OF TWO-PASS LOADS
   lsu_cross_check u_cross_check (
     .clk(clk_g0),
     .rst(clk_rst),
     .record_valid(cross_record),
-    .record_lq_id(r_lq_id),
+    .release_valid(cross_release),
+    .record_lq_id(cross_lq_id),
     .record_dw(cross_dw),
     .record_bytes(cross_bytes),
     .store_check(lq_store_check),

@@ -5,8 +5,9 @@ module lsu_cross_check
   input  logic         clk,
   input  logic         rst,
 
-  // SECOND PASSES THAT COMPLETED IN M2, per pipe
-  input  logic [1:0]   record_valid,
+  // TWO-PASS LOADS, per pipe, in the cycle after the M2 of a pass
+  input  logic [1:0]   record_valid,     // first pass done
+  input  logic [1:0]   release_valid,    // second pass not done
   input  logic [9:0]   record_lq_id,
   input  logic [73:0]  record_dw,        // PA[39:3] of the first pass
   input  logic [15:0]  record_bytes,
@@ -43,6 +44,7 @@ module lsu_cross_check
   logic [ENTRIES-1:0] store_hit;
   logic [ENTRIES-1:0] line_hit;
   logic [ENTRIES-1:0] committed;
+  logic [ENTRIES-1:0] released;
   logic [ENTRIES-1:0] killed;
   logic [ENTRIES-1:0] live_flagged;
   logic         spill_killed;
@@ -56,7 +58,7 @@ module lsu_cross_check
   logic [ENTRIES:0] oldest;
 
   // FLUSH
-  // Entries killed by the flush of the cycle before are hidden from the output and cleared. A second pass
+  // Entries killed by the flush of the cycle before are hidden from the output and cleared. A first pass
   // killed by that flush never records.
 
   // STORES AGAINST THE RECORDED DOUBLEWORDS
@@ -70,15 +72,17 @@ module lsu_cross_check
       end
       line_hit[i] = surrender_flag & (entry_dw[i][17:3] == surrender_line[14:0]);
       committed[i] = (commit_valid[0] & (commit_lq_id[4:0] == entry_lq_id[i])) | (commit_valid[1] & (commit_lq_id[9:5] == entry_lq_id[i]));
+      released[i] = (release_valid[0] & (record_lq_id[4:0] == entry_lq_id[i])) | (release_valid[1] & (record_lq_id[9:5] == entry_lq_id[i]));
       killed[i] = flush_valid & ~lq_older(entry_lq_id[i], flush_lq_id);
     end
     spill_killed = flush_valid & ~lq_older(spill_lq_id, flush_lq_id);
   end
 
-  // A store of the other pipe in M2 in the same cycle is checked on the way in.
+  // A record comes one cycle after the first pass's M2, so a store in M2 on either pipe and a surrender in that
+  // cycle are checked on the way in.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      record_bypass[p] = 1'b0;
+      record_bypass[p] = surrender_flag & (record_dw[37*p+3 +: 15] == surrender_line[14:0]);
       for (int q = 0; q < 2; q++) begin
         record_bypass[p] = record_bypass[p] | (store_check[q] & ~lq_older(record_lq_id[5*p +: 5], store_lq_id[5*q +: 5]) & (record_dw[37*p +: 37] == store_dw[37*q +: 37]) & (|(record_bytes[8*p +: 8] & store_bytes[8*q +: 8])));
       end
@@ -122,7 +126,7 @@ module lsu_cross_check
         if (write_0[i] | write_1[i]) begin
           entry_valid[i] <= 1'b1;
           entry_flagged[i] <= write_0[i] ? record_bypass[0] : record_bypass[1];
-        end else if (committed[i] | killed[i]) begin
+        end else if (committed[i] | killed[i] | (released[i] & ~entry_flagged[i])) begin
           entry_valid[i] <= 1'b0;
           entry_flagged[i] <= 1'b0;
         end else if (entry_valid[i] & (store_hit[i] | line_hit[i])) begin

@@ -77,7 +77,9 @@ module lsu_pipe
   output logic         overlap,            // the result of this M2 operation will be status 2
   output logic         drain_block,        // a first pass got status 2 and its second pass is still to come
   output logic         release_block,      // the same for status 1 or 4: fill entries must not report done yet
-  output logic         cross_record,       // second pass done after a done first pass
+  output logic         cross_record,       // first pass done, in the cycle after its M2
+  output logic         cross_release,      // second pass not done, in the cycle after its M2
+  output logic [4:0]   cross_lq_id,
   output logic [36:0]  cross_dw,           // the first pass's doubleword
   output logic [7:0]   cross_bytes,
   output logic         lq_store_check,
@@ -171,6 +173,9 @@ module lsu_pipe
   logic         first_overlap;
   logic         first_miss;
   logic         first_pending;
+  logic         first_record;
+  logic         first_release;
+  logic         first_killed;
   logic [4:0]   first_lq_id;
   logic [36:0]  first_dw;
   logic [7:0]   first_bytes;
@@ -365,7 +370,8 @@ module lsu_pipe
   assign load_done = m2_alive & ~m2_store & m2_tlb_hit & m2_read_ok & ~sq_m2_partial & (sq_m2_forward | m2_hit);
 
   // A load that takes two passes enters the load queue with its second doubleword once both passes are done.
-  // Its first doubleword goes to the cross check, because a load queue entry holds one doubleword.
+  // A load queue entry holds one doubleword, so the first one goes to the cross check as soon as the first pass
+  // is done, and stores and surrenders between the two passes flag it there.
   always_ff @(posedge clk) begin
     if (m2_valid & m2_first) begin
       first_done <= load_done;
@@ -377,6 +383,20 @@ module lsu_pipe
     end
   end
 
+  // The record is sent from flops in the cycle after M2, to keep the store queue compare off the cross check
+  // allocation. A second pass that is not done frees the entry, since the core issues the whole load again.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_record <= 1'b0;
+      first_release <= 1'b0;
+    end else begin
+      first_record <= load_done & m2_first;
+      first_release <= m2_valid & m2_second & ~load_done;
+    end
+  end
+
+  assign first_killed = flush_valid & ~lq_older(first_lq_id, flush_lq_id);
+
   // Drains (or fill releases) wait while a first pass that got status 2 (or 1 or 4) waits for its second
   // pass, so no drain or fill report can reach the core before the load's one result.
   always_ff @(posedge clk) begin
@@ -384,7 +404,7 @@ module lsu_pipe
       first_pending <= 1'b0;
     end else if (m2_alive & m2_first) begin
       first_pending <= 1'b1;
-    end else if ((m2_valid & m2_second) | (flush_valid & ~lq_older(first_lq_id, flush_lq_id))) begin
+    end else if ((m2_valid & m2_second) | first_killed) begin
       first_pending <= 1'b0;
     end
   end
@@ -397,7 +417,9 @@ module lsu_pipe
   assign overlap = m2_valid & ((~m2_store & m2_tlb_hit & m2_read_ok & sq_m2_partial) | (m2_second & first_overlap));
 
   assign lq_load_done = load_done & ~m2_first & (~m2_second | first_done);
-  assign cross_record = load_done & m2_second & first_done;
+  assign cross_record = first_record & ~first_killed;
+  assign cross_release = first_release;
+  assign cross_lq_id = first_lq_id;
   assign cross_dw = first_dw;
   assign cross_bytes = first_bytes;
   assign lq_load_lq_id = m2_lq_id;
