@@ -923,6 +923,119 @@ module lsu_tb;
   endtask
 
   // PROBES
+  // The L2 holds the acknowledge of one entry's writeback while the other entry, which reads that line back, evicts
+  // another dirty line of the set. The ports do not show which line, so the three candidates are all probed, the
+  // first one cycle later in each trial.
+  localparam int HELD_ACK_TRIALS = 24;
+  localparam int HELD_ACK_PROBE_LIMIT = 2000;   // clk cycles for the three probes to be answered
+  localparam int HELD_ACK_TAKE_LIMIT = 200;     // clk cycles for the released acknowledge to be taken
+
+  task automatic probe_behind_held_ack(int trial, output logic met);
+    int set = 8 + trial;
+    logic [33:0] dirty[4];
+    int earlier[4];
+    int fills;
+    int evicted = -1;
+    int waited = 0;
+    logic [33:0] held_line;
+    logic [1:0] held_id;
+    met = 0;
+
+    // four dirty lines
+    for (int k = 0; k < 4; k++) dirty[k] = line_of(13 + k, set * 64);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      logic read_seen = 0;
+      foreach (dirty[k]) earlier[k] = l2.reads_of(dirty[k]);
+      for (int k = 0; k < 4; k++) void'(core.store(va_of(13 + k, set * 64 + 8 * k), 3, random64()));
+      core.wait_idle();
+      foreach (dirty[k]) if (l2.reads_of(dirty[k]) != earlier[k]) read_seen = 1;
+      if (!read_seen) break;
+      if (attempt == 7) fail($sformatf("bench: the four lines of set %0d did not stay in the cache together", set));
+    end
+    while (!l2.quiet()) @(posedge l2_clk);
+
+    // a fifth line, with the acknowledge of its writeback held
+    foreach (dirty[k]) earlier[k] = l2.writebacks_of(dirty[k]);
+    fills = l2.fills;
+    l2.hold_acks = 1;
+    void'(core.load(va_of(17, set * 64), 3));
+    while ((l2.held_acks.size() == 0 || l2.fills == fills) && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (l2.held_acks.size() == 0 || l2.fills == fills) begin
+      fail($sformatf("bench: the miss of line %h in set %0d gave no fill and held writeback in 1000 cycles",
+                     line_of(17, set * 64), set));
+      abort_run();
+    end
+    held_line = l2.held_acks[0].line;
+    held_id = l2.held_acks[0].id;
+    foreach (dirty[k]) if (dirty[k] == held_line) evicted = k;
+    if (evicted < 0) begin
+      fail($sformatf("bench: the miss in set %0d wrote back line %h, none of its four dirty lines", set, held_line));
+      abort_run();
+    end
+    cycles(10);
+
+    // the evicted line again, in the other entry
+    void'(core.load(va_of(13 + evicted, set * 64 + 8), 3));
+    waited = 0;
+    while (cmt_ready && waited < 500) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(trial);
+
+    // probes of the other three, in turn
+    l2.probe_answers.delete();
+    for (int i = 0; i < 3; i++) l2.probe(dirty[(evicted + 1 + (i + trial) % 3) % 4], -1, 1);
+    waited = 0;
+    while (l2.probe_answers.size() < 3 && waited < HELD_ACK_PROBE_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (l2.probe_answers.size() < 3) begin
+      fail($sformatf("set %0d: probe of line %h not answered within %0d cycles while the writeback acknowledge of line %h waits at the L2, l2_rsp_ready %0d",
+                     set, l2.probe_line, HELD_ACK_PROBE_LIMIT, held_line, l2_rsp_ready));
+      abort_run();
+    end
+    foreach (l2.probe_answers[i])
+      foreach (dirty[k])
+        if (l2.probe_answers[i].line == dirty[k] && !l2.probe_answers[i].data) begin
+          if (l2.probe_answers[i].writebacks == earlier[k])
+            fail($sformatf("set %0d: probe of dirty line %h answered without data and with no writeback before it",
+                           set, dirty[k]));
+          else
+            met = 1;
+        end
+
+    // acknowledge and waiting loads
+    l2.release_acks();
+    waited = 0;
+    while (l2.entry_ack_due[held_id] && waited < HELD_ACK_TAKE_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (l2.entry_ack_due[held_id]) begin
+      fail($sformatf("set %0d: the writeback acknowledge of line %h for entry %0d was not taken within %0d cycles of its offer, l2_rsp_ready %0d",
+                     set, held_line, held_id, HELD_ACK_TAKE_LIMIT, l2_rsp_ready));
+      abort_run();
+    end
+    core.wait_idle(3000);
+  endtask
+
+  task automatic probes_behind_held_acks();
+    int met = 0;
+    for (int trial = 0; trial < HELD_ACK_TRIALS; trial++) begin
+      logic trial_met;
+      probe_behind_held_ack(trial, trial_met);
+      if (trial_met) met++;
+    end
+    $display("probes: %0d of %0d trials probed a victim under writeback behind a held acknowledge", met,
+             HELD_ACK_TRIALS);
+    if (met == 0) fail("bench: no probe met the writeback of a victim while the other entry's acknowledge was held");
+  endtask
+
   task automatic test_probes();
     logic [47:0] va;
     int earlier;
@@ -1013,6 +1126,9 @@ module lsu_tb;
     core.wait_idle();
     if (l2.probes_on_writeback != 0) fail("fewer than 6 writebacks in the probe on writeback case");
     l2.ack_latency = 2;
+
+    // a victim probed while the other entry's writeback acknowledge is held
+    probes_behind_held_acks();
 
     // random probes in mixed traffic
     l2.random_probe_pct = 4;
@@ -1479,6 +1595,50 @@ module lsu_tb;
     maintenance(2);
   endtask
 
+  // Six lines share the four ways of one set, so younger misses keep evicting lines. Whether they starve the
+  // oldest operation depends on the phase between the two fill entries, so the program runs once at each of
+  // several L2 latencies (clk_l2 cycles for every read and writeback).
+  localparam int CROWDED_SET = 27;
+  localparam int CROWDED_PAGES = 6;
+  localparam int CROWDED_OPERATIONS = 96;       // a run at each latency
+  localparam int crowded_latencies [4] = '{16, 12, 10, 8};
+  localparam int OLDEST_COMMIT_LIMIT = 4000;    // clk cycles the oldest operation may wait for its commit
+
+  task automatic crowded_set(int latency);
+    int first = core.ops.size();
+    int retired;
+    longint start;
+    longint progress_cycle;
+    l2.fill_latency_min = latency;
+    l2.fill_latency_max = latency;
+    l2.ack_latency = latency;
+    for (int i = 0; i < CROWDED_OPERATIONS; i++) begin
+      logic [47:0] va = va_of(18 + i % CROWDED_PAGES, CROWDED_SET * 64 + i / CROWDED_PAGES % 8 * 8);
+      if (i % 5 == 4) void'(core.store(va, 3, random64()));
+      else void'(core.load(va, 3));
+    end
+
+    retired = core.retired;
+    start = cycle;
+    progress_cycle = cycle;
+    while (core.commit_pointer < core.ops.size()) begin
+      @(posedge core_clk);
+      if (core.retired != retired) begin
+        retired = core.retired;
+        progress_cycle = cycle;
+      end else if (cycle - progress_cycle > OLDEST_COMMIT_LIMIT) begin
+        operation oldest = core.ops[core.commit_pointer];
+        fail($sformatf("set %0d of %0d pages, L2 latency %0d: no commit for %0d cycles, %0d of %0d operations committed, the oldest %s after %0d replays",
+                       CROWDED_SET, CROWDED_PAGES, latency, OLDEST_COMMIT_LIMIT, core.commit_pointer - first,
+                       CROWDED_OPERATIONS, core.describe(oldest), oldest.replays));
+        abort_run();
+      end
+    end
+    $display("eviction: %0d operations on set %0d of %0d pages, L2 latency %0d, committed in %0d cycles",
+             CROWDED_OPERATIONS, CROWDED_SET, CROWDED_PAGES, latency, cycle - start);
+    core.wait_idle();
+  endtask
+
   task automatic test_eviction();
     int earlier;
     start_up();
@@ -1593,6 +1753,12 @@ module lsu_tb;
     end
     core.wait_idle(40000);
     core.random_commit = 0;
+
+    // six lines in use in one set
+    foreach (crowded_latencies[i]) crowded_set(crowded_latencies[i]);
+    l2.fill_latency_min = 3;
+    l2.fill_latency_max = 10;
+    l2.ack_latency = 2;
     drain_and_compare("eviction");
   endtask
 

@@ -34,6 +34,7 @@ module lsu_tb_l2
   int   probes_on_read = 0;             // crossing an outstanding read
   logic fills_wait_for_probe = 0;       // send no fill while a probe is unanswered
   int   grant_modified_pct = 0;         // chance of answering a read for shared with a modified fill
+  int   hold_acks = 0;                  // writeback acknowledges kept back until release_acks(), counted down
   longint ready_exempt_until = 0;       // l2_rsp_ready may be low until this cycle (walk, BIST)
   int   walk_cycles = 40;               // clk_l2 cycles of the tag walk after a reset (72 clk cycles at most)
   logic trace = 0;                      // +trace prints every message
@@ -94,6 +95,15 @@ module lsu_tb_l2
     logic        any_line;              // also when the line was never granted
   } probe_request_t;
   probe_request_t probe_requests[$];
+  message_t held_acks[$];
+
+  // PROBE ANSWERS
+  typedef struct {
+    logic [33:0] line;
+    logic        data;
+    int          writebacks;            // writebacks of the line taken before the acknowledge
+  } probe_answer_t;
+  probe_answer_t probe_answers[$];
 
   logic         probe_busy;
   logic         probe_taken;
@@ -153,8 +163,8 @@ module lsu_tb_l2
   endfunction
 
   function automatic logic quiet();
-    return responses.size() == 0 && reads.size() == 0 && !probe_busy && !receiving && probe_requests.size() == 0
-           && l2_cycle - last_request_cycle > 20;
+    return responses.size() == 0 && held_acks.size() == 0 && reads.size() == 0 && !probe_busy && !receiving
+           && probe_requests.size() == 0 && l2_cycle - last_request_cycle > 20;
   endfunction
 
   function automatic void report();
@@ -162,9 +172,18 @@ module lsu_tb_l2
              fills, writebacks, probes_sent, probe_acks_data, remote_writes);
   endfunction
 
+  function automatic void release_acks();
+    foreach (held_acks[i]) begin
+      held_acks[i].due = l2_cycle;
+      responses.push_back(held_acks[i]);
+    end
+    held_acks.delete();
+  endfunction
+
   // Drops every transfer in progress, as the unit forgets them in its reset.
   function automatic void clear_all();
     responses.delete();
+    held_acks.delete();
     reads.delete();
     response_beat = 0;
     probe_busy = 0;
@@ -216,7 +235,12 @@ module lsu_tb_l2
         ack.data = '0;
         ack.beats = 1;
         ack.due = l2_cycle + ack_latency;
-        responses.push_back(ack);
+        if (hold_acks > 0) begin
+          hold_acks--;
+          held_acks.push_back(ack);
+        end else begin
+          responses.push_back(ack);
+        end
         entry_ack_due[message.id] = 1;
         if (probes_on_writeback > 0) begin
           probes_on_writeback--;
@@ -224,6 +248,11 @@ module lsu_tb_l2
         end
       end
       REQ_PROBE_ACK, REQ_PROBE_ACK_DATA: begin
+        probe_answer_t answer;
+        answer.line = message.line;
+        answer.data = message.kind == REQ_PROBE_ACK_DATA;
+        answer.writebacks = writebacks_of(message.line);
+        probe_answers.push_back(answer);
         if (!probe_busy || message.line != probe_line)
           fail($sformatf("l2: probe acknowledge for line %h, which was not probed", message.line));
         if (message.id != 2)
