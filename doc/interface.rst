@@ -244,8 +244,9 @@ below that name M1 and M2 can be checked at the ports through this relation.
      - no micro-TLB entry matches the page. Refill it on ``tlb_*`` and issue again.
    * - 4
      - replay fill buffer full
-     - a miss found both fill entries busy. Issue again after any ``res_fill_done``, at least one of which comes
-       after this result.
+     - a miss found both fill entries busy, or found one busy while a younger miss may not take the other (see
+       the forward-progress rule under `Requests that meet on one address or resource`_). Issue again after any
+       ``res_fill_done``, at least one of which comes after this result.
    * - 5
      - misaligned store
      - the store crosses a doubleword. It did not enter the queue. The core splits it.
@@ -471,6 +472,13 @@ half. Loads take their half.
    * - a miss whose victim way holds uncommitted stores or executed loads
      - the line is evicted, its uncommitted stores are flagged on ``res_reissue`` and its executed uncommitted loads
        on ``res_violation``
+   * - more lines of one set in use than ways (forward progress)
+     - the oldest uncommitted operation is the one whose LQ and SQ ids follow the last committed load and store (both
+       0 before the first commit after reset). A line it has accessed is not chosen as a victim until the next
+       commit. Once it has got status 4, a younger miss takes a fill entry only if the other entry stays free, until
+       the oldest operation takes an entry or commits. If it is issued again only after its wake-ups, it gets at
+       most four results with status 1 or 4 from issues taken after the cycle of the last older commit, unless a
+       probe removes its line.
    * - commit of a store and a flag for the same store
      - cannot meet. ``cmt_ready`` is low from before the classification until one cycle after the flags show.
    * - a flush and a result of a killed operation

@@ -534,10 +534,13 @@ A fill needs a way of its set. Victim choice compares the set with the store que
 
 - a way reserved by the other fill entry is never chosen,
 - a way holding committed stores is never chosen, because its stores must drain into it,
+- a way holding a line that the oldest uncommitted operation has accessed since the last commit is never chosen,
+  so younger fills cannot evict that line before the operation has read it,
 - among the rest an invalid way is taken first, then the pseudo-LRU way with no queued store, then a way with only
   uncommitted stores,
-- if every way holds committed stores, the fill waits, the committed stores of the pseudo-LRU way are made urgent
-  for 15 cycles, and the choice is made again. Committed stores always drain, so the fill goes on.
+- if every way holds committed stores, the fill waits, the committed stores of the pseudo-LRU way (or of the first
+  way that is not excluded above) are made urgent for 15 cycles, and the choice is made again. Committed stores
+  always drain, so the fill goes on.
 
 The pseudo-LRU bits are not reset, because their start value only decides which of the acceptable ways is taken.
 
@@ -584,7 +587,9 @@ Fill and evict entries. Each of the two entries handles one miss from allocation
 1. The miss allocates the entry with the line and read type (shared for a load, modified for a store). A miss to a
    line that an entry already has joins it, so a line has at most one entry. A load allocates on the tag miss alone,
    before the store queue and flush decisions settle, to keep them off the allocation path. A load that is forwarded,
-   replays with status 2 or is flushed can therefore start a fill that no operation waits for.
+   replays with status 2 or is flushed can therefore start a fill that no operation waits for. Once the oldest
+   uncommitted operation has found both entries busy, a younger miss allocates only while the other entry stays
+   free, so the oldest operation takes the next entry that frees. The rule ends when it allocates or commits.
 2. Victim choice reserves a way. A valid victim is surrendered as above, and a dirty one is then read out of the
    macros into the entry's line buffer in four cycles (two doublewords a cycle, one from each half).
 3. The entry hands its writeback (two beats) and its read to the ``clk_l2`` side together. ``lsu_l2_if`` sends
@@ -1278,7 +1283,7 @@ The RTL keeps every rule above, but three of them in a form that the models do n
   rule and surrender. Both hold commits through the classification and flag every operation that read the old tag,
   but the RTL order itself has not been model checked.
 - Blocked fill. In the model a fill whose set has committed stores in every way makes all of them urgent. The RTL
-  makes only those of the pseudo-LRU way urgent, for 15 cycles, and then chooses again.
+  makes only those of one way urgent, for 15 cycles, and then chooses again.
 
 Gaps
 ~~~~
@@ -1289,6 +1294,8 @@ Gaps
 - The status 1 half of the wake-up rule was not shown to fail on its own. It rests on the same timing as the status 2
   case.
 - S6 (scan enable) is not a protocol rule and is not modelled.
+- The forward-progress rule for the oldest operation is not modelled. The liveness runs hold no more lines than
+  ways, so younger fills cannot keep evicting a line there.
 
 References
 ----------

@@ -188,6 +188,9 @@ class LsuModel:
         self.lru = [list(range(WAYS)) for _ in range(64)]
         self.fills = [None] * FILL_ENTRIES
         self.l2_requests = []     # (type, id, line)
+        self.oldest_ids = (0, 0)  # LQ and SQ ids after the last commits
+        self.oldest_lines = {}    # set parity -> line missed by the oldest operation
+        self.oldest_refused = False
 
     # MICRO-TLB
 
@@ -281,6 +284,7 @@ class LsuModel:
         if not entry.read_ok:
             return Result(PAGE_FAULT), 0, None
         pa = (entry.ppn << 12) | (va & 0xFFF)
+        self.note_oldest_access(op, line_of(pa))
         dw = dw_of(pa)
         mask = byte_mask(pa & 7, size)
 
@@ -302,7 +306,7 @@ class LsuModel:
         way, held = self.find_line(line_of(pa))
         missed = None
         if held is None:
-            missed = self.miss(line_of(pa), modified=False)
+            missed = self.miss(line_of(pa), modified=False, oldest=self.is_oldest(op))
 
         if partial:
             return Result(REPLAY_OVERLAP), 0, None
@@ -328,9 +332,10 @@ class LsuModel:
             return Result(PAGE_FAULT)
         pa = (entry.ppn << 12) | (va & 0xFFF)
         line = line_of(pa)
+        self.note_oldest_access(op, line)
         way, held = self.find_line(line)
         if held is None or not held.modified:
-            return self.miss(line, modified=True, shared_way=way)
+            return self.miss(line, modified=True, shared_way=way, oldest=self.is_oldest(op))
         self.touch(line, way)
 
         dw = dw_of(pa)
@@ -389,6 +394,11 @@ class LsuModel:
         store = self.stores[sq_id & 0x1F]
         assert store.sq_id == sq_id and not store.flagged
         store.committed = True
+        if sq_id & 0x1F == self.sq_depth - 1:
+            next_sq = (sq_id & 0x20) ^ 0x20
+        else:
+            next_sq = sq_id + 1
+        self.oldest_committed(self.oldest_ids[0], next_sq)
 
     def drain(self, half):
         """Drains the oldest committed store of one half; returns its SQ index or None."""
@@ -439,6 +449,22 @@ class LsuModel:
     def commit_load(self, lq_id):
         load = self.loads.pop(lq_id & 0xF, None)
         assert load is None or load.lq_id == lq_id
+        self.oldest_committed((lq_id + 1) & 0x1F, self.oldest_ids[1])
+
+    # OLDEST OPERATION
+
+    def is_oldest(self, op):
+        return (op.lq_id, op.sq_id) == self.oldest_ids
+
+    def note_oldest_access(self, op, line):
+        # A line the oldest operation has accessed is no victim until the next commit.
+        if self.is_oldest(op):
+            self.oldest_lines[line & 1] = line
+
+    def oldest_committed(self, lq_id, sq_id):
+        self.oldest_ids = (lq_id, sq_id)
+        self.oldest_lines = {}
+        self.oldest_refused = False
 
     @property
     def violation(self):
@@ -460,16 +486,23 @@ class LsuModel:
 
     # MISSES AND FILLS
 
-    def miss(self, line, modified, shared_way=None):
+    def miss(self, line, modified, shared_way=None, oldest=False):
         for entry_id, fill in enumerate(self.fills):
             if fill is not None and fill.line == line:
                 return Result(REPLAY_MISS, fill_id=entry_id)
-        for entry_id, fill in enumerate(self.fills):
-            if fill is None:
-                self.fills[entry_id] = FillEntry(line, modified, shared_way)
-                kind = READ_MODIFIED if modified else READ_SHARED
-                self.l2_requests.append((kind, entry_id, line))
-                return Result(REPLAY_MISS, fill_id=entry_id)
+        free = [entry_id for entry_id, fill in enumerate(self.fills) if fill is None]
+        # Once the oldest operation has found no entry free, younger misses leave one free for it until it
+        # takes one.
+        if free and (oldest or not self.oldest_refused or len(free) == FILL_ENTRIES):
+            entry_id = free[0]
+            if oldest:
+                self.oldest_refused = False
+            self.fills[entry_id] = FillEntry(line, modified, shared_way)
+            kind = READ_MODIFIED if modified else READ_SHARED
+            self.l2_requests.append((kind, entry_id, line))
+            return Result(REPLAY_MISS, fill_id=entry_id)
+        if oldest:
+            self.oldest_refused = True
         return Result(REPLAY_FILL_FULL)
 
     def queued_stores(self, line_set, way):
@@ -480,6 +513,7 @@ class LsuModel:
 
     def choose_victim(self, line_set):
         reserved = {fill.way for fill in self.fills if fill is not None and fill.way is not None}
+        reserved |= {way for way, held in self.cache[line_set].items() if held.line in self.oldest_lines.values()}
         for way in range(WAYS):
             if way not in self.cache[line_set] and way not in reserved:
                 return way

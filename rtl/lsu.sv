@@ -227,6 +227,7 @@ module lsu
   logic [1:0]   miss_modified;
   logic [1:0]   miss_accept;
   logic [1:0]   miss_id;
+  logic [1:0]   miss_oldest;
   logic [1:0]   touch_valid;
   logic [11:0]  touch_set;
   logic [3:0]   touch_way;
@@ -263,6 +264,11 @@ module lsu
   logic         commit_hold;
   logic         commit_ready;
   logic         cmt_ready_q;
+  logic         commit_taken;       // a commit was taken last cycle
+  logic [4:0]   oldest_lq_id;       // ids that follow the last commits
+  logic [5:0]   oldest_sq_id;
+  logic [4:0]   last_lq_id;
+  logic [5:0]   last_sq_id;
   logic         tlb_refill_ready;
   logic         reissue_valid;
   logic [5:0]   reissue_sq_id;
@@ -926,6 +932,8 @@ module lsu
     .flush_now_valid(cmt_flush),
     .flush_now_lq_id(cmt_flush_lq_id),
     .flush_now_sq_id(cmt_flush_sq_id),
+    .oldest_lq_id(oldest_lq_id),
+    .oldest_sq_id(oldest_sq_id),
     .lookup_valid(lookup_valid[0]),
     .lookup_vpn(lookup_vpn[35:0]),
     .lookup_hit(lookup_hit[0]),
@@ -974,6 +982,7 @@ module lsu
     .miss_modified(miss_modified[0]),
     .miss_accept(miss_accept[0]),
     .miss_id(miss_id[0]),
+    .miss_oldest(miss_oldest[0]),
     .touch_valid(touch_valid[0]),
     .touch_set(touch_set[5:0]),
     .touch_way(touch_way[1:0]),
@@ -1015,6 +1024,8 @@ module lsu
     .flush_now_valid(cmt_flush),
     .flush_now_lq_id(cmt_flush_lq_id),
     .flush_now_sq_id(cmt_flush_sq_id),
+    .oldest_lq_id(oldest_lq_id),
+    .oldest_sq_id(oldest_sq_id),
     .lookup_valid(lookup_valid[1]),
     .lookup_vpn(lookup_vpn[71:36]),
     .lookup_hit(lookup_hit[1]),
@@ -1063,6 +1074,7 @@ module lsu
     .miss_modified(miss_modified[1]),
     .miss_accept(miss_accept[1]),
     .miss_id(miss_id[1]),
+    .miss_oldest(miss_oldest[1]),
     .touch_valid(touch_valid[1]),
     .touch_set(touch_set[11:6]),
     .touch_way(touch_way[3:2]),
@@ -1088,6 +1100,28 @@ module lsu
   assign commit_ready = cmt_ready;
   assign sq_commit_valid = cmt_valid & cmt_store & {2{commit_ready}};
   assign lq_commit_valid = cmt_valid & ~cmt_store & {2{commit_ready}};
+
+  // OLDEST OPERATION
+  // Commits come in program order, so the ids after the last committed load and store name the oldest
+  // uncommitted operation. The core starts both at 0 after reset.
+  assign last_lq_id = lq_commit_valid[1] ? cmt_lq_id[9:5] : cmt_lq_id[4:0];
+  assign last_sq_id = sq_commit_valid[1] ? cmt_sq_id[11:6] : cmt_sq_id[5:0];
+
+  always_ff @(posedge clk_g0) begin
+    if (clk_rst) begin
+      commit_taken <= 1'b0;
+      oldest_lq_id <= 5'd0;
+      oldest_sq_id <= 6'd0;
+    end else begin
+      commit_taken <= |(lq_commit_valid | sq_commit_valid);
+      if (|lq_commit_valid) begin
+        oldest_lq_id <= last_lq_id + 5'd1;
+      end
+      if (|sq_commit_valid) begin
+        oldest_sq_id <= (last_sq_id[4:0] == 5'(SQ_DEPTH - 1)) ? {~last_sq_id[5], 5'd0} : last_sq_id + 6'd1;
+      end
+    end
+  end
 
   lsu_stq #(
     .DEPTH(SQ_DEPTH)
@@ -1289,6 +1323,8 @@ module lsu
     .miss_modified(miss_modified),
     .miss_accept(miss_accept),
     .miss_id(miss_id),
+    .miss_oldest(miss_oldest),
+    .commit_taken(commit_taken),
     .engine_macro(engine_macro),
     .engine_write(engine_write),
     .engine_way(engine_way),

@@ -13,6 +13,8 @@ module lsu_miss_ctrl
   input  logic [1:0]    miss_modified,
   output logic [1:0]    miss_accept,
   output logic [1:0]    miss_id,
+  input  logic [1:0]    miss_oldest,        // the M2 operation is the oldest uncommitted one, miss_line valid
+  input  logic          commit_taken,       // a commit was taken last cycle
 
   // DATA MACROS
   output logic          engine_macro,
@@ -196,6 +198,14 @@ module lsu_miss_ctrl
   logic         alloc1;
   logic         alloc1_id;
   logic         same_line;
+  logic [1:0]   alloc_open;
+
+  // oldest operation
+  logic         oldest_line_valid [2];  // one line a set parity
+  logic [33:0]  oldest_line [2];
+  logic         oldest_refused;         // it found no entry free and has not taken one since
+  logic [3:0]   oldest_way;             // ways of the victim row holding one of its lines
+  logic [3:0]   oldest_way_q;
 
   // engine helpers
   logic [1:0]   fill_ready;
@@ -244,6 +254,11 @@ module lsu_miss_ctrl
     end
     same_line = miss_line[33:0] == miss_line[67:34];
 
+    // Once the oldest operation has found no entry free, a younger miss takes one only if the other stays free
+    // (pipe 1 only if pipe 0 took none), until the oldest takes an entry or commits. A younger miss refused
+    // this way sees a busy entry, so its status 4 still gets a later fill done pulse.
+    alloc_open[0] = ~oldest_refused | miss_oldest[0] | (free_entry[0] & free_entry[1]);
+
     alloc0 = 1'b0;
     alloc0_id = 1'b0;
     miss_accept[0] = 1'b0;
@@ -252,13 +267,15 @@ module lsu_miss_ctrl
       if (|match[1:0]) begin
         miss_accept[0] = 1'b1;
         miss_id[0] = match[1];
-      end else if (|free_entry) begin
+      end else if ((|free_entry) & alloc_open[0]) begin
         alloc0 = 1'b1;
         alloc0_id = ~free_entry[0];
         miss_accept[0] = 1'b1;
         miss_id[0] = alloc0_id;
       end
     end
+
+    alloc_open[1] = ~oldest_refused | miss_oldest[1] | (~alloc0 & free_entry[0] & free_entry[1]);
 
     alloc1 = 1'b0;
     alloc1_id = 1'b0;
@@ -271,11 +288,47 @@ module lsu_miss_ctrl
       end else if (alloc0 & same_line) begin
         miss_accept[1] = 1'b1;
         miss_id[1] = alloc0_id;
-      end else if (alloc0 ? free_entry[~alloc0_id] : (|free_entry)) begin
+      end else if ((alloc0 ? free_entry[~alloc0_id] : (|free_entry)) & alloc_open[1]) begin
         alloc1 = 1'b1;
         alloc1_id = alloc0 ? ~alloc0_id : ~free_entry[0];
         miss_accept[1] = 1'b1;
         miss_id[1] = alloc1_id;
+      end
+    end
+  end
+
+  // LINES OF THE OLDEST OPERATION
+  // A line that the oldest uncommitted operation has accessed stays out of victim choice until the next commit,
+  // so younger fills cannot evict it before that operation has read it. The two lines of a crossing load differ
+  // in set parity, so one record a parity keeps both.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oldest_line_valid[0] <= 1'b0;
+      oldest_line_valid[1] <= 1'b0;
+      oldest_refused <= 1'b0;
+    end else if (commit_taken) begin
+      oldest_line_valid[0] <= 1'b0;
+      oldest_line_valid[1] <= 1'b0;
+      oldest_refused <= 1'b0;
+    end else begin
+      if ((alloc0 & miss_oldest[0]) | (alloc1 & miss_oldest[1])) begin
+        oldest_refused <= 1'b0;
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (miss_oldest[p]) begin
+          oldest_line_valid[miss_line[34*p]] <= 1'b1;
+        end
+        if (miss_valid[p] & miss_oldest[p] & ~miss_accept[p]) begin
+          oldest_refused <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (miss_oldest[p]) begin
+        oldest_line[miss_line[34*p]] <= miss_line[34*p +: 34];
       end
     end
   end
@@ -331,6 +384,9 @@ module lsu_miss_ctrl
     if ((((entry_state[~job_entry] == ENTRY_SEND) & entry_read[~job_entry]) | (entry_state[~job_entry] == ENTRY_WAIT_FILL)) & (entry_line[~job_entry][5:0] == entry_line[job_entry][5:0])) begin
       victim_reserved[entry_way[~job_entry]] = 1'b1;
     end
+    for (int w = 0; w < 4; w++) begin
+      oldest_way[w] = row_valid[w] & oldest_line_valid[job_set[0]] & ({row_ppn[28*w +: 28], job_set} == oldest_line[job_set[0]]);
+    end
   end
 
   // COMMAND HAND-OFF
@@ -370,10 +426,11 @@ module lsu_miss_ctrl
 
   // VICTIM CHOICE
   // Invalid ways first, then ways without queued stores, then ways with only uncommitted stores. A way with
-  // committed stores is never taken, and the way reserved by the other entry neither.
+  // committed stores is never taken, nor the way reserved by the other entry or one holding a line of the oldest
+  // operation.
   assign class_invalid = ~row_valid_q & ~victim_reserved;
-  assign class_free = row_valid_q & ~victim_reserved & ~committed_q & ~uncommitted_q;
-  assign class_uncommitted = row_valid_q & ~victim_reserved & ~committed_q & uncommitted_q;
+  assign class_free = row_valid_q & ~victim_reserved & ~oldest_way_q & ~committed_q & ~uncommitted_q;
+  assign class_uncommitted = row_valid_q & ~victim_reserved & ~oldest_way_q & ~committed_q & uncommitted_q;
 
   always_comb begin
     victim_found = 1'b1;
@@ -401,7 +458,16 @@ module lsu_miss_ctrl
         end
       end
     end else begin
+      // The retry makes this way's committed stores urgent, so a reserved or kept way is passed over, since
+      // draining it frees nothing. At most two ways are excluded, so another one is left.
       victim_found = 1'b0;
+      if (victim_reserved[victim_lru_way] | oldest_way_q[victim_lru_way]) begin
+        for (int w = 3; w >= 0; w--) begin
+          if (~victim_reserved[w] & ~oldest_way_q[w]) begin
+            victim_way = w[1:0];
+          end
+        end
+      end
     end
   end
 
@@ -677,6 +743,7 @@ module lsu_miss_ctrl
           row_state_q <= row_state;
           present_q <= present;
           present_way_q <= present_way;
+          oldest_way_q <= oldest_way;
           committed_q <= victim_committed;
           uncommitted_q <= victim_uncommitted;
           state <= E_VICTIM_CHOOSE;
@@ -700,7 +767,7 @@ module lsu_miss_ctrl
           end else if (~victim_found) begin
             retry_timer <= 4'd15;
             retry_set <= job_set;
-            retry_way <= victim_lru_way;
+            retry_way <= victim_way;
             state <= E_IDLE;
           end else if (~row_valid_q[victim_way]) begin
             job_way <= victim_way;

@@ -30,6 +30,10 @@ module lsu_pipe
   input  logic [4:0]   flush_now_lq_id,
   input  logic [5:0]   flush_now_sq_id,
 
+  // IDS OF THE OLDEST UNCOMMITTED OPERATION
+  input  logic [4:0]   oldest_lq_id,
+  input  logic [5:0]   oldest_sq_id,
+
   // A: MICRO-TLB, registered into M1
   output logic         lookup_valid,
   output logic [35:0]  lookup_vpn,
@@ -91,6 +95,7 @@ module lsu_pipe
   output logic         miss_modified,
   input  logic         miss_accept,
   input  logic         miss_id,
+  output logic         miss_oldest,        // the M2 operation is the oldest uncommitted one, miss_line valid
   output logic         touch_valid,
   output logic [5:0]   touch_set,
   output logic [1:0]   touch_way,
@@ -165,6 +170,7 @@ module lsu_pipe
   logic         m2_kill;
   logic         m2_flushed;
   logic         m2_alive;
+  logic         m2_oldest;
   logic         store_ok;                       // the store may enter the store queue
   logic         load_done;
   logic         first_done;
@@ -294,6 +300,12 @@ module lsu_pipe
     store_ok <= m1_store & ~m1_cross & m1_tlb_hit & m1_write_ok & m1_hit & (m1_state == TAG_MODIFIED);
   end
 
+  // A load carries its own LQ id and the next store's SQ id, a store the reverse, so both ids match the ones
+  // after the last commits only for the oldest uncommitted operation. Compared in M1 to keep it off M2.
+  always_ff @(posedge clk) begin
+    m2_oldest <= (m1_lq_id == oldest_lq_id) & (m1_sq_id == oldest_sq_id);
+  end
+
   // Queue copies of the page. Each loads only for the operations its queue takes, so synthesis keeps it apart
   // from m2_ppn, and the wide queue logic comes off m2_ppn.
   always_ff @(posedge clk) begin
@@ -340,6 +352,7 @@ module lsu_pipe
   assign miss_valid = m2_valid & ((~m2_store & m2_tlb_hit & m2_read_ok & ~m2_hit) | store_miss);
   assign miss_line = {m2_ppn, m2_offset[11:6]};
   assign miss_modified = m2_store;
+  assign miss_oldest = m2_valid & m2_tlb_hit & m2_oldest;
   assign touch_valid = m2_valid & m2_tlb_hit & m2_hit;
   assign touch_set = m2_offset[11:6];
   assign touch_way = m2_way;

@@ -463,6 +463,40 @@ def test_fill_waits_for_committed_stores_to_drain():
     assert unit.l2_requests[-1][0] == m.WRITEBACK
 
 
+def test_line_missed_by_oldest_is_no_victim_until_commit():
+    unit = LsuModel()
+    base = 0x40_0000_00C0
+    for i in range(10):
+        unit.tlb_refill((base >> 12) + i, (PAGE_PA >> 12) + 16 + i)
+    oldest = far_load(base, WORD)
+    kept = m.line_of((((PAGE_PA >> 12) + 16) << 12) | 0x0C0)
+    assert unit.issue(oldest).fill_id == 0
+    unit.fill(0, m.FILL_SHARED)
+    for i in range(1, 6):
+        result = unit.issue(far_load(base + (i << 12), WORD, lq_id=i))
+        unit.fill(result.fill_id, m.FILL_SHARED)
+        assert unit.find_line(kept)[1] is not None
+    assert unit.issue(oldest).status == m.DONE
+    unit.commit_load(0)
+    for i in range(6, 10):
+        result = unit.issue(far_load(base + (i << 12), WORD, lq_id=i))
+        unit.fill(result.fill_id, m.FILL_SHARED)
+    assert unit.find_line(kept)[1] is None
+
+
+def test_refused_oldest_gets_the_next_free_entry():
+    unit = LsuModel()
+    unit.tlb_refill(PAGE_VA >> 12, PAGE_PA >> 12)
+    assert unit.issue(load(0x000, WORD, lq_id=1)).fill_id == 0
+    assert unit.issue(load(0x040, WORD, lq_id=2)).fill_id == 1
+    assert unit.issue(load(0x080, WORD, lq_id=0)).status == m.REPLAY_FILL_FULL
+    unit.fill(0, m.FILL_SHARED)
+    assert unit.issue(load(0x0C0, WORD, lq_id=3)).status == m.REPLAY_FILL_FULL
+    assert unit.issue(load(0x080, WORD, lq_id=0)).fill_id == 0
+    unit.fill(1, m.FILL_SHARED)
+    assert unit.issue(load(0x0C0, WORD, lq_id=3)).fill_id == 1
+
+
 # PROBES
 
 def test_probe_drains_committed_and_flags_uncommitted():
