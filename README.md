@@ -140,7 +140,7 @@ Open:
   have missed it, so it stays listed with its best figure. The ECO stage's clock balance (`FLOW_ECO_CLOCK=1`) is off
   by default, since in the run of d759528 hold at FF missed by 27.2 ps below the nets that it split; routing only its
   own nets stopped on DRT-1231 (runs/closure-passes.rst, Clock balance with its nets routed alone, tried).
-- Mutant survivors 20 and 101 (signoff/pending): not visible at the ports; `make macro-hold-rtl` catches 20.
+- Mutant survivors 20 and 103 (101 before the design fault mends; signoff/pending): not visible at the ports; `make macro-hold-rtl` catches 20.
 - The ECO route's clean-up routes (85bb689) have not yet had markers to clean in a whole run.
 
 The block is one flat level, so the flat timing check across a hierarchy does not apply.
