@@ -1951,6 +1951,141 @@ module lsu_tb;
     maintenance(2);
   endtask
 
+  // OLDEST OPERATION AT THE PORTS
+  // A flush from the oldest operation reissues it without a wake-up, so it is not judged again until the next
+  // commit.
+  localparam int OLDEST_MISS_LIMIT = 4;         // status 1 and 4 results after the last older commit
+
+  int          oldest_run = 0;                  // a watcher steps while its run is current
+  logic [4:0]  oldest_lq = '0;
+  logic [5:0]  oldest_sq = '0;
+  longint      oldest_commit_cycle = 0;
+  int          oldest_misses = 0;
+  logic        oldest_flushed = 0;
+  int          oldest_misses_max = 0;
+  int          oldest_flushes = 0;
+
+  // loads by LQ id, then stores by SQ id
+  longint      id_issue_cycle [96];
+  logic [47:0] id_issue_va [96];
+  int          id_waiting [96];                 // status of a replay still to be woken, 0 none
+  logic        id_wake_fill [96];
+  longint      id_flush_cycle [96];
+
+  function automatic int id_slot(logic store, logic [4:0] lq_id, logic [5:0] sq_id);
+    return store ? 32 + int'(sq_id) : int'(lq_id);
+  endfunction
+
+  function automatic string kind(logic store);
+    if (store) return "store";
+    return "load";
+  endfunction
+
+  function automatic void oldest_step();
+    longint now = cycle + 1;
+
+    // issues
+    for (int p = 0; p < 2; p++)
+      if (iss_valid[p] && iss_ready) begin
+        int slot = id_slot(iss_store[p], iss_lq_id[5*p +: 5], iss_sq_id[6*p +: 6]);
+        logic [11:0] offset = iss_offset[12*p +: 12];
+        if (id_waiting[slot] != STATUS_DONE)
+          fail($sformatf("bench: %s lq %h sq %h issued again before the wake-up of its status %0d result",
+                         kind(iss_store[p]), iss_lq_id[5*p +: 5], iss_sq_id[6*p +: 6],
+                         id_waiting[slot]));
+        id_waiting[slot] = STATUS_DONE;
+        id_issue_cycle[slot] = now;
+        id_issue_va[slot] = iss_base[48*p +: 48] + {{36{offset[11]}}, offset};
+      end
+
+    // wake-ups of earlier results
+    if (res_fill_done || |res_drain_valid || tlb_valid && tlb_ready)
+      for (int slot = 0; slot < 96; slot++)
+        case (id_waiting[slot])
+          STATUS_MISS: if (res_fill_done && res_fill_done_id == id_wake_fill[slot]) id_waiting[slot] = STATUS_DONE;
+          STATUS_FILL_FULL: if (res_fill_done) id_waiting[slot] = STATUS_DONE;
+          STATUS_OVERLAP: if (|res_drain_valid) id_waiting[slot] = STATUS_DONE;
+          STATUS_TLB_MISS: if (tlb_valid && tlb_ready) id_waiting[slot] = STATUS_DONE;
+          default: ;
+        endcase
+
+    // results, less those of operations killed by the flush of the last cycle
+    for (int p = 0; p < 2; p++)
+      if (res_valid[p]) begin
+        logic [4:0] lq_id = res_lq_id[5*p +: 5];
+        logic [5:0] sq_id = res_sq_id[6*p +: 6];
+        int status = res_status[3*p +: 3];
+        int slot = id_slot(res_store[p], lq_id, sq_id);
+        if (id_flush_cycle[slot] == now - 1) continue;
+        if (status inside {STATUS_MISS, STATUS_OVERLAP, STATUS_TLB_MISS, STATUS_FILL_FULL}) id_waiting[slot] = status;
+        id_wake_fill[slot] = res_fill_id[p];
+        if ((status == STATUS_MISS || status == STATUS_FILL_FULL) && lq_id == oldest_lq && sq_id == oldest_sq &&
+            !oldest_flushed && id_issue_cycle[slot] > oldest_commit_cycle) begin
+          oldest_misses++;
+          if (oldest_misses > oldest_misses_max) oldest_misses_max = oldest_misses;
+          if (oldest_misses == OLDEST_MISS_LIMIT + 1)
+            fail($sformatf("L2 latency %0d: the oldest %s lq %h sq %h va %h got %0d results with status 1 or 4 from issues after the last older commit in cycle %0d, more than %0d",
+                           l2.fill_latency_max, kind(res_store[p]), lq_id, sq_id, id_issue_va[slot],
+                           oldest_misses, oldest_commit_cycle, OLDEST_MISS_LIMIT));
+        end
+      end
+
+    // commits in slot order
+    if (cmt_ready)
+      for (int s = 0; s < 2; s++)
+        if (cmt_valid[s]) begin
+          if (cmt_store[s]) oldest_sq = sq_next(cmt_sq_id[6*s +: 6]);
+          else oldest_lq = lq_next(cmt_lq_id[5*s +: 5]);
+          oldest_commit_cycle = now;
+          oldest_misses = 0;
+          oldest_flushed = 0;
+        end
+
+    // flush of loads and uncommitted stores at or younger than its ids
+    if (cmt_flush) begin
+      for (int id = 0; id < 32; id++)
+        if (!lq_older(5'(id), cmt_flush_lq_id)) begin
+          id_waiting[id] = STATUS_DONE;
+          id_flush_cycle[id] = now;
+        end
+      for (int id = 0; id < 64; id++)
+        if (id % 32 < SQ_DEPTH && !sq_older(6'(id), cmt_flush_sq_id)) begin
+          id_waiting[32 + id] = STATUS_DONE;
+          id_flush_cycle[32 + id] = now;
+        end
+      if (!oldest_flushed && !lq_older(oldest_lq, cmt_flush_lq_id) && !sq_older(oldest_sq, cmt_flush_sq_id)) begin
+        oldest_flushed = 1;
+        oldest_flushes++;
+      end
+    end
+  endfunction
+
+  // Called with the core idle, so the ids it allocates next follow the last committed load and store.
+  function automatic void oldest_start();
+    oldest_lq = core.lq_allocate;
+    oldest_sq = core.sq_allocate;
+    oldest_commit_cycle = cycle;
+    oldest_misses = 0;
+    oldest_flushed = 0;
+    oldest_misses_max = 0;
+    oldest_flushes = 0;
+    for (int slot = 0; slot < 96; slot++) begin
+      id_waiting[slot] = STATUS_DONE;
+      id_flush_cycle[slot] = -100;
+    end
+  endfunction
+
+  // Steps run at the falling edge, which sees what the next rising edge takes, and leave the order of the
+  // bench's processes at the rising edge, and with it the random stimulus, as it was.
+  task automatic watch_oldest();
+    int run = oldest_run;
+    forever begin
+      @(negedge core_clk);
+      if (run != oldest_run) break;
+      oldest_step();
+    end
+  endtask
+
   // Six lines share the four ways of one set, so younger misses keep evicting lines. Whether they starve the
   // oldest operation depends on the phase between the two fill entries, so the program runs once at each of
   // several L2 latencies (clk_l2 cycles for every read and writeback).
@@ -1968,6 +2103,7 @@ module lsu_tb;
     l2.fill_latency_min = latency;
     l2.fill_latency_max = latency;
     l2.ack_latency = latency;
+    oldest_start();
     for (int i = 0; i < CROWDED_OPERATIONS; i++) begin
       logic [47:0] va = va_of(18 + i % CROWDED_PAGES, CROWDED_SET * 64 + i / CROWDED_PAGES % 8 * 8);
       if (i % 5 == 4) void'(core.store(va, 3, random64()));
@@ -1977,6 +2113,10 @@ module lsu_tb;
     retired = core.retired;
     start = cycle;
     progress_cycle = cycle;
+    oldest_run++;
+    fork
+      watch_oldest();
+    join_none
     while (core.commit_pointer < core.ops.size()) begin
       @(posedge core_clk);
       if (core.retired != retired) begin
@@ -1990,8 +2130,12 @@ module lsu_tb;
         abort_run();
       end
     end
-    $display("eviction: %0d operations on set %0d of %0d pages, L2 latency %0d, committed in %0d cycles",
-             CROWDED_OPERATIONS, CROWDED_SET, CROWDED_PAGES, latency, cycle - start);
+    oldest_run++;
+    $display("eviction: %0d operations on set %0d of %0d pages, L2 latency %0d, committed in %0d cycles, the oldest got at most %0d results with status 1 or 4 after its last older commit",
+             CROWDED_OPERATIONS, CROWDED_SET, CROWDED_PAGES, latency, cycle - start, oldest_misses_max);
+    if (oldest_flushes > 0)
+      $display("eviction: at L2 latency %0d the oldest was flushed %0d times and not judged until the next commit",
+               latency, oldest_flushes);
     core.wait_idle();
   endtask
 
