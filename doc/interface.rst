@@ -485,7 +485,7 @@ half. Loads take their half.
        commit. Once it has got status 4, a younger miss takes a fill entry only if the other entry stays free, until
        the oldest operation takes an entry or commits. If it is issued again only after its wake-ups, it gets at
        most four results with status 1 or 4 from issues taken after the cycle of the last older commit, unless a
-       probe removes its line.
+       probe removes its line or an eviction whose victim was chosen before its access flags it.
    * - commit of a store and a flag for the same store
      - cannot meet. ``cmt_ready`` is low from before the classification until one cycle after the flags show.
    * - a flush and a result of a killed operation
