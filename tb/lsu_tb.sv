@@ -10,6 +10,7 @@ module lsu_tb;
   logic rst_n = 0;
   logic presetn = 0;
   real  period_ns = 1.111;
+  realtime clk_rise_time = 0;
 
   initial begin
     realtime high;
@@ -23,6 +24,7 @@ module lsu_tb;
     forever begin
       if (!test_mode) begin
         cycle++;
+        clk_rise_time = $realtime;
         clk = 1;
         clk_l2 = ~clk_l2;
       end
@@ -875,6 +877,19 @@ module lsu_tb;
     if (!issue_seen) fail("iss_ready did not rise within 80 cycles of rst_n");
   endtask
 
+  // RST_N AWAY FROM CLOCK EDGES
+  // An rst_n change due within EDGE_GUARD of a clk rising edge is made EDGE_NUDGE later. In zero-delay gate
+  // simulation a change in the time step of the edge races the ready checks made there, because the ready outputs
+  // fall through a gate on the asynchronous reset. clk_l2 rises only with clk.
+  localparam realtime EDGE_GUARD = 0.05;
+  localparam realtime EDGE_NUDGE = 0.1;
+
+  task automatic clear_clock_edge();
+    realtime since_rise;
+    since_rise = $realtime - clk_rise_time;
+    if (since_rise < EDGE_GUARD || since_rise > period_ns - EDGE_GUARD) #(EDGE_NUDGE);
+  endtask
+
   // CLK REGISTER READS CUT BY RST_N
   // One read of address with rst_n falling offset ns after the edge that samples its setup phase, low for
   // the shortest pulse allowed. Returns once the walk after the reset has ended.
@@ -883,6 +898,7 @@ module lsu_tb;
     logic [31:0] value;
     logic error;
     realtime start;
+    realtime setup_edge;
     realtime fall;
     realtime ended;
     int waited = 0;
@@ -891,17 +907,20 @@ module lsu_tb;
       apb.read(address, value, error);
       begin
         repeat (2) @(posedge apb_clk);
+        setup_edge = $realtime;
         #(offset);
+        clear_clock_edge();
         rst_n = 0;
         fall = $realtime;
         #(8 * period_ns + 0.1);
+        clear_clock_edge();
         rst_n = 1;
       end
     join
     ended = apb.last_end;
 
     if (ended < start) begin
-      fail($sformatf("read of %h with rst_n falling %0.1f ns after its setup edge got no pready", address, offset));
+      fail($sformatf("read of %h with rst_n falling %0.1f ns after its setup edge got no pready", address, fall - setup_edge));
     end else if (error) begin
       errors_seen++;
       if (ended <= fall)
@@ -910,11 +929,11 @@ module lsu_tb;
       completed++;
       if (value != held_value)
         fail($sformatf("read of %h with rst_n falling %0.1f ns after its setup edge ended OKAY %0.1f ns after the fall with %h, not %h from before the reset",
-                       address, offset, ended - fall, value, held_value));
+                       address, fall - setup_edge, ended - fall, value, held_value));
     end
     if (ended - fall > 40.0)
       fail($sformatf("read of %h with rst_n falling %0.1f ns after its setup edge ended %0.1f ns after the fall, not within four pclk cycles",
-                     address, offset, ended - fall));
+                     address, fall - setup_edge, ended - fall));
 
     // the walk after the reset, then one more pclk cycle
     while (!iss_ready && waited < 100) begin
@@ -942,8 +961,9 @@ module lsu_tb;
   endtask
 
   // The fall is swept in 0.5 ns steps from the edge that samples the setup phase of a STATUS read to the edge
-  // that ends an uncut one. BIST_STATUS is read while BIST runs, at fewer offsets because each needs a BIST
-  // start, and once after BIST is done, with the fall 15.3 ns before the end of an uncut read.
+  // that ends an uncut one, and is also placed 0.2 ns after each pclk rising edge in that span. BIST_STATUS is
+  // read while BIST runs, at fewer offsets because each needs a BIST start, and once after BIST is done, with the
+  // fall 15.3 ns before the end of an uncut read.
   task automatic reads_cut_by_reset();
     logic [31:0] status;
     logic [31:0] bist_status;
@@ -959,6 +979,10 @@ module lsu_tb;
     span = 10.0 * (apb.last_waits + 1);
     for (int step = 0; step * 0.5 < span; step++) begin
       read_cut_by_reset(REG_STATUS, step * 0.5, status, errors_seen, completed);
+      trials++;
+    end
+    for (int edge_index = 0; edge_index * 10.0 < span; edge_index++) begin
+      read_cut_by_reset(REG_STATUS, edge_index * 10.0 + 0.2, status, errors_seen, completed);
       trials++;
     end
 
@@ -999,6 +1023,7 @@ module lsu_tb;
         @(posedge apb_clk);
         @(posedge apb_clk);
         #2.3;
+        clear_clock_edge();
         rst_n = 0;
         asserted = $realtime;
       end
