@@ -676,9 +676,9 @@ Coherence outcomes at the ports:
    * - probe and executed, uncommitted loads of the line
      - the loads are flagged on ``res_violation``
    * - probe against a fill of the same line whose read was sent but whose first beat has not arrived
-     - acknowledge without data, without waiting for the fill, when the line is not in the cache. The fill that follows is written and
-       valid. When the line is held shared (a read for modified is outstanding), the probe invalidates it as a held
-       line and the fill still writes the way.
+     - acknowledge without data, without waiting for the fill, when the line is not in the cache. The fill that
+       follows is written and valid. When the line is held shared (a read for modified is outstanding), the probe
+       invalidates it as a held line and the fill still writes the way.
    * - probe against a fill of the same line whose beats have arrived
      - the probe waits until the fill is written, then is answered as a probe to a held line
    * - probe against a writeback of the same line (victim read started, acknowledge not yet arrived)
