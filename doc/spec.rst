@@ -988,7 +988,8 @@ The RTL was frozen at commit bfbb363, with ``SQ_DEPTH`` 20, after the third roun
 given under Core size was fixed with it. Two routed passes and their sign-off runs were built from the frozen RTL.
 The changes below were made to the design under sign-off afterwards, each to close a failing check or a finding.
 They are ordinary RTL changes, synthesized with the rest. The eco/ patch mechanism is kept for changes asked for as
-an ECO after release, and none of these is one.
+an ECO after release, and none of these is one. Four design faults were mended at 6310193 in the same way, with a new
+synthesis and layout, and their causes and tests are kept with the run records.
 
 .. list-table::
    :header-rows: 1

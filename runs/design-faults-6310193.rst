@@ -69,3 +69,63 @@ figures stay at 100% dual-load and 5 cycles hit latency. Load and store throughp
 cfddb01, and the figure moved with the forward-progress mend, the only one that changes fill entry allocation.
 Mutants leave survivors
 20 and 103, the same two mutants as before (103 was numbered 101 in the draw of cfddb01).
+
+A test failure that only the gate-level simulation showed
+---------------------------------------------------------
+
+Sign-off's gate-level simulation of 6310193's synthesized netlist failed one run, ``+test=resets`` from random start
+seed 3 (``core: iss_ready high while rst_n is low`` and three more ready outputs, at cycle 31701). The new sweep of
+APB reads cut by ``rst_n`` dropped ``rst_n`` at 35,219.700 ns, a pclk edge plus a multiple of 0.5 ns, which was also a
+rising edge of ``clk`` and ``clk_l2``. In zero-delay simulation the testbench then sampled the ready outputs before
+the asynchronous reset had reached them. The testbench now keeps every ``rst_n`` change of that run 50 ps clear of a
+``clk`` rising edge and adds falls 0.2 ns after each pclk edge of the handshake, the case that the interface names.
+The synthesized netlist then passed every run from all four starts (``--only gatesim``; the final netlist's half of
+the check had no database yet). The sweep reads 126 cut reads, 50 ending with ``pslverr`` and 76 completing with the
+value from before the reset.
+
+Run of 6310193
+--------------
+
+``make -j2 signoff`` of 6310193 in a fresh clone with an empty build folder, threads pinned as in the makefiles, on
+a machine that held none of the earlier runs' build folders. The stages ran about twice as fast as in the run of
+c6fb839.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - synthesis
+     - 4 min
+     - 77,160 cells (75,936 at cfddb01)
+   * - floorplan to detailed placement and scan stitching
+     - 27 min
+     - placed func at SS -27.6 ps, TNS -0.28 ns, hold +21.6 ps (ideal clocks); 54% utilization
+   * - clock trees
+     - 29 min
+     - own clock tree check on the tree's database, placement estimates: ``clk`` skew 41.8 ps at SS, the four shift
+       groups 854 to 869 ps of insertion against 800
+   * - repairs after the tree, one mode and corner a step
+     - 27 min
+     - func at SS -15.5 ps after the setup repair; 1,493 hold cells in func
+   * - global route and its repair
+     - 11 min
+     - no overflow; func at SS -114.3 ps before the repair, -36.1 ps in its session and -114.2 ps once routed again
+       (TNS -6.26 ns), led by the tag parity error capture (``u_tag_ctrl.m2_row_error_line[19]``, 350 ps of slew at
+       its D pin behind a buffer driving 36 fF) and store queue entry 18's data
+   * - first detailed route, one pass, 12 threads
+     - 23 min, 32.1 GB
+     - 27,717 markers after the pass
+   * - ECO stage, reports before the repairs
+     - 
+     - func at SS -129.4 ps on 681 endpoints (TNS -14.97 ns), 223 slew pins; hold at FF -36.8 ps (func) and -50.5 ps
+       (capture)
+   * - ECO repairs, every mode and corner, then the second func and capture rounds
+     - 50 min
+     - func at SS -129.4 ps to +5.8 ps in its first session, -126.6 ps to +11.2 ps in its second (TNS -0.79 ns
+       before it); hold +10.0 ps at FF in every mode
+   * - ECO check reports, changed nets on placement estimates
+     - 
+     - func at SS -17.9 ps on 22 endpoints (TNS -0.11 ns), hold +9.9 ps at FF, capture at SS +20.9 ps; no slew or
+       capacitance pin over
