@@ -129,3 +129,22 @@ c6fb839.
      - 
      - func at SS -17.9 ps on 22 endpoints (TNS -0.11 ns), hold +9.9 ps at FF, capture at SS +20.9 ps; no slew or
        capacitance pin over
+   * - ECO route, every net from its guides, 12 threads
+     - 101.8 min, 37.1 GB
+     - 89,975 nets; 30,206 markers after the first pass, then 5,652, 4,325, 168, 1, 1 and 0 after the seventh
+
+The working session ended while the swap step's five guard sessions ran, so the swap, finish, views, the signoff
+command and the project's own scripts have not run on this layout, and none of its figures is signed off.
+The ECO stage's final report of func at SS, run beside the guard sessions, read the routed database before the swaps:
+
+.. code-block:: text
+
+   final_func_ss      setup   -26.7 ps (TNS    -568.2, 81 endpoints)  hold    17.8 ps (TNS       0.0, 0 endpoints)  slew 7  capacitance 0
+
+Against the run of c6fb839 at the same point (-33.9 ps on 69 endpoints, no slew pin), setup is 7.2 ps better and
+seven pins are over the slew limit at SS. The other five final reports
+had not run.
+The clone and its build folder hold every stage so far, and ``make -j2 signoff`` there goes on from the first stage
+whose inputs changed, since the stamps are content hashes. Not run on the mended design: the equivalence, crossing,
+timing, layout and deck checks of the signoff command, gatesim on the final netlist, power and ir over the new
+window, and every own script.

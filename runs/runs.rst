@@ -371,3 +371,14 @@ clocks. DRC here is the detailed router's marker count.
      - no wire changed; 684 and 783 cells swapped
      - 87,809 cells
      - closure-passes.rst
+   * - run of 6310193, the design fault mends
+     - 6310193 in a fresh clone, ``make -j2 signoff`` with an empty build folder
+     - ECO route and the swap step's guard sessions; stopped with the working session before the swap, views and signoff command
+     - -26.7 ps routed (func SS, 81 endpoints, before the swaps); -17.9 ps in the ECO check; -114.2 ps after the global
+       route's repair; -27.6 ps placed
+     - -0.57 ns (routed)
+     - +9.9 ps (ECO check, func FF)
+     - 0
+     - first route 27,717 markers in its one pass (23 min, 32.1 GB); ECO route 30,206, then 0 after seven passes (101.8 min, 37.1 GB)
+     - 77,160 cells synthesized
+     - design-faults-6310193.rst
