@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join $flow_root flow checks.tcl]
 set_thread_count $flow_threads
 
 # SLEW BUFFERS
