@@ -67,6 +67,8 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+set names_before [dict create]
+foreach inst [$block getInsts] { dict set names_before [$inst getName] 1 }
 global_route -start_incremental
 set buffers {}
 foreach name $nets {
@@ -77,12 +79,17 @@ foreach name $nets {
     set box [[sta::sta_to_db_inst [$driver instance]] getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set buffer eco_slew_[llength $buffers]
+    set buffer eco_slew_[lsearch $nets $name]
     insert_buffer -buffer_cell $slew_buffer -net $net -location [list $x $y] -buffer_name $buffer \
         -net_name ${buffer}_net
-    lappend buffers $buffer
-    puts "SLEW $buffer ($slew_buffer) at $x $y on $name, driven by [get_full_name $driver]"
+    puts "SLEW buffer ($slew_buffer) at $x $y on $name, driven by [get_full_name $driver]"
 }
+# The buffers' names are the tool's, so they are found as the cells added.
+foreach inst [$block getInsts] {
+    if {![dict exists $names_before [$inst getName]]} { lappend buffers $inst }
+}
+if {[llength $buffers] != [llength $nets]} { error "[llength $buffers] cells added for [llength $nets] nets" }
+puts "SLEW added: [lmap inst $buffers { $inst getName }]"
 detailed_placement -incremental
 global_route -end_incremental -congestion_report_file [file join $build_dir eco_slew_congestion.rpt]
 foreach inst $locked { $inst setPlacementStatus PLACED }
@@ -94,7 +101,7 @@ global_connect
 # wires, which the router leaves in place.
 set rerouted {}
 foreach buffer $buffers {
-    foreach iterm [[$block findInst $buffer] getITerms] {
+    foreach iterm [$buffer getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getName] in $rerouted} continue
         lappend rerouted [$net getName]
