@@ -148,3 +148,36 @@ The clone and its build folder hold every stage so far, and ``make -j2 signoff``
 whose inputs changed, since the stamps are content hashes. Not run on the mended design: the equivalence, crossing,
 timing, layout and deck checks of the signoff command, gatesim on the final netlist, power and ir over the new
 window, and every own script.
+
+Swap step and slew buffers
+--------------------------
+
+The next session continued the run in the same clone and build folder (``make -j2 signoff`` after a pull of main,
+which changed no flow input). The guard sessions and the swap step ran, then the finish and the views.
+
+.. code-block:: text
+
+   before:  SS setup -26.7 ps (TNS -568.2) hold 17.8 ps (TNS 0.0)
+   after:  SS setup 14.9 ps (TNS 0.0) hold 17.8 ps (TNS 0.0)
+   cells swapped: 822 (1 for slew), every wire kept, 1.2 min
+
+The reports on the swapped database read func +14.9 ps at SS and +262.9 ps at FF, hold +6.6 ps at FF in func and
++4.2 ps at FF in capture and shift, and two pins over the slew limit at SS in every mode, both on one net
+(``_039260_``: an AO221x2 in SLVT at x = 68.4 um drives 59 um to a NOR2x1 and a buffer at x = 127.4 um, 326.9 ps
+against 320 ps). The swap step cannot mend it, since the driver is already the fastest and largest version of its
+cell. The views' sessions read func +15.0 ps at SS.
+
+A new step (flow/eco_slew.tcl, ``make eco-slew``) puts a BUFx6f beside the driver of each such net, legalizes it with
+every other cell locked and routes only the buffer's two nets, every other net keeping its wires. On this database
+the router's first pass met 685 markers with only those two nets to route, and its second pass stopped on DRT-1231
+(a pin without an access point) after 53 minutes and 38.2 GB. The markers were not read. The same kept-wire route
+met markers against the clock tree's nets before (flow/eco.tcl, KEPT WIRES), so the likely cause is the clock nets'
+kept wires under their non-default rule, and the next attempt routes those nets again too, as the ECO route's
+clean-up routes do. The step is not part of the finish until its route closes.
+
+A ``make -n signoff`` in the clone started the signoff command for real, since a recipe line that names
+``$(MAKE)`` runs under ``-n``, and that command ran 30 minutes on the swapped database before it was stopped. Its
+partial lines are not used here. The signoff command has not run to its end on this layout, so nothing of it is
+signed off. The own scripts that printed before the stop, on the final database from the swap step: utilization
+58.17%, SLVT 2.22% of 89,410 cells, M7 reservation kept, shift stagger 2.285 ns at SS, shift IR drop 0.39% on each
+rail, four-state reset check passed.

@@ -18,7 +18,11 @@ build folder (runs/design-faults-6310193.rst, Run of 6310193) had finished its E
 when the working session ended, before its views and signoff command: placed func WNS -27.6 ps at SS, -114.2 ps
 after the global route's repair, -17.9 ps on 22 endpoints in the ECO stage's check with hold +9.9 ps at FF, and no
 router marker after the ECO route's seventh pass (30,206 after its first). Its routed database read func setup at SS -26.7 ps on 81 endpoints
-(TNS -0.57 ns) with 7 pins over the slew limit and hold +17.8 ps, before the swap step. Until that run ends, every layout
+(TNS -0.57 ns) with 7 pins over the slew limit and hold +17.8 ps, before the swap step. In the next session the
+swap step (822 cells) took func setup at SS to +14.9 ps with hold +4.2 ps at FF in the test modes, and left two pins
+over the slew limit on one net whose driver cannot be swapped faster; a step that buffers such nets (`make eco-slew`)
+did not close its route, and the signoff command has not run to its end on this layout
+(runs/design-faults-6310193.rst, Swap step and slew buffers). Until that run ends, every layout
 figure in this file is of the RTL before the mends, and the targets table is not yet true of the mended design.
 No ECO script or metal-change patch lies outside the flow: the ECO stage (flow/eco.tcl) is part of every build.
 
