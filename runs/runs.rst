@@ -382,3 +382,13 @@ clocks. DRC here is the detailed router's marker count.
      - first route 27,717 markers in its one pass (23 min, 32.1 GB); ECO route 30,206, then 0 after seven passes (101.8 min, 37.1 GB)
      - 77,160 cells synthesized
      - design-faults-6310193.rst
+   * - run of 6310193 continued, swap step and slew buffers
+     - 6310193 (flow at 51cf751), same clone and build folder, ``make -j2 signoff``
+     - swap step, finish and views; the slew buffer step stopped on DRT-1231; the signoff command not run to its end
+     - +14.9 ps after the swaps (func SS); +15.0 ps in the views' session
+     - 0
+     - +4.2 ps (capture and shift FF)
+     - 0
+     - slew buffer route: 685 markers after its first pass, then DRT-1231
+     - 89,410 cells (own SLVT script)
+     - design-faults-6310193.rst

@@ -151,6 +151,8 @@ Closed:
 
 Open:
 
+- Slew at SS on one net of the mended layout (`lsu:electrical:slew/SS`): 326.9 ps against 320 ps on two pins after
+  the swap step of the run of 6310193; the slew buffer step (`make eco-slew`) did not close its route.
 - The new layout of 6310193 and its sign-off in every mode and corner, with the guarded swap step (12ceefa), which
   no make run has used yet (its trial on the routed database of c6fb839 gave +18.1 ps at SS). On this machine a
   whole run takes about six hours to the signoff command and about two more for it, longer than a session, so it is
