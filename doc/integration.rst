@@ -227,11 +227,11 @@ writeback of the same line, the two beats of its own data messages consecutive, 
 Core obligations
 ----------------
 
-Ids. The core allocates LQ and SQ ids in program order, circularly, and flips the phase bit at each wrap. It
-allocates no SQ id whose index still holds a queued store, since ids are ordered only within one lap. It keeps at
-most 15 loads between issue and commit or flush, and at most ``SQ_DEPTH`` - 1 stores between issue and drain or
-flush. It issues a store only into an SQ index that is free: never used, freed by a flush, or named by
-``res_drain_sq_index`` in an earlier cycle.
+Ids. The core allocates LQ and SQ ids in program order, circularly, and flips the phase bit at each wrap. After
+reset, and after every ``rst_n`` pulse, the core starts both LQ and SQ ids at 0. It allocates no SQ id whose index
+still holds a queued store, since ids are ordered only within one lap. It keeps at most 15 loads between issue and
+commit or flush, and at most ``SQ_DEPTH`` - 1 stores between issue and drain or flush. It issues a store only into an
+SQ index that is free: never used, freed by a flush, or named by ``res_drain_sq_index`` in an earlier cycle.
 
 .. list-table:: Results
    :header-rows: 1

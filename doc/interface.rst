@@ -19,8 +19,8 @@ Conventions
   8 bytes. The half of an access is VA[3] (0 even, 1 odd).
 - Load queue ids are 5 bits (phase, index[3:0]). Store queue ids are 6 bits (phase, index[4:0]) with an index below
   ``SQ_DEPTH`` (20 in this design). The core allocates ids in program order, circularly, and flips the phase bit at each
-  wrap. It allocates no SQ id whose index still holds a queued store, because the age rule below orders ids only
-  within one lap.
+  wrap. After reset, and after every ``rst_n`` pulse, the core starts both LQ and SQ ids at 0. It allocates no SQ id
+  whose index still holds a queued store, because the age rule below orders ids only within one lap.
 - Id a is older than id b when their phases are equal and index(a) < index(b), or when their phases differ and index(a)
   >= index(b). "At or younger" includes equality. An id with the same index in the other phase is therefore older, by a
   full lap. Because the halves drain separately, the oldest queued store can still hold the index that the next store id
