@@ -40,6 +40,11 @@ design -load elaborated
 # GENERIC
 # The address adders stay a module of their own until mapped (see LOGIC).
 foreach module $synth_port_modules { setattr -mod -set keep_hierarchy 1 $module }
+# Register arrays become flops a word at a time, each named after its own word. Left to synth, memory_share widened
+# the write ports of lsu_cross_check's entries and packed two entries into one word, so the flops of entries 2 and 3
+# took the names of entry 1 and the sign-off RTL check paired the wrong registers.
+yosys proc
+memory -nowiden
 # No FSM recoding: the state registers keep their written encodings, so the sign-off RTL check can pair them.
 synth -top $design_top -flatten -nofsm -noabc -extra-map $synth_adder_map
 # Cells take the names of the wires they drive, so registers keep their RTL names through mapping. Yosys's rename
