@@ -167,7 +167,7 @@ VDD bumps stand at (25 + 50i, 25 + 50j) um and VSS bumps at (50i, 50j) um from t
 
 - M9 straps 1.6 um wide, three under each pad at a 4.8 um pitch, only under the pads of their own rail. The VDD and
   VSS pins of the abstract are the pieces of these straps that lie under a pad.
-- M8 straps 1.6 um wide at a 10 um pitch across the block.
+- M8 straps 1.6 um wide at a 6 um pitch across the block.
 - M7 straps one track wide on the two free tracks between reserved ones (VDD on the first, VSS on the second), at a
   5.376 um pitch.
 - M6 and M5 straps at a 5.4 um pitch over the cells and across the SRAMs, and M1 and M2 rails.

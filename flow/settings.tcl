@@ -84,7 +84,7 @@ set vss_bump_origin {0.0 0.0}
 set m9_strap_width 1.6
 set m9_strap_pitch 4.8                ;# three straps under each 16 um pad
 set m8_strap_width 1.6
-set m8_strap_pitch 10.0
+set m8_strap_pitch 6.0                 ;# func drop on the tag macros 2.42% at 10 um (run of 6310193)
 set m7_strap_pitch 5.376              ;# 28 M7 tracks, a multiple of the three-track reservation
 set m6_cut_pitch {0.078 0.078}
 set m8_cut_pitch {0.114 0.114}
