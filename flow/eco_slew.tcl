@@ -97,8 +97,10 @@ check_placement -verbose
 global_connect
 
 # ROUTE
-# The buffers' nets lose their wires and keep their new guides. Every other net loses its guides and keeps its
-# wires, which the router leaves in place.
+# The buffers' nets and the clock tree's nets lose their wires and are routed from their guides. Every other net
+# loses its guides and keeps its wires, which the router leaves in place. The clock nets go too because the router
+# checks a kept wire against its non-default rule's spacing: kept, they met 685 markers on M1 and M2 in the first
+# pass on the swapped database of 6310193, and the second pass stopped on DRT-1231.
 set rerouted {}
 foreach buffer $buffers {
     foreach iterm [$buffer getITerms] {
@@ -107,11 +109,13 @@ foreach buffer $buffers {
         lappend rerouted [$net getName]
     }
 }
+set clock_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getName] in $rerouted} {
+    if {[$net getName] in $rerouted || [$net getNonDefaultRule] ne "NULL"} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         if {![llength [$net getGuides]]} { error "[$net getName] has no guides" }
+        if {[$net getName] ni $rerouted} { incr clock_nets }
         continue
     }
     if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -119,10 +123,58 @@ foreach net [$block getNets] {
     }
     $net clearGuides
 }
-puts "SLEW [llength $rerouted] nets routed again: $rerouted"
+puts "SLEW [llength $rerouted] nets of the buffers and $clock_nets clock nets routed again: $rerouted"
 set started [clock seconds]
 set violations_report [file join $build_dir 5_5_slew_drc.rpt]
 detailed_route -droute_end_iter $droute_end_iteration -output_drc $violations_report -verbose 1
+
+# CLEAN-UP ROUTES
+# A kept wire over a buffer's pin leaves a marker that the router cannot clear, since it does not move a kept net.
+# The nets of the markers therefore take their guides back from the input database and are routed again, at most
+# twice.
+proc marker_nets {report} {
+    set names {}
+    set file [open $report r]
+    while {[gets $file line] >= 0} {
+        if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+        foreach source $sources {
+            if {![regexp {^net:(.+)$} $source -> name] || $name in {VDD VSS}} continue
+            if {$name ni $names} { lappend names $name }
+        }
+    }
+    close $file
+    return $names
+}
+
+set source_db [odb::dbDatabase_create]
+odb::read_db $source_db [file join $build_dir $input]
+set source_block [[$source_db getChip] getBlock]
+set tech [[ord::get_db] getTech]
+set cleanups 0
+while {[llength [set names [marker_nets $violations_report]]] && $cleanups < 2} {
+    foreach name $names {
+        set net [$block findNet [string map {[ {\[} ] {\]}} $name]]
+        if {$net eq "NULL"} { set net [$block findNet $name] }
+        if {$net eq "NULL"} { error "no net $name in the marker report" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        if {[llength [$net getGuides]]} continue
+        set source [$source_block findNet [$net getName]]
+        if {$source eq "NULL" || ![llength [$source getGuides]]} { error "no guides for $name" }
+        foreach guide [$source getGuides] {
+            set box [$guide getBox]
+            set rect [odb::Rect]
+            $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            set layer [$tech findLayer [[$guide getLayer] getName]]
+            set via [$guide getViaLayer]
+            set via [expr {$via eq "NULL" ? $layer : [$tech findLayer [$via getName]]}]
+            odb::dbGuide_create $net $layer $via $rect [$guide isCongested]
+        }
+    }
+    incr cleanups
+    puts "SLEW clean-up route $cleanups: [llength $names] nets of markers routed again"
+    detailed_route -droute_end_iter $droute_end_iteration -output_drc $violations_report -verbose 1
+}
+odb::dbDatabase_destroy $source_db
 set markers 0
 catch {set markers [exec grep -c {violation type:} $violations_report]}
 if {$markers} { error "the route of the buffers' nets left $markers router markers, see $violations_report" }
@@ -130,8 +182,10 @@ if {![design_is_routed]} { error "the route of the buffers' nets left nets unrou
 
 puts $report "$mode mode at SS, clocks propagated, extracted parasitics, routed database"
 puts $report "before: $before, [llength $nets] nets with a pin over the slew limit ($nets)"
-puts $report [format "buffers: %d %s beside the drivers, %d nets routed again, 0 router markers, route %.1f min" \
-    [llength $buffers] $slew_buffer [llength $rerouted] [expr {([clock seconds] - $started) / 60.0}]]
+puts $report [format "buffers: %d %s beside the drivers, %d of their nets and %d clock nets routed again" \
+    [llength $buffers] $slew_buffer [llength $rerouted] $clock_nets]
+puts $report [format "route: %d clean-up routes, 0 router markers, %.1f min" $cleanups \
+    [expr {([clock seconds] - $started) / 60.0}]]
 puts $report "timing after the buffers: the views' sessions (flow/views.tcl) and sign-off"
 close $report
 write_db [file join $build_dir $output]

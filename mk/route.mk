@@ -81,7 +81,7 @@ eco-slew: $(FLOW_DIR)/5_5_slew.odb
 STAMP_ECO_SLEW := $(call flow_stamp,eco_slew,flow/eco_slew.tcl flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
 
 $(FLOW_DIR)/5_5_slew.odb: $(FLOW_DIR)/5_4_swap.odb $(STAMP_ECO_SLEW)
-	$(call route_openroad,flow/eco_slew.tcl,$(FLOW_DIR)/eco_slew.log,$(DETAILED_ROUTE_THREADS))
+	$(call route_openroad,flow/eco_slew.tcl,$(FLOW_DIR)/eco_slew.log,$(ROUTE_THREADS))
 
 # FINISH
 # The final database comes from the ECO stage's last step, SLVT swaps on the routed database, which change no wire.
