@@ -130,53 +130,19 @@ detailed_route -droute_end_iter $droute_end_iteration -output_drc $violations_re
 
 # CLEAN-UP ROUTES
 # A kept wire over a buffer's pin leaves a marker that the router cannot clear, since it does not move a kept net.
-# The nets of the markers therefore take their guides back from the input database and are routed again, at most
-# twice.
-proc marker_nets {report} {
-    set names {}
-    set file [open $report r]
-    while {[gets $file line] >= 0} {
-        if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-        foreach source $sources {
-            if {![regexp {^net:(.+)$} $source -> name] || $name in {VDD VSS}} continue
-            if {$name ni $names} { lappend names $name }
-        }
-    }
-    close $file
-    return $names
-}
-
-set source_db [odb::dbDatabase_create]
-odb::read_db $source_db [file join $build_dir $input]
-set source_block [[$source_db getChip] getBlock]
-set tech [[ord::get_db] getTech]
+# The nets of the markers therefore take their guides back from the input database and are routed again, with the
+# clock tree's nets, at most twice.
+source [file join $flow_root flow route_again.tcl]
 set cleanups 0
-while {[llength [set names [marker_nets $violations_report]]] && $cleanups < 2} {
-    foreach name $names {
-        set net [$block findNet [string map {[ {\[} ] {\]}} $name]]
-        if {$net eq "NULL"} { set net [$block findNet $name] }
-        if {$net eq "NULL"} { error "no net $name in the marker report" }
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        if {[llength [$net getGuides]]} continue
-        set source [$source_block findNet [$net getName]]
-        if {$source eq "NULL" || ![llength [$source getGuides]]} { error "no guides for $name" }
-        foreach guide [$source getGuides] {
-            set box [$guide getBox]
-            set rect [odb::Rect]
-            $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-            set layer [$tech findLayer [[$guide getLayer] getName]]
-            set via [$guide getViaLayer]
-            set via [expr {$via eq "NULL" ? $layer : [$tech findLayer [$via getName]]}]
-            odb::dbGuide_create $net $layer $via $rect [$guide isCongested]
-        }
-    }
+while {[count_markers $violations_report] > 0 && $cleanups < 2} {
+    set names [marker_nets $violations_report]
+    if {![llength $names]} break
+    set copied [route_again $block $names [file join $build_dir $input]]
     incr cleanups
-    puts "SLEW clean-up route $cleanups: [llength $names] nets of markers routed again"
+    puts "SLEW clean-up route $cleanups: [llength $names] nets of markers routed again, $copied with their guides back"
     detailed_route -droute_end_iter $droute_end_iteration -output_drc $violations_report -verbose 1
 }
-odb::dbDatabase_destroy $source_db
-set markers 0
-catch {set markers [exec grep -c {violation type:} $violations_report]}
+set markers [count_markers $violations_report]
 if {$markers} { error "the route of the buffers' nets left $markers router markers, see $violations_report" }
 if {![design_is_routed]} { error "the route of the buffers' nets left nets unrouted" }
 

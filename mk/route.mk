@@ -33,7 +33,7 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_setup.odb $(STAMP_DETAILED_ROUTE)
 # ECO
 # One session a step (eco_steps in flow/eco.tcl), each from the one before. The report steps time every mode and
 # corner on the routed database (before), after the repairs (check) and after the ECO route (final).
-STAMP_ECO := $(call flow_stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/clock_edit.tcl flow/clock_split.tcl \
+STAMP_ECO := $(call flow_stamp,eco,flow/eco.tcl flow/route_again.tcl flow/eco_clock.tcl flow/clock_edit.tcl flow/clock_split.tcl \
 	$(FLOW_SETTINGS) $(FLOW_SDC))
 ECO_REPAIRS := clock_1 clock_2 clock_3 clock_shift func capture_ff capture_ss shift_ff shift_ss func_again capture_again
 ECO_SCENES := func_ss func_ff capture_ss capture_ff shift_ss shift_ff
@@ -78,7 +78,7 @@ $(FLOW_DIR)/eco_timing.txt: $(foreach step,$(addprefix before_,$(ECO_SCENES)) $(
 # pass and stopped on DRT-1231 in the second (runs/design-faults-6310193.rst, Slew buffers after the swaps).
 .PHONY: eco-slew
 eco-slew: $(FLOW_DIR)/5_5_slew.odb
-STAMP_ECO_SLEW := $(call flow_stamp,eco_slew,flow/eco_slew.tcl flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+STAMP_ECO_SLEW := $(call flow_stamp,eco_slew,flow/eco_slew.tcl flow/eco.tcl flow/route_again.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
 
 $(FLOW_DIR)/5_5_slew.odb: $(FLOW_DIR)/5_4_swap.odb $(STAMP_ECO_SLEW)
 	$(call route_openroad,flow/eco_slew.tcl,$(FLOW_DIR)/eco_slew.log,$(ROUTE_THREADS))

@@ -181,3 +181,97 @@ partial lines are not used here. The signoff command has not run to its end on t
 signed off. The own scripts that printed before the stop, on the final database from the swap step: utilization
 58.17%, SLVT 2.22% of 89,410 cells, M7 reservation kept, shift stagger 2.285 ns at SS, shift IR drop 0.39% on each
 rail, four-state reset check passed.
+
+Sign-off of the mended layout
+-----------------------------
+
+A third session ran ``make -j2 signoff`` once more in the same clone and build folder after a pull of main at
+1791550, which changed no flow input, so make went straight to the signoff command and the own scripts on the final
+database from the swap step. The command took 4,122 s at 10 jobs.
+
+.. code-block:: text
+
+   SIGNOFF FAIL lsu (not signed off): 23 passed; failed: rtl, ir, slack, electrical; not applicable: lock, frozen,
+   antenna, rebuilt, levels, faults, record
+
+Setup and hold pass in every mode and corner. The slack check failed only because the pending row for capture hold
+at FF no longer had a miss under it, and the row has left signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - +14.9 ps
+     - +182.0 ps
+     - +265.0 ps
+     - +19.2 ps
+     - +13.2 ps
+     - +6.6 ps
+   * - capture and shift
+     - +409.7 ps
+     - +559.5 ps
+     - +650.8 ps
+     - +20.9 ps
+     - +13.9 ps
+     - +4.2 ps
+
+Against the run of c6fb839 (setup +0.6 ps at SS after its swaps, capture hold -1.2 ps at FF), setup has 14.3 ps more
+and hold is met everywhere. Clocks, sdc, constrained, exceptions, crossings, equiv, gatesim (24 runs on the final
+netlist), drc, lvs, routing, grid, power and goals pass. Three checks miss:
+
+- electrical: two pins over the slew limit at SS in every mode, both on ``_039260_`` (``_098543_/A`` 0.3269 ns and
+  ``place10340/A`` 0.3268 ns against 0.32 ns), the net that the swap step left. The pending row for it was keyed
+  ``slew/SS`` and matched none of the items (``slew/func/SS`` and so on), so it failed as well and is now keyed
+  ``slew/*/SS``.
+- ir: VDD 2.42% against 2.4% at the power of the dual_drain window (76.4 mW, 9,275 to 15,339 ns of the workload
+  run), VSS 2.00%. The four worst nodes are the tag macros at x = 53.2 um (2.42%, 2.40%, 2.37% and 2.03%), which
+  stand midway between the VDD bump columns at x 25 and 75 um and right under the VSS column at x 50, and every
+  other instance reads 1.43% or less.
+- rtl: 1,986 of 10,363 registers fail, 34 of them with a next state that differs from the RTL (entry 1 of
+  lsu_cross_check, its flagged bits, and the miss control's ``entry_state[1]`` and ``oldest_line_valid``), the rest
+  unmatched, and 324 registers of the RTL have no partner.
+
+The rtl miss comes from the names of the flops, not from their logic. In the synthesis of 6310193, Yosys's
+memory_share merged the write ports of lsu_cross_check's entry arrays into wide ports (``1_synth.log``, "Merging
+ports 0, 1 (address 2'00)") and packed the four entries into two words of twice the width. The rtl check passed on
+the netlist of c6fb839, whose log was not kept, so when this began is not known. The flops of entries 2 and 3 then carried the names
+``entry_lq_id[1][*]``, ``entry_dw[1][*]`` and ``entry_bytes[1][*]``, which are entry 1's names in the RTL, so the
+check paired each with the wrong register. The final netlist matches the synthesized one (equiv passes) and every
+gate simulation run passes on it.
+
+The own scripts: every one passes except the clock tree check, whose figures moved from the run of c6fb839 (``clk``
+skew 79.2 ps at SS, ``shift_clk2`` insertion 816.1 ps) to ``clk`` skew 84.6 ps at SS and 74.1 ps at FF, ``shift_clk2``
+skew 107.2 ps at SS and group insertions of 826.5 to 886.0 ps at SS against 800.
+
+.. code-block:: text
+
+   FAIL clock_tree clk skew 84.6 ps at SS; clk skew 74.1 ps at FF; shift_clk0 insertion 829.2 ps at SS; shift_clk1
+        insertion 826.5 ps at SS; shift_clk2 skew 107.2 ps at SS; shift_clk2 insertion 886.0 ps at SS; shift_clk3
+        insertion 860.8 ps at SS; group means 28.6 ps apart at SS
+   PASS scan_link 1 paths from clk_l2 through the lockup latches to pclk, 1 under the max delay, worst slack 0.902 ns at SS
+   PASS ir_drop_shift VDD 0.39%, VSS 0.39% at TT, 1.25 times 15.22 mW (limit 3.0%)
+
+Changes for the next layout
+---------------------------
+
+Each miss gets a change in the flow, and the three go into one new layout together, since the synthesis change alone
+needs one.
+
+- Synthesis maps register arrays to flops a word at a time (``memory -nowiden`` before the generic synthesis), so no
+  two words share a name. A trial synthesis and floorplan of the head, judged by ``signoff run --only rtl`` with the
+  floorplan database in place of the final one, passed: ``PASS rtl 7 of 7 items passed, 396 s`` (23 of 33,509
+  compare points on random cycles). It gave 77,431 cells against 77,160.
+- The M8 straps stand at a 6 um pitch in place of 10 um, each 1.6 um wide (M8's widest wire is 2.0 um, and 1.6 um at
+  a 5 um pitch would break its 1.0 um spacing to the other rail). M8 carries the current across from the VDD bump
+  columns at x 25 and 75 um to the tag macros midway between them, and M1 to M7 carry no more of it. The gain was
+  not measured: the IR drop is judged by sign-off on the next layout.
+- The slew buffer step routes the clock tree's 260 nets with a non-default rule again from their guides, together
+  with the buffer's two nets, and takes the nets of any markers left back to their guides for at most two clean-up
+  routes. It runs on four threads, pinned.

@@ -392,3 +392,14 @@ clocks. DRC here is the detailed router's marker count.
      - slew buffer route: 685 markers after its first pass, then DRT-1231
      - 89,410 cells (own SLVT script)
      - design-faults-6310193.rst
+   * - run of 6310193, sign-off
+     - 6310193 (flow at 1791550), same clone and build folder, ``make -j2 signoff``
+     - signoff command and own scripts: ``SIGNOFF FAIL``, 23 passed; failed: rtl, ir, slack (a stale pending row),
+       electrical
+     - +14.9 ps (func SS, sign-off)
+     - 0
+     - +4.2 ps (capture and shift FF, sign-off)
+     - 0
+     - sign-off drc, lvs and routing pass; 2 slew pins at SS; IR drop VDD 2.42% (limit 2.4%)
+     - 89,410 cells
+     - design-faults-6310193.rst
