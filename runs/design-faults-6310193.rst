@@ -270,7 +270,7 @@ needs one.
   compare points on random cycles). It gave 77,431 cells against 77,160.
 - The M8 straps stand at a 6 um pitch in place of 10 um, each 1.6 um wide (M8's widest wire is 2.0 um, and 1.6 um at
   a 5 um pitch would break its 1.0 um spacing to the other rail). M8 carries the current across from the VDD bump
-  columns at x 25 and 75 um to the tag macros midway between them, and M1 to M7 carry no more of it. The gain was
+  columns at x 25 and 75 um to the tag macros midway between them. The gain was
   not measured: the IR drop is judged by sign-off on the next layout.
 - The slew buffer step routes the clock tree's 260 nets with a non-default rule again from their guides, together
   with the buffer's two nets, and takes the nets of any markers left back to their guides for at most two clean-up
