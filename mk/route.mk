@@ -73,9 +73,9 @@ $(FLOW_DIR)/eco_timing.txt: $(foreach step,$(addprefix before_,$(ECO_SCENES)) $(
 	cat $^ > $@
 
 # SLEW BUFFERS
-# A buffer on each net that the swaps leave over its slew limit, with only the buffers' nets routed again. It is
-# not yet part of the finish: on the swapped database of 6310193 its route met 685 markers in the router's first
-# pass and stopped on DRT-1231 in the second (runs/design-faults-6310193.rst, Slew buffers after the swaps).
+# A buffer on each net that the swaps leave over its slew limit, with only the buffers' nets routed again (47
+# minutes on the swapped database of 6310193, runs/design-faults-6310193.rst, Slew buffer step). With no pin over
+# its limit the step passes the database on unchanged.
 .PHONY: eco-slew
 eco-slew: $(FLOW_DIR)/5_5_slew.odb
 STAMP_ECO_SLEW := $(call flow_stamp,eco_slew,flow/eco_slew.tcl flow/eco.tcl flow/route_again.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
@@ -84,12 +84,12 @@ $(FLOW_DIR)/5_5_slew.odb: $(FLOW_DIR)/5_4_swap.odb $(STAMP_ECO_SLEW)
 	$(call route_openroad,flow/eco_slew.tcl,$(FLOW_DIR)/eco_slew.log,$(ROUTE_THREADS))
 
 # FINISH
-# The final database comes from the ECO stage's last step, SLVT swaps on the routed database, which change no wire.
-# The ECO route before it is a full detailed route from the updated guides (about 100 minutes);
+# The final database comes from the slew buffer step after the ECO stage's SLVT swaps on the routed database.
+# The ECO route before them is a full detailed route from the updated guides (about 100 minutes);
 # FLOW_ECO_KEEP_WIRES=1 in the environment keeps the untouched nets' wires (flow/eco.tcl, KEPT WIRES). ECO=0 takes
 # the final database from the detailed route instead.
 ECO ?= 1
-FINISH_INPUT := $(if $(filter 1,$(ECO)),5_4_swap.odb,5_2_route.odb)
+FINISH_INPUT := $(if $(filter 1,$(ECO)),5_5_slew.odb,5_2_route.odb)
 STAMP_FINISH := $(call flow_stamp,finish_$(basename $(FINISH_INPUT)),flow/finish.tcl scripts/stream_gds.py $(FLOW_SETTINGS))
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds &: \
