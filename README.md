@@ -23,8 +23,10 @@ Of the project's own scripts only the clock tree check fails (`clk` skew 84.6 ps
 
 The head of main changes three things for the next layout, which has not been built: synthesis maps register arrays a
 word at a time, so every flop keeps its own word's name (flow/synth.tcl); the M8 straps stand at a 6 um pitch in
-place of 10 um, to carry more current across from the bump columns to the tag macros; and the slew buffer step routes
-the clock tree's nets again with its buffers' nets (flow/eco_slew.tcl, `make eco-slew`, not yet in the finish).
+place of 10 um, to carry more current across from the bump columns to the tag macros; and the finish now comes from
+a slew buffer step after the swaps (flow/eco_slew.tcl), which on the swapped database of 6310193 put one buffer on the
+slow net, routed it with no marker, and left no pin over the slew limit in sign-off's electrical check (setup +14.8 ps,
+hold +4.1 ps in sign-off's slack check on that database).
 No ECO script or metal-change patch lies outside the flow: the ECO stage (flow/eco.tcl) is part of every build.
 
 ![routed block](runs/pictures/lsu_routed.png)
@@ -141,8 +143,8 @@ Closed:
 Open:
 
 - Slew at SS on one net (`lsu:electrical:slew/*/SS`): two pins at 0.3269 ns against 0.32 ns in the run of 6310193.
-  The slew buffer step (`make eco-slew`) now routes the clock tree's nets again with its buffers' nets; its first
-  form met 685 markers and stopped on DRT-1231, and it is not yet part of the finish.
+  The slew buffer step closes it on that run's swapped database (runs/design-faults-6310193.rst, Slew buffer step),
+  and the next layout finishes from that step.
 - Functional IR drop on VDD (`lsu:ir:drop/VDD`): 2.42% against 2.4% on the tag macros in the run of 6310193. The M8
   straps now stand at a 6 um pitch; no layout has been built with them.
 - The rtl check (`lsu:rtl:registers`): flops named after widened memory words in the synthesis of 6310193. Synthesis
@@ -172,7 +174,7 @@ The block is one flat level, so the flat timing check across a hierarchy does no
 | `make ci` | the CI run: sign-off lock, design, bench, coverage and mutants; the reference model's tests; the test clock and macro hold tests; the flow to global placement; the floorplan and scan target check and its fault case; sign-off's early checks on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan flop swap, global and detailed placement, placed timing report (build/flow/) |
 | `make scan-stitch cts` | stagger groups, chains and scan_chains.json (the scan chain definitions), clock trees, timing repair |
-| `make final` | global routing, the first pass of detailed routing (wires for the ECO stage to extract), the ECO stage (clock balance on the extracted first route with `FLOW_ECO_CLOCK=1`, repairs in every mode and corner, a full route from the updated guides, then SLVT swaps on the routed database), fill, 6_final.odb, .def, .v and .gds; `ECO=0` finishes from the detailed route, as release 1.0 did, and then needs the whole first route (`FLOW_FIRST_ROUTE_END_ITERATION=6`) |
+| `make final` | global routing, the first pass of detailed routing (wires for the ECO stage to extract), the ECO stage (clock balance on the extracted first route with `FLOW_ECO_CLOCK=1`, repairs in every mode and corner, a full route from the updated guides, then SLVT swaps on the routed database), a buffer on each net still over its slew limit, fill, 6_final.odb, .def, .v and .gds; `ECO=0` finishes from the detailed route, as release 1.0 did, and then needs the whole first route (`FLOW_FIRST_ROUTE_END_ITERATION=6`) |
 | `make views` | hand-off views in build/flow/views: GDS, abstract LEF, netlist, Liberty and SPEF for SS and FF, SDC by mode, scan chain definitions (doc/integration.rst) |
 | `make views-scan-check`, `make views-compare` | the chain definitions shifted through the netlist of the views; the Liberty models timed against the flat block |
 | `make bist-netlist`, `make bist-netlist-fault` | memory BIST over APB on the final netlist, and with a bit stuck in one macro |
