@@ -272,9 +272,9 @@ needs one.
   a 5 um pitch would break its 1.0 um spacing to the other rail). M8 carries the current across from the VDD bump
   columns at x 25 and 75 um to the tag macros midway between them. The gain was
   not measured: the IR drop is judged by sign-off on the next layout.
-- The slew buffer step routes the clock tree's 260 nets with a non-default rule again from their guides, together
-  with the buffer's two nets, and takes the nets of any markers left back to their guides for at most two clean-up
-  routes. It runs on four threads, pinned.
+- The slew buffer step routes only its buffers' nets and takes the nets of any markers left back to their guides for
+  at most two clean-up routes. It runs on four threads, pinned, and the finish takes its database (Slew buffer step
+  below).
 
 Slew buffer step
 ----------------
