@@ -270,8 +270,7 @@ needs one.
   compare points on random cycles). It gave 77,431 cells against 77,160.
 - The M8 straps stand at a 6 um pitch in place of 10 um, each 1.6 um wide (M8's widest wire is 2.0 um, and 1.6 um at
   a 5 um pitch would break its 1.0 um spacing to the other rail). M8 carries the current across from the VDD bump
-  columns at x 25 and 75 um to the tag macros midway between them. The gain was
-  not measured: the IR drop is judged by sign-off on the next layout.
+  columns at x 25 and 75 um to the tag macros midway between them (M8 trial below).
 - The slew buffer step routes only its buffers' nets and takes the nets of any markers left back to their guides for
   at most two clean-up routes. It runs on four threads, pinned, and the finish takes its database (Slew buffer step
   below).
@@ -305,3 +304,38 @@ database in place of the final one):
 Both failures are pending rows of the tree that the check ran in, which had no miss under them. Every slew item
 passes, setup is 0.1 ps lower and hold 0.1 ps lower than on the swapped database. The finish now takes its input from
 this step. This layout was not finished again with it, so its sign-off figures above stand.
+
+M8 trial
+--------
+
+Sign-off's power check cannot judge a placed database (on the next layout's placement it stopped with "extraction
+found no routed net"). To judge the M8 pitch before a new layout, the final database of this run was given its grid again in a session of
+its own: every VDD and VSS special wire and the M7 routing blockages were removed and the grid commands of
+flow/pdn.tcl run once more, with the M8 pitch at 10 um (the grid as built) and at 6 um. M8 carries no signal, and the
+other layers' straps come back where they were, so the signal wires stand as routed. Sign-off's power and ir checks
+(``--only power,ir``, each database in place of the final one) then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - power
+     - VDD drop
+     - VSS drop
+   * - as built (sign-off run above)
+     - 76.4 mW
+     - 2.42%
+     - 2.00%
+   * - built again, M8 at 10 um
+     - 76.4 mW
+     - 2.43%
+     - 2.00%
+   * - built again, M8 at 6 um
+     - 76.5 mW
+     - 2.05%
+     - 1.75%
+
+The grid built again at 10 um reads within 0.01 points of the one built by the flow, so the 6 um figures stand for
+the change alone: 0.38 points less on VDD, 0.35 under the limit. These databases lack the finish's via trims at the
+strap ends and the M7 blockages, and they were not checked for DRC, so the figures are estimates until the next
+layout's sign-off. The session script was a trial and is not in the tree.

@@ -23,7 +23,8 @@ Of the project's own scripts only the clock tree check fails (`clk` skew 84.6 ps
 
 The head of main changes three things for the next layout, which has not been built: synthesis maps register arrays a
 word at a time, so every flop keeps its own word's name (flow/synth.tcl); the M8 straps stand at a 6 um pitch in
-place of 10 um, to carry more current across from the bump columns to the tag macros; and the finish now comes from
+place of 10 um, to carry more current across from the bump columns to the tag macros (on this layout's routed
+database with its grid built again, VDD 2.05% and VSS 1.75%); and the finish now comes from
 a slew buffer step after the swaps (flow/eco_slew.tcl), which on the swapped database of 6310193 put one buffer on the
 slow net, routed it with no marker, and left no pin over the slew limit in sign-off's electrical check (setup +14.8 ps,
 hold +4.1 ps in sign-off's slack check on that database).
@@ -95,7 +96,7 @@ fixed at a core of 143.424 x 229.500 um (32,916 um2) in a die of 146.664 x 232.7
 | SLVT share | at most 25% of instances | 2.22% of 89,410 cells, all from the ECO stage and its swap step | run of 6310193, `check-slvt-share` |
 | shift stagger | 2 ns or more between groups at the flops | 2.285 ns at SS, 2.363 ns at FF (SPEF of the views) | run of 6310193, `check-shift-stagger` |
 | clock tree | clock-pin slew at most 60 ps at TT; the project's plan (doc/spec.rst, Clock trees) | sign-off clocks pass (45 items). Own check: `clk` skew **84.6 ps** at SS against 60 (74.1 ps at FF), `shift_clk2` skew 107.2 ps at SS, group insertions **826.5 to 886.0 ps** at SS against 800, group means 28.6 ps apart | run of 6310193, sign-off clocks and `check-clock-tree` |
-| static IR drop | 3% per rail at 1.25 times the worst mode's power (2.4% at the mode's own power in the limits) | func, at 76.4 mW over the workload run's dual_drain window (9,275 to 15,339 ns): VDD **2.42%**, VSS 2.00%, worst on the tag macros. Shift, at 1.25 times 15.22 mW: VDD 0.39%, VSS 0.39% | run of 6310193, sign-off power and ir; `check-ir-drop-shift` |
+| static IR drop | 3% per rail at 1.25 times the worst mode's power (2.4% at the mode's own power in the limits) | func, at 76.4 mW over the workload run's dual_drain window (9,275 to 15,339 ns): VDD **2.42%**, VSS 2.00%, worst on the tag macros. The same database with its grid built again and M8 at the head's 6 um pitch: VDD 2.05%, VSS 1.75% (a trial, not signed off). Shift, at 1.25 times 15.22 mW: VDD 0.39%, VSS 0.39% | run of 6310193, sign-off power and ir; `check-ir-drop-shift` |
 | memory BIST | passes on the final netlist | passes in 5,121 cycles with the issue port held; a bit stuck in `u_data_w1_h0` fails that macro alone | release 1.0, `make bist-netlist`, `make bist-netlist-fault` |
 | sign-off | SIGNOFF PASS at every mode and corner | **SIGNOFF FAIL** lsu (not signed off): 23 passed; failed: rtl, ir, slack, electrical (slack only on a stale pending row); not applicable: lock (the clone had no lock to compare), frozen, antenna, rebuilt, levels, faults, record | run of 6310193 (runs/signoff.csv) |
 
@@ -146,7 +147,8 @@ Open:
   The slew buffer step closes it on that run's swapped database (runs/design-faults-6310193.rst, Slew buffer step),
   and the next layout finishes from that step.
 - Functional IR drop on VDD (`lsu:ir:drop/VDD`): 2.42% against 2.4% on the tag macros in the run of 6310193. The M8
-  straps now stand at a 6 um pitch; no layout has been built with them.
+  straps now stand at a 6 um pitch, which read 2.05% on that database with its grid built again (runs/
+  design-faults-6310193.rst, M8 trial); no layout has been built with them.
 - The rtl check (`lsu:rtl:registers`): flops named after widened memory words in the synthesis of 6310193. Synthesis
   now maps register arrays a word at a time; no layout has been built with it.
 - The next layout, with the three changes above, and its sign-off in every mode and corner. On this machine a whole
