@@ -147,8 +147,8 @@ Open:
   The slew buffer step closes it on that run's swapped database (runs/design-faults-6310193.rst, Slew buffer step),
   and the next layout finishes from that step.
 - Functional IR drop on VDD (`lsu:ir:drop/VDD`): 2.42% against 2.4% on the tag macros in the run of 6310193. The M8
-  straps now stand at a 6 um pitch, which read 2.05% on that database with its grid built again (runs/
-  design-faults-6310193.rst, M8 trial); no layout has been built with them.
+  straps now stand at a 6 um pitch, which read 2.05% on that database with its grid built again
+  (runs/design-faults-6310193.rst, M8 trial); no layout has been built with them.
 - The rtl check (`lsu:rtl:registers`): flops named after widened memory words in the synthesis of 6310193. Synthesis
   now maps register arrays a word at a time; no layout has been built with it.
 - The next layout, with the three changes above, and its sign-off in every mode and corner. On this machine a whole
