@@ -40,13 +40,30 @@ design -load elaborated
 # GENERIC
 # The address adders stay a module of their own until mapped (see LOGIC).
 foreach module $synth_port_modules { setattr -mod -set keep_hierarchy 1 $module }
-# Register arrays become flops a word at a time, each named after its own word. Left to synth, memory_share widened
-# the write ports of lsu_cross_check's entries and packed two entries into one word, so the flops of entries 2 and 3
-# took the names of entry 1 and the sign-off RTL check paired the wrong registers.
-yosys proc
-memory -nowiden
 # No FSM recoding: the state registers keep their written encodings, so the sign-off RTL check can pair them.
-synth -top $design_top -flatten -nofsm -noabc -extra-map $synth_adder_map
+# The coarse steps of synth are written out so that memory runs with -nowiden. Left to synth, memory_share widened
+# the write ports of lsu_cross_check's entries and packed two entries into one word, so the flops of entries 2 and 3
+# took the names of entry 1 and the sign-off RTL check paired the wrong registers. With every array mapped to flops
+# ahead of synth instead, the layout of c1eb1ed ended its global route's repair in congestion, so the steps here are
+# synth's own with only the widening left out (runs/design-faults-6310193.rst, Run of c1eb1ed).
+synth -top $design_top -flatten -nofsm -noabc -extra-map $synth_adder_map -run :coarse
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
+synth -top $design_top -flatten -nofsm -noabc -extra-map $synth_adder_map -run fine:
 # Cells take the names of the wires they drive, so registers keep their RTL names through mapping. Yosys's rename
 # is renames here, since Tcl has its own.
 renames -wire

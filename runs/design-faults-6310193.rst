@@ -339,3 +339,48 @@ The grid built again at 10 um reads within 0.01 points of the one built by the f
 the change alone: 0.38 points less on VDD, 0.35 under the limit. These databases lack the finish's via trims at the
 strap ends and the M7 blockages, and they were not checked for DRC, so the figures are estimates until the next
 layout's sign-off. The session script was a trial and is not in the tree.
+
+Run of c1eb1ed
+--------------
+
+A fresh clone of c1eb1ed (the three changes above, the slew step not yet in the finish) ran ``make -j2 signoff``
+from an empty build folder. Its synthesis mapped every register array to flops ahead of Yosys's synth
+(``memory -nowiden`` after ``proc``). It stopped in the global route's repair:
+
+.. code-block:: text
+
+   TIMING global_route SS  setup WNS -581.8 ps TNS -60165.1 ps  hold WNS -39.2 ps TNS -222.0 ps
+   TIMING global_route FF  setup WNS -28.5 ps TNS -28.5 ps  hold WNS -55.0 ps TNS -1769.2 ps
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run of 6310193
+     - run of c1eb1ed
+   * - synthesis
+     - 77,160 cells
+     - 77,431 cells
+   * - placed func WNS at SS (TNS)
+     - -27.6 ps (-0.28 ns)
+     - -33.2 ps (-0.41 ns)
+   * - setup after the repairs that follow the tree
+     - -15.5 ps
+     - -41.1 ps
+   * - global route
+     - 4.2 min, no overflow; M3 66.3%, M2 55.4%
+     - 29.1 min of extra iterations to clear its overflow; M3 68.8%, M2 57.0%
+   * - func at SS after the global route
+     - -114.3 ps
+     - -581.8 ps
+   * - the route after the repair
+     - no overflow
+     - 8 gcells over (up to 6 tracks), by the data macros
+
+The worst path at the global route runs from the store queue's drain select (``u_stq.drain_select_q[18]``) to the
+bank arbiter's drain tag, and 750 ps of it lie on one placement buffer's net (75.2 fF, 328 ps of slew), a net that
+the router took round the congested channels. The M8 pitch leaves the signal layers alone (M7 capacity 386,840
+against 386,893 tracks), so the synthesis is the likely cause, though that was not shown. The synthesis now keeps
+synth's own steps and leaves out only the widening (``memory -nomap -nowiden`` in place of synth's memory pass),
+which should give the netlist of 6310193 with its names kept, and the next run judges it at the global route.
