@@ -264,10 +264,13 @@ Changes for the next layout
 Each miss gets a change in the flow, and the three go into one new layout together, since the synthesis change alone
 needs one.
 
-- Synthesis maps register arrays to flops a word at a time (``memory -nowiden`` before the generic synthesis), so no
-  two words share a name. A trial synthesis and floorplan of the head, judged by ``signoff run --only rtl`` with the
-  floorplan database in place of the final one, passed: ``PASS rtl 7 of 7 items passed, 396 s`` (23 of 33,509
-  compare points on random cycles). It gave 77,431 cells against 77,160.
+- Synthesis keeps every word of a register array apart, so no two words share a name. Its first form mapped the
+  arrays to flops ahead of Yosys's synth (``memory -nowiden`` after ``proc``); a trial synthesis and floorplan of it,
+  judged by ``signoff run --only rtl`` with the floorplan database in place of the final one, passed 7 of 7 items
+  (77,431 cells against 77,160). That form met congestion in the global route (Run of c1eb1ed below), and the head
+  now writes out synth's coarse steps with ``memory -nomap -nowiden`` in place of its memory pass. The same trial
+  on it passed every item of the check (``7 of 8 items passed``, the eighth being the pending row with no miss
+  under it; 18 of 33,530 compare points on random cycles), with 77,458 cells.
 - The M8 straps stand at a 6 um pitch in place of 10 um, each 1.6 um wide (M8's widest wire is 2.0 um, and 1.6 um at
   a 5 um pitch would break its 1.0 um spacing to the other rail). M8 carries the current across from the VDD bump
   columns at x 25 and 75 um to the tag macros midway between them (M8 trial below).
@@ -383,4 +386,6 @@ bank arbiter's drain tag, and 750 ps of it lie on one placement buffer's net (75
 the router took round the congested channels. The M8 pitch leaves the signal layers alone (M7 capacity 386,840
 against 386,893 tracks), so the synthesis is the likely cause, though that was not shown. The synthesis now keeps
 synth's own steps and leaves out only the widening (``memory -nomap -nowiden`` in place of synth's memory pass),
-which should give the netlist of 6310193 with its names kept, and the next run judges it at the global route.
+and the next run judges it at the global route. It still gives 77,458 cells, not 6310193's 77,160, since the
+unwidened ports take their own write logic. A clone of aa734dd started ``make -j2 signoff`` on the same build folder
+and was in its global placement when the working session ended.

@@ -21,8 +21,8 @@ mode and corner, func setup by 14.9 ps at SS and hold by 4.2 ps at FF in capture
 
 Of the project's own scripts only the clock tree check fails (`clk` skew 84.6 ps at SS against 60).
 
-The head of main changes three things for the next layout, which has not been built: synthesis maps register arrays a
-word at a time, so every flop keeps its own word's name (flow/synth.tcl); the M8 straps stand at a 6 um pitch in
+The head of main changes three things for the next layout, which has not been built: synthesis keeps the words of
+register arrays apart, so every flop keeps its own word's name (flow/synth.tcl); the M8 straps stand at a 6 um pitch in
 place of 10 um, to carry more current across from the bump columns to the tag macros (on this layout's routed
 database with its grid built again, VDD 2.05% and VSS 1.75%); and the finish now comes from
 a slew buffer step after the swaps (flow/eco_slew.tcl), which on the swapped database of 6310193 put one buffer on the
@@ -150,7 +150,9 @@ Open:
   straps now stand at a 6 um pitch, which read 2.05% on that database with its grid built again
   (runs/design-faults-6310193.rst, M8 trial); no layout has been built with them.
 - The rtl check (`lsu:rtl:registers`): flops named after widened memory words in the synthesis of 6310193. Synthesis
-  now maps register arrays a word at a time; no layout has been built with it.
+  now leaves the widening out, and the check passes on its netlist at the floorplan. A first form, which mapped every
+  array ahead of synth, met congestion in the global route's repair of the run of c1eb1ed (func -581.8 ps at SS on a
+  detoured net); the present form has not yet been routed.
 - The next layout, with the three changes above, and its sign-off in every mode and corner. On this machine a whole
   run takes about six hours to the signoff command and about 70 minutes for it, longer than a working session, so it
   is carried over two sessions on one build folder.
