@@ -403,3 +403,13 @@ clocks. DRC here is the detailed router's marker count.
      - sign-off drc, lvs and routing pass; 2 slew pins at SS; IR drop VDD 2.42% (limit 2.4%)
      - 89,410 cells
      - design-faults-6310193.rst
+   * - run of c1eb1ed, arrays mapped ahead of synth, M8 at 6 um
+     - 6310193 (flow at c1eb1ed) in a fresh clone, ``make -j2 signoff`` with an empty build folder
+     - global route's repair, stopped on GRT-0116 (congestion)
+     - -581.8 ps after the global route (func SS); -41.1 ps after the tree's repairs; -33.2 ps placed
+     - -60.17 ns (global route)
+     - -39.2 ps (global route, SS)
+     - 29.1 min of extra iterations to clear it; 8 gcells over after the repair
+     - not routed
+     - 77,431 cells synthesized
+     - design-faults-6310193.rst
