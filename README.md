@@ -27,7 +27,9 @@ place of 10 um, to carry more current across from the bump columns to the tag ma
 database with its grid built again, VDD 2.05% and VSS 1.75%); and the finish now comes from
 a slew buffer step after the swaps (flow/eco_slew.tcl), which on the swapped database of 6310193 put one buffer on the
 slow net, routed it with no marker, and left no pin over the slew limit in sign-off's electrical check (setup +14.8 ps,
-hold +4.1 ps in sign-off's slack check on that database).
+hold +4.1 ps in sign-off's slack check on that database). A first run with these changes (c1eb1ed) stopped in its
+global route's repair on congestion, with a first form of the synthesis change that has been replaced since
+(runs/design-faults-6310193.rst, Run of c1eb1ed).
 No ECO script or metal-change patch lies outside the flow: the ECO stage (flow/eco.tcl) is part of every build.
 
 ![routed block](runs/pictures/lsu_routed.png)
