@@ -70,8 +70,10 @@ adde99c. That database is not a release
 
 ## Targets and measured results
 
-Figures are from the run of 6310193 (runs/design-faults-6310193.rst): its signoff command (Sign-off of the mended
-layout) and own scripts on the final database from the swap step, and its flow reports where the run column says so.
+Figures are from the run of 6310193 (runs/design-faults-6310193.rst), the RTL of commit 6310193 built by the flow of
+6310193 to the ECO route, of f3c1dae for the swap step, finish and views, and judged at 1791550: its signoff command
+(Sign-off of the mended layout) and own scripts on the final database from the swap step, and its flow reports where
+the run column says so.
 Rows that name release 1.0 at 6deebe6 (runs/release-1.0.rst) were not measured again. The RTL was frozen at bfbb363
 and changed since for closure and, at 6310193, to mend four design faults (doc/spec.rst, RTL freeze). The outline is
 fixed at a core of 143.424 x 229.500 um (32,916 um2) in a die of 146.664 x 232.740 um (34,135 um2).
