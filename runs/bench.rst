@@ -78,3 +78,30 @@ be seen at the ports:
 With both tests, bench (18 items), coverage (10 items) and mutants (2 items) pass, and survivors 20 and 101 are
 the only ones left; signoff/pending lists them. The eviction run takes about 2.2 s of the bench's 40 s. The new tests have not yet run on a
 netlist.
+
+Byte overlap in the load queue's ordering check
+-----------------------------------------------
+
+A store flags a younger finished load only when the two share a byte. A flag costs a flush and a reissue, never a
+wrong value, so only a count of the violations can show a store that flags too much.
+
+test=store_merge has 32 trials in which a younger load finishes first and the older store to its doubleword issues
+one to three cycles after it. The store takes each pipe in turn, the load takes either pipe, and eight pairs of byte
+ranges are run. Sixteen trials are disjoint and must raise no violation. In the other sixteen the load reads the
+store's last byte alone and must be flagged, which shows that each trial reaches the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - test=store_merge
+   * - as it stands
+     - BENCH PASS
+   * - ``store_hit_1`` of ``lsu_ldq`` with ``|`` in place of ``&`` in its byte compare
+     - BENCH FAIL, 8 errors, one for each disjoint pair on pipe 1
+   * - ``store_hit_0`` with the same change
+     - BENCH FAIL, 8 errors, one for each disjoint pair on pipe 0
+
+The three rows are private ``make sim SIM_RUN='+test=store_merge'`` builds. With the trials in, ``signoff run
+signoff/lsu.toml --only lock,design,bench,coverage,mutants`` passes every item (bench 18, coverage 10, mutants 2,
+with survivors 20 and 103), and the twelve runs take 22.0 s together. The trials have not yet run on a netlist.

@@ -1813,6 +1813,50 @@ module lsu_tb;
                        core.describe(younger), core.describe(waiting)));
     end
 
+    // A younger load finishes first, and the older store to its doubleword then passes M2 on the given pipe.
+    // The store flags the load only when they share a byte, so each pair of byte ranges is run disjoint and
+    // again with the load moved onto the store's last byte.
+    for (int trial = 0; trial < 32; trial++) begin
+      int store_pipe = trial % 2;
+      int shape = trial / 2 % 8;
+      logic share = trial >= 16;
+      int store_offsets[8] = '{0, 7, 0, 4, 0, 6, 3, 2};
+      logic [1:0] store_sizes[8] = '{0, 0, 1, 2, 2, 1, 0, 1};
+      int load_offsets[8] = '{1, 3, 2, 0, 4, 4, 1, 4};
+      logic [1:0] load_sizes[8] = '{0, 2, 2, 2, 1, 1, 1, 0};
+      logic [47:0] dw = va_of(4, 'h800 + trial * 64);
+      int load_offset = share ? store_offsets[shape] + size_bytes(store_sizes[shape]) - 1 : load_offsets[shape];
+      int mark;
+      operation store_op;
+      operation load_op;
+      first_result_t first;
+
+      void'(core.store(dw + 32, 3, random64()));
+      core.wait_idle();
+
+      mark = core.violation_serials.size();
+      store_op = core.store(dw + 48'(store_offsets[shape]), store_sizes[shape], random64());
+      load_op = core.load(dw + 48'(load_offset), share ? 2'd0 : load_sizes[shape]);
+      store_op.solo = 1;
+      load_op.solo = 1;
+      load_op.rank = store_op.rank - 1;
+      store_op.gap = 1 + shape % 3;
+      store_op.pipe = store_pipe;
+      load_op.pipe = shape % 2 == 0 ? 1 - store_pipe : store_pipe;
+      retire_watch(load_op, first);
+      core.wait_idle();
+
+      if (first.replays != 0 || store_op.issue_cycle <= first.issue)
+        fail($sformatf("bench: %s replayed %0d times or issued after the older %s", core.describe(load_op),
+                       first.replays, core.describe(store_op)));
+      else if (!share && flagged_since(mark, load_op))
+        fail($sformatf("%s was flagged by the older %s on pipe %0d, which writes none of its bytes",
+                       core.describe(load_op), core.describe(store_op), store_pipe));
+      else if (share && !flagged_since(mark, load_op))
+        fail($sformatf("%s was not flagged by the older %s on pipe %0d, which writes its byte",
+                       core.describe(load_op), core.describe(store_op), store_pipe));
+    end
+
     // a second virtual page on the same physical page
     map_page(VPN_BASE + 36'(PAGES + 1), PPN_BASE + 28'(2 * 3));
     for (int i = 0; i < 64; i++) begin

@@ -112,6 +112,8 @@ Closed:
   the probe deadlock behind a held writeback acknowledge, the livelock of a set with more lines in use than ways,
   the unchecked first doubleword of a two-pass load, and the APB read cut by `rst_n`. In the run of 6310193
   sign-off's bench, coverage, mutants, equiv and gatesim (every run on the final netlist) pass.
+- A store that flags a younger load of other bytes in its doubleword fails test=store_merge, on either pipe
+  (runs/bench.rst, Byte overlap in the load queue's ordering check).
 - Setup and hold in every mode and corner on the layout of 6310193, with the guarded swap step (12ceefa). The
   capture hold miss of c6fb839 (-1.191 ps at FF) is gone (+4.2 ps), and its pending row has left.
 - The interface, specification and integration notes state the cases that a verifier meets, each checked against the
