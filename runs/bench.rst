@@ -105,3 +105,8 @@ store's last byte alone and must be flagged, which shows that each trial reaches
 The three rows are private ``make sim SIM_RUN='+test=store_merge'`` builds. With the trials in, ``signoff run
 signoff/lsu.toml --only lock,design,bench,coverage,mutants`` passes every item (bench 18, coverage 10, mutants 2,
 with survivors 20 and 103), and the twelve runs take 22.0 s together. The trials have not yet run on a netlist.
+
+The two-pass loads are not covered. With the same change in either byte compare of ``lsu_cross_check`` (an entry's
+store compare, or the check of a store in M2 on the way in), every one of the twelve runs still ends in BENCH PASS
+(private ``make sim`` builds), because no test counts the violations of a two-pass load whose first doubleword shares
+no byte with an older store. This is listed as a weakness of the bench.

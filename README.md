@@ -173,6 +173,9 @@ Open:
   it split; routing only its own nets stopped on DRT-1231 (runs/closure-passes.rst, Clock balance with its nets routed
   alone, tried).
 - Mutant survivors 20 and 103 (signoff/pending): not visible at the ports; `make macro-hold-rtl` catches 20.
+- The bench counts no violation of a two-pass load whose first doubleword shares no byte with an older store, so a
+  byte compare of `lsu_cross_check` that flags too much passes every run (runs/bench.rst, Byte overlap in the load
+  queue's ordering check).
 - The ECO route's clean-up routes (85bb689) have not yet had markers to clean in a whole run.
 
 The block is one flat level, so the flat timing check across a hierarchy does not apply.
